@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL. Each review worked concrete cases
+through the plan and reported only faults it could show. The tables keep each
+fault that held, its severity, the fix now in the plan and the interface, and
+the test or run that covers it. The test names are runs of the top-level
+testbench (``+test=NAME``) unless another bench or run is named.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The lane clock gate followed only the tables and the window. A table
+       moved from lane 3 to lane 5 while an update for lane 3 was in S1 to S3
+       lost it at a gated edge, and a read and clear of an unmapped lane got no
+       clock, so the response stream hung.
+     - high
+     - The gate is also enabled by any update for the lane in S1 to S3, by
+       the window, and by an offered access. The offered access is held on the
+       free clock.
+     - ``remap``: a remap at every cycle offset of a packet in flight, then a
+       read and clear of the old lane
+   * - 2
+     - An access waited for an idle lane cycle without bound. With one table
+       hitting lane 0 in every packet, a read of lane 0 never entered, and the
+       request behind it waited for ever. Profile writes hung the same way.
+     - high
+     - An access to the lane's other memory co-issues with the update, and an
+       access that finds no slot in 256 cycles is answered busy.
+     - ``busy``; the counter-lane protocol model
+   * - 3
+     - A meter read at M2 sampled the row that M8 wrote at the same edge when
+       two packets of one meter were six cycles apart. The real memory leaves
+       that read undefined.
+     - high
+     - M2 does not enable the token-state read when its index equals the one
+       written at that edge; the result is forwarded from the history.
+     - ``meter_same`` with the wrapper's same-edge assertion
+   * - 4
+     - Ready and valid outputs came from synchronously reset registers. A beat
+       was taken at the first edge after ``rst_n`` fell, the outputs were
+       unknown at power-up, and ready was still low in the first cycle after
+       the release.
+     - high
+     - ``cfg_in_ready``, ``cfg_out_valid`` and ``color_valid`` are gated by
+       the reset synchronizer's level, and the ready register is released one
+       stage early.
+     - ``reset_core``, ``config``, and the four-state reset simulation
+   * - 5
+     - Clamping the elapsed time at 28 bits refilled a meter of CIR 2 (about
+       1 Mb/s) with a 500,000-byte burst to only 131,072 bytes after 10 s idle.
+     - medium
+     - The clamp is 32 bits and the products 24 x 32 bits, exact for every
+       rate and burst.
+     - meter lane unit bench (``cmr_meter_lane_tb``) and the model's own test
+   * - 6
+     - Clocking the macros 50 ps late to ease hold raised the hold target at
+       the macro pins to 108 ps at FF, about 4,000 more delay cells.
+     - high
+     - The macros are clocked with the lane registers, with no intended skew,
+       and the hold cells (about two a live input) are in the size estimate.
+     - hold at FF after the clock tree, with the delay-cell count in runs/
+   * - 7
+     - The IR split of 6 + 5 + 6 mV exceeded the 16.8 mV allowance, and a sheet
+       estimate of the checkerboard bumps gave 9 mV in M8 and M9 alone.
+     - high
+     - The split is 9 + 3.5 + 4 mV, with M8 and M9 each about 90% covered by
+       alternating straps and power straps on M7. The bump pitch stays 50 um.
+     - sign-off IR at the virus power with the bump model, and the project's
+       own map at 1.25 times that power
+   * - 8
+     - Four meter macros along a 55 um band edge left 4.8 um for three
+       pin-side channels that each need room for hold cells.
+     - medium
+     - The meter band is about 64 um wide and each counter slice about 13 um.
+     - the floorplan check in CI (halos and channel widths)
+   * - 9
+     - For back-to-back packets on one meter, M8 held the refill, the burst
+       minimum, both comparisons and the subtraction, about 900 ps at SS.
+     - medium
+     - M7 forms the refill for each of the previous packet's outcomes, already
+       compared with this length, and M8 selects and subtracts.
+     - placed timing at SS of the meter decision path, in runs/
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 10
+     - A registered ``cfg_out_ready`` cannot drive a valid/ready stream. The
+       word shown while ready was low is taken twice once ready rises, because
+       the output advances a cycle late, and a word is lost when ready falls.
+       Tests that hold ready high pass.
+     - high
+     - ``cfg_out_ready`` is the one input that does not go straight into a
+       register. It enables the response output registers at the east pins
+       directly, within the 60% of the cycle that its budget leaves.
+     - ``config`` with ``cfg_out_ready`` random every cycle; the configuration
+       protocol model
+   * - 11
+     - A read of a busy row could starve below line rate. With two packets to
+       row X and one idle cycle, repeated (0.94 Gpps), the idle cycle always
+       found X in the A entry, and the next cycle's update allocated X again,
+       so every try ended busy.
+     - high
+     - An access whose row is allocated by the update in H shares that read.
+       It returns the read data, and a clear writes only the entry's deltas.
+     - ``busy`` (the two-on, one-off pattern); the counter-lane protocol model
+   * - 12
+     - With one meter in three consecutive packets, M7 had to select the
+       previous packet's bucket, subtract its length, add the refill, clamp to
+       the burst and compare, in one cycle: four dependent 32-bit operations.
+     - medium
+     - M6 forms the thresholds (burst less refill, length less refill, and
+       both less the previous length), so M7 takes one selection of registered
+       values, parallel additions and comparisons, and one multiplexer.
+     - placed timing at SS of the M7 and M8 paths, in runs/; ``meter_same``
+   * - 13
+     - The core reset cleared the token state but not the profiles, so a meter
+       used before its profile was written marked packets by random memory
+       contents, and a later core reset kept the old profiles although a core
+       reset clears the core.
+     - medium
+     - The reset clear writes all 24 memories, profiles too. An all-zero
+       profile marks every packet of one byte or more red and a zero-length
+       packet green.
+     - ``config`` and ``reset_core`` (fresh meter after reset); the model's
+       test of the all-zero profile

@@ -1,0 +1,289 @@
+hogfish-CMR plan
+================
+
+hogfish-CMR is the counter and meter address resolver of one match-action
+stage of a 6.4 Tb/s switch. It is one flat block, ``hogfish_cmr``, in ASAP7,
+clocked at 709 ps (1.41 GHz) at the slow corner. Each cycle it takes one packet,
+resolves up to four table hits to counter rows, adds the packet and its length
+into those counters, and runs up to two two-rate, three-color meters whose
+colors it returns. The ports and the behaviour at them are in the interface
+page; this page is the design: pipeline, memories, clocks, resets, floorplan,
+power and the sizes and margins derived from them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Packet input
+     - ``cmr_packet_in``
+     - S0 register of all 127 packet bits, at the west pins
+   * - Resolver
+     - ``cmr_resolver``
+     - 16-entry table. S1 reads the entry for each slot and shifts the index
+   * - Crossbar
+     - ``cmr_crossbar``
+     - S2 forms each row, coalesces a packet's hits by lane and counts
+       conflicts; S3 registers each lane's update at that lane
+   * - Counter lane (x ``LANES``)
+     - ``cmr_counter_lane``
+     - 256 counters in two 1R1W memories, the H, R, A read-modify-write
+       pipeline with its window, and the lane clock gate
+   * - Meter lane (x 2)
+     - ``cmr_meter_lane``
+     - 128 meters, M1 to M8, four memories
+   * - Time base
+     - ``cmr_time_base``, ``cmr_time_sync``
+     - tick toggle in ``tb_clk``, synchronized into ``clk``, and ``now``
+   * - Configuration
+     - ``cmr_config_request``, ``cmr_config_response``
+     - request parser and sequencer (west), response words (east)
+   * - Memory test
+     - ``cmr_mbist``
+     - March C- sequencer for every memory; comparators in the wrappers
+   * - Test access port
+     - ``cmr_tap``
+     - IEEE 1149.1 controller on ``tck``
+   * - Wrappers
+     - ``cmr_ram_1r1w_128x64``, ``cmr_ram_1rw_128x64``, ``cmr_clock_gate``,
+       ``cmr_clock_mux``, ``cmr_sync``, ``cmr_reset_sync``
+     - the only modules that instantiate memories or kit cells
+
+Counter lane pipeline
+---------------------
+
+A lane has two banks, one for each memory; row bit 7 selects the bank and bits
+6:0 the memory row. Each bank has two window entries, R and A, each holding
+``{valid, row[6:0], pending packets[3:0], pending bytes[16:0], access kind}``.
+Entries move from R to A at every edge. The update in the S3 register is in
+stage H.
+
+For the update ``u`` in H, in bank ``b = u.row[7]``:
+
+* if R of bank ``b`` holds ``u.row``, ``u`` is added into that entry's pending
+  deltas;
+* else if A of bank ``b`` holds ``u.row``, ``u`` is the late delta of A's sum;
+* else ``u`` allocates the next R entry of bank ``b``, and the memory samples
+  its read address at the end of H.
+
+In A, ``sum = (clear ? 0 : read data) + pending + late delta`` drives the write
+pins directly, so the write lands at the end of A. The packet field (bits 63:36)
+and the byte field (bits 35:0) each wrap on their own.
+
+A configuration access ``a`` to bank ``c = a.row[7]`` is taken in H when
+neither entry of bank ``c`` holds ``a.row`` and either ``u`` does not allocate
+in bank ``c`` (so the read port is free, also when ``u`` merges) or ``u``
+allocates exactly ``a.row``, in which case the access shares that entry and its
+read. Its response is the read data, and a clear writes zero plus the entry's
+deltas. Updates behind it merge into its entry as usual. The memories never read
+a row at the edge that writes it, because an allocation never matches an entry
+in the window.
+
+The lane clock gate is enabled while any table entry maps to the lane, while an
+update for the lane is in S1, S2 or S3, while either window entry of either bank
+is valid, while an access to the lane is offered, and during reset and memory
+test; ``scan_en`` drives its test enable. The offered access is held in the
+configuration unit, on the free clock.
+
+Meter lane pipeline
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Work
+   * - e0
+     - S0
+     - packet register at the west pins
+   * - e1
+     - M1
+     - repeater register at the meter band
+   * - e2
+     - M2
+     - the four memories sample the meter index
+   * - e3
+     - M3
+     - read data registered; ``t = now`` registered
+   * - e4
+     - M4
+     - ``elapsed``: ``t - t_j`` for the youngest older packet ``j`` of the
+       same meter still in the window, else ``min(t - last, 2**32 - 1)``
+   * - e5, e6
+     - M5, M6
+     - ``CIR * elapsed`` and ``PIR * elapsed``; M6 also forms the thresholds
+       ``CBS - refill`` and ``B - refill`` and the same less the previous
+       packet's length
+   * - e7
+     - M7
+     - refilled buckets for each of the previous packet's three outcomes,
+       each already compared with this packet's length
+   * - e8
+     - M8
+     - select by the previous packet's color, decide, subtract, write the
+       state memories, and register the result in the history
+   * - e9
+     - M9
+     - color output register at the east pins
+
+A packet's read at e2 misses the writes of the six packets ahead of it (the
+sixth writes at the same edge). Those results are forwarded. M4 takes the
+elapsed time from the youngest of them with the same meter, so the multiplier
+serves forwarded and stored bases alike. When the index in M2 equals the index
+that M8 writes at that edge, the token-state read is not enabled.
+
+M8 is a one-cycle recurrence on the previous packet's color. M7 therefore
+takes its base as registered values only (the history entries, the stored
+state, or the previous packet's three candidate states selected by the color
+registered one cycle earlier), and forms each candidate with one addition and
+two comparisons against thresholds that M6 computed, followed by one
+multiplexer. M8 selects one of three candidates by the color that the previous
+packet has just registered, decides the color from two comparison bits and the
+input color, and subtracts the length.
+
+Profiles are read from the single-port memories at e2. A profile write is made
+at an edge at which no packet of that lane is in M1.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Mode
+     - Domain
+   * - ``clk``
+     - 709 ps
+     - ``func``
+     - everything but the time base and the test access port
+   * - ``clk``
+     - 5 ns
+     - ``shift``
+     - every scanned register
+   * - ``tb_clk``
+     - 4 ns
+     - ``func``
+     - ``cmr_time_base``
+   * - ``tck``
+     - 20 ns
+     - ``func``, ``shift``
+     - ``cmr_tap``
+
+Three signals cross between the asynchronous domains, each through a
+two-register ``cmr_sync``: the tick toggle from ``tb_clk`` into ``clk``, the
+memory-test start level from ``tck`` into ``clk``, and the done level back. The
+failure flags are static once done is set and are sampled in ``tck`` after
+done has passed its synchronizer.
+
+Each domain has a ``cmr_reset_sync`` with asynchronous assertion and a
+two-register release. Core registers use the released reset synchronously,
+because scan flip-flops have no asynchronous reset. The first stage's output
+also releases the ready register one cycle early. ``cfg_in_ready``,
+``cfg_out_valid`` and ``color_valid`` are each the AND of their register and
+the synchronizer's output, so they are low from the moment ``rst_n`` falls.
+With ``scan_mode`` high the synchronizers are bypassed, ``cmr_clock_mux`` gives
+the time base ``clk``, and ``scan_en`` enables every clock gate.
+
+While the core reset is asserted, a 7-bit row counter steps every cycle and
+every memory writes zero at that row. It counts modulo 128 from any start, so
+128 cycles of reset clear every row.
+
+Unit ports
+----------
+
+Internal signals are active high and ``rst`` is the core reset as released by
+the synchronizer, used synchronously. Vectors over lanes or slots are packed
+with slot ``i`` at ``[W*i +: W]``.
+
+``cmr_packet_in``
+   ``clk``, ``rst``, ``accept`` (low during the memory test); the packet ports;
+   out ``s0_valid``, ``s0_hit_valid[3:0]``, ``s0_hit_table[15:0]``,
+   ``s0_hit_index[63:0]``, ``s0_meter_valid[1:0]``, ``s0_meter_index[13:0]``,
+   ``s0_length[13:0]``, ``s0_color[1:0]``, ``s0_tag[9:0]``. Only ``s0_valid``
+   is reset; it is ``pkt_valid & accept``. The slot valids are not qualified by
+   ``s0_valid``; consumers qualify them.
+
+``cmr_resolver #(LANES)``
+   ``clk``, ``rst``; ``s0_valid``, ``s0_hit_valid``, ``s0_hit_table``,
+   ``s0_hit_index``, ``s0_length``; ``table_write``, ``table_address[3:0]``,
+   ``table_write_data[16:0]`` in, ``table_read_data[16:0]`` out
+   (combinational read of ``table_address``); out ``lane_mapped[LANES-1:0]``
+   and the S1 registers ``s1_hit[3:0]`` (resolved), ``s1_lane[15:0]``,
+   ``s1_base[31:0]``, ``s1_offset[31:0]`` (low 8 bits of the shifted index),
+   ``s1_length[13:0]``.
+
+``cmr_crossbar #(LANES)``
+   ``clk``, ``rst``; the S1 signals; out ``lane_busy[LANES-1:0]`` (an update
+   for the lane in S1 or S2), and the S3 registers ``upd_valid[LANES-1:0]``,
+   ``upd_row[8*LANES-1:0]``, ``upd_packets[3*LANES-1:0]`` (1 to 4),
+   ``upd_bytes[16*LANES-1:0]``; ``status_lane[3:0]``, ``status_clear`` in,
+   ``status_conflicts[15:0]`` out (combinational, before the clear). A clear
+   sets the counter to the increments of that same cycle.
+
+``cmr_counter_lane``
+   ``clk`` (free), ``rst``, ``scan_enable``; ``lane_mapped``, ``lane_busy``;
+   ``upd_valid``, ``upd_row[7:0]``, ``upd_packets[2:0]``, ``upd_bytes[15:0]``;
+   ``access_valid`` (offered to this lane), ``access_kind[1:0]`` (1 read, 2
+   clear, 3 read and clear), ``access_row[7:0]``; out ``access_take`` (taken in
+   H this cycle), ``access_done`` (the access is in A this cycle) and
+   ``access_data[63:0]`` (its read data, valid with ``access_done``);
+   ``clear_row[6:0]``; the memory-test bus; out ``test_fail[1:0]`` (bank 0,
+   bank 1).
+
+``cmr_meter_lane``
+   ``clk``, ``rst``; ``s0_valid``, ``s0_meter_valid``, ``s0_meter_index[6:0]``,
+   ``s0_length[13:0]``, ``s0_color[1:0]``; ``now[47:0]``; ``profile_valid``
+   (offered), ``profile_index[6:0]``, ``profile_aware``, ``profile_cir[23:0]``,
+   ``profile_pir[23:0]``, ``profile_cbs[19:0]``, ``profile_pbs[19:0]``; out
+   ``profile_take``; out ``m8_color[1:0]`` (registered at e8: the meter's color,
+   or the input color for a slot that is not valid); ``clear_row[6:0]``; the
+   memory-test bus; out ``test_fail[3:0]`` (token state, last, rates, bursts).
+
+``cmr_time_base``
+   ``tb_clk`` (after the test clock mux), ``rst`` (time-base reset, released
+   in that domain); out ``tick_toggle``.
+
+``cmr_time_sync``
+   ``clk``, ``rst``, ``tick_toggle``; out ``now[47:0]``. The synchronizer and
+   the edge register are not reset; ``now`` is.
+
+``cmr_mbist``
+   ``clk``, ``rst``, ``start`` (synchronized level); out ``done`` (level),
+   ``active`` and the memory-test bus.
+
+``cmr_tap #(IDCODE, MEMORIES)``
+   ``tck``, ``rst`` (released in ``tck``), ``tms``, ``tdi``; out ``tdo``
+   (falling-edge register); out ``mbist_start``; in ``mbist_done``
+   (synchronized into ``tck``) and ``mbist_fail[MEMORIES-1:0]``.
+
+``cmr_config_request #(LANES)``, ``cmr_config_response``
+   the configuration ports, the table and status signals above, ``access_*``
+   to the lanes (``access_valid[LANES-1:0]``, shared kind and row,
+   ``access_take[LANES-1:0]``, ``access_done[LANES-1:0]``, ``access_data``
+   packed), ``profile_*`` to the meter lanes, ``test_active``.
+
+Memory-test bus
+   ``test_active``, ``test_read``, ``test_write``, ``test_address[6:0]``,
+   ``test_pattern`` (the data bit, replicated), ``test_compare``,
+   ``test_expect`` (the expected bit), ``test_clear``. Each wrapper registers
+   the bus once at its input, then drives its memory from those registers. A
+   read issued in cycle ``n`` at the sequencer is compared when the sequencer
+   asserts ``test_compare`` in cycle ``n + 1``; the comparison sets a sticky
+   failure flag, which ``test_clear`` resets.
+
+Memory wrappers
+   ``cmr_ram_1r1w_128x64``: ``clk``, ``read_enable``, ``read_address[6:0]``,
+   ``read_data[63:0]``, ``write_enable``, ``write_address[6:0]``,
+   ``write_data[63:0]``, the memory-test bus, ``test_fail``.
+   ``cmr_ram_1rw_128x64``: ``clk``, ``enable``, ``write_enable``,
+   ``address[6:0]``, ``write_data[63:0]``, ``read_data[63:0]``, the bus and
+   ``test_fail``. Read data is valid in the cycle after the read and holds
+   until the next read. The 1R1W wrapper asserts that no edge both reads and
+   writes one row.
