@@ -419,7 +419,8 @@ A request gets status error, and changes nothing, when:
 * a counter access or status request names a lane at or above ``LANES``.
 
 The answer to a message of the wrong length carries the request's opcode, and
-every answer carries the tag of the message's first word.
+every answer carries the tag of the message's first word. A message with an
+unknown opcode is taken up to its last word and answered once.
 
 Busy
 ~~~~
@@ -430,6 +431,11 @@ starting no earlier than the second cycle after the edge that transfers its last
 word. If the lane takes it in none of them, the response has status busy, and
 nothing was read or changed. The next request then proceeds, so the response
 stream never stops behind a busy lane. Retry the request later.
+
+Updates to the requested row alone delay an access by at most two cycles. A
+counter access is answered busy only when updates that read at least three
+other rows of the same memory arrive in every cycle, and a profile write only
+when a packet of its meter lane arrives in every cycle.
 
 Where requests meet
 -------------------
@@ -444,7 +450,8 @@ Same lane in one packet
 
 Counter access against traffic
    An access takes a slot in its lane when the lane's memory that holds its row
-   has no new read in that cycle and no update to its row is in flight, or when
+   has no new read in that cycle and no update or earlier access to its row is
+   in flight, or when
    the update that reads its row in that cycle is the only one in flight for it
    (the access then shares that read). A read returns the counter after exactly
    the updates of the packets taken before some edge T, and a clear removes
@@ -472,7 +479,9 @@ Configuration against configuration
 
 Reset against a transfer
    See `Resets`_: no port takes a transfer while the logic behind it is in
-   reset, and a transfer in progress when a reset asserts is dropped as a whole.
+   reset. A request in progress when ``rst_n`` asserts is dropped as a whole. A
+   response whose first word has transferred is cut short, so discard a
+   partial response at a core reset.
 
 Resets
 ------

@@ -79,14 +79,24 @@ neither entry of bank ``c`` holds ``a.row`` and either ``u`` does not allocate
 in bank ``c`` (so the read port is free, also when ``u`` merges) or ``u``
 allocates exactly ``a.row``, in which case the access shares that entry and its
 read. Its response is the read data, and a clear writes zero plus the entry's
-deltas. Updates behind it merge into its entry as usual. The memories never read
-a row at the edge that writes it, because an allocation never matches an entry
-in the window.
+deltas. Updates behind it merge into its entry as usual. An access is ordered
+at the start of the cycle in which it is taken: its read data holds every
+update that entered H before that cycle and none from that cycle on. An access
+is also blocked while an earlier access to its row is in the window. The
+memories never read a row at the edge that writes it, because an allocation
+never matches an entry in the window.
+
+Each A entry holds the 64-bit read data, registered from the memory as the
+entry moves from R to A, because the next read changes the memory's output. An
+R entry holds one update (pending packets[2:0], bytes[15:0]); A holds at most
+two. An A entry writes whenever it is valid, also for a plain read.
 
 The lane clock gate is enabled while any table entry maps to the lane, while an
 update for the lane is in S1, S2 or S3, while either window entry of either bank
-is valid, while an access to the lane is offered, and during reset and memory
-test; ``scan_en`` drives its test enable. The offered access is held in the
+is valid, while an access to the lane is offered, and during reset, the memory
+test and one cycle after it (the wrappers register the test bus on the gated
+clock and must see it fall). No access is taken during the memory test or in
+the cycle after it. ``scan_en`` drives the gate's test enable. The offered access is held in the
 configuration unit, on the free clock.
 
 Meter lane pipeline
@@ -117,8 +127,8 @@ Meter lane pipeline
    * - e5, e6
      - M5, M6
      - ``CIR * elapsed`` and ``PIR * elapsed``; M6 also forms the thresholds
-       ``CBS - refill`` and ``B - refill`` and the same less the previous
-       packet's length
+       ``CBS - refill`` and ``B - refill``, and the same with the previous
+       packet's length taken from the refill
    * - e7
      - M7
      - refilled buckets for each of the previous packet's three outcomes,
@@ -135,7 +145,9 @@ A packet's read at e2 misses the writes of the six packets ahead of it (the
 sixth writes at the same edge). Those results are forwarded. M4 takes the
 elapsed time from the youngest of them with the same meter, so the multiplier
 serves forwarded and stored bases alike. When the index in M2 equals the index
-that M8 writes at that edge, the token-state read is not enabled.
+that M8 writes at that edge, the reads of both state memories are not enabled.
+M4 uses the low three bits of ``t`` for a forwarded base, which is exact while
+``now`` advances by at most 7 in six cycles.
 
 M8 is a one-cycle recurrence on the previous packet's color. M7 therefore
 takes its base as registered values only (the history entries, the stored
@@ -193,7 +205,11 @@ the time base ``clk``, and ``scan_en`` enables every clock gate.
 
 While the core reset is asserted, a 7-bit row counter steps every cycle and
 every memory writes zero at that row. It counts modulo 128 from any start, so
-128 cycles of reset clear every row.
+128 cycles of reset clear every row. In a four-state simulation the row
+counter is unknown through the first core reset after power-up, so that reset
+clears no row there; the silicon starts from some value and is not affected.
+Four-state runs therefore start from random register values, or apply the
+core reset twice.
 
 Unit ports
 ----------
@@ -246,6 +262,9 @@ with slot ``i`` at ``[W*i +: W]``.
    or the input color for a slot that is not valid); ``clear_row[6:0]``; the
    memory-test bus; out ``test_fail[3:0]`` (token state, last, rates, bursts).
 
+``cmr_sync #(WIDTH)``
+   ``clk``, ``d[WIDTH-1:0]``, ``q[WIDTH-1:0]``; no reset.
+
 ``cmr_time_base``
    ``tb_clk`` (after the test clock mux), ``rst`` (time-base reset, released
    in that domain); out ``tick_toggle``.
@@ -264,6 +283,12 @@ with slot ``i`` at ``[W*i +: W]``.
    (synchronized into ``tck``) and ``mbist_fail[MEMORIES-1:0]``.
 
 ``cmr_config_request #(LANES)``, ``cmr_config_response``
+   The sequencer registers ``access_data`` in the cycle ``access_done`` is
+   high and answers from that register, and offers the next access only after
+   that cycle. It hands each response to ``cmr_config_response`` on
+   ``record_valid``, ``record_ready``, ``record_header[63:0]``,
+   ``record_data[63:0]`` and ``record_has_data``, and takes ``rst_early`` (the
+   first synchronizer stage) for the ready register. Further ports:
    the configuration ports, the table and status signals above, ``access_*``
    to the lanes (``access_valid[LANES-1:0]``, shared kind and row,
    ``access_take[LANES-1:0]``, ``access_done[LANES-1:0]``, ``access_data``
@@ -271,12 +296,14 @@ with slot ``i`` at ``[W*i +: W]``.
 
 Memory-test bus
    ``test_active``, ``test_read``, ``test_write``, ``test_address[6:0]``,
-   ``test_pattern`` (the data bit, replicated), ``test_compare``,
-   ``test_expect`` (the expected bit), ``test_clear``. Each wrapper registers
+   ``test_pattern`` (the data bit, 1 bit, replicated in each wrapper),
+   ``test_compare``, ``test_expect`` (the expected bit, likewise),
+   ``test_clear``. Each wrapper registers
    the bus once at its input, then drives its memory from those registers. A
    read issued in cycle ``n`` at the sequencer is compared when the sequencer
    asserts ``test_compare`` in cycle ``n + 1``; the comparison sets a sticky
-   failure flag, which ``test_clear`` resets.
+   failure flag, which ``test_clear`` resets (a mismatch in the same cycle
+   sets it again).
 
 Memory wrappers
    ``cmr_ram_1r1w_128x64``: ``clk``, ``read_enable``, ``read_address[6:0]``,
