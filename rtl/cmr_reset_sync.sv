@@ -10,6 +10,7 @@ module cmr_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic scan_mode_n;
 
   // Assert at once, release through both stages
   always_ff @(posedge clk or negedge rst_n) begin
@@ -22,8 +23,28 @@ module cmr_reset_sync (
     end
   end
 
-  // Bypass in scan mode
-  assign rst_n_early = scan_mode ? rst_n : stage1;
-  assign rst_n_sync = scan_mode ? rst_n : stage2;
+  // Bypass in scan mode with kit cells. A written mux is built glitch-free,
+  // and its consensus term keeps the raw reset on a live path to the core
+  // even with scan_mode held low.
+  INVx1_ASAP7_75t_R u_scan_mode_inverter (
+    .A(scan_mode),
+    .Y(scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_early_bypass (
+    .A1(rst_n),
+    .A2(scan_mode),
+    .B1(stage1),
+    .B2(scan_mode_n),
+    .Y (rst_n_early)
+  );
+
+  AO22x1_ASAP7_75t_R u_sync_bypass (
+    .A1(rst_n),
+    .A2(scan_mode),
+    .B1(stage2),
+    .B2(scan_mode_n),
+    .Y (rst_n_sync)
+  );
 
 endmodule
