@@ -1,0 +1,66 @@
+# hogfish_cmr build
+
+SHELL := /bin/bash
+THREADS ?= 8
+LANES ?= 8
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/hogfish_cmr.toml
+
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow
+NETLIST := $(SYNTH_DIR)/hogfish_cmr.v
+FLOW_SDC := constraints/func.sdc
+RTL := $(shell grep -v '^//' rtl/files.f)
+FLOW_SCRIPTS = $(wildcard flow/*.tcl) $(FLOW_SDC)
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place bumps early check-floorplan bench model test lock clean
+
+all: place
+
+# Synthesis
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL) rtl/files.f $(FLOW_SDC) tools/synth.tcl
+	$(run_synthesis)
+	$(PYTHON) scripts/cell_summary.py $(NETLIST) --out $(SYNTH_DIR)/cells.rpt
+
+# Floorplan, with pins and power grid
+floorplan: $(FLOW_DIR)/1_floorplan.def
+
+$(FLOW_DIR)/1_floorplan.def: $(NETLIST) $(FLOW_SCRIPTS)
+	$(call run_stage,floorplan,1_floorplan,)
+
+# Copy the bump feed points of the power grid into the sign-off configuration
+bumps: $(FLOW_DIR)/1_floorplan.def
+	cp $(FLOW_DIR)/power_sources.toml signoff/hogfish_cmr.power.toml
+
+# Global and detailed placement
+place: $(FLOW_DIR)/2_place.def
+
+$(FLOW_DIR)/2_place.def: $(FLOW_DIR)/1_floorplan.def $(FLOW_SCRIPTS)
+	$(call run_stage,place,2_place,$(FLOW_DIR)/1_floorplan.odb)
+
+# Checks
+early: $(FLOW_DIR)/2_place.def
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/2_place.def
+
+check-floorplan: $(FLOW_DIR)/2_place.def
+	$(PYTHON) flow/check_floorplan.py $(FLOW_DIR)/2_place.def
+
+lock:
+	$(SIGNOFF) validate $(CONFIG)
+	$(SIGNOFF) run $(CONFIG) --only lock,design --out build/signoff_lock
+
+bench:
+	tb/run_bench.sh
+
+model:
+	formal/run_models.sh
+
+test: lock bench
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) build/signoff_lock

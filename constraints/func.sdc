@@ -1,0 +1,103 @@
+# hogfish_cmr functional mode
+
+source /opt/signoff/sdc.tcl
+
+# Clocks
+create_clock -name clk -period 709 [get_ports clk]
+create_clock -name tb_clk -period 4000 [get_ports tb_clk]
+create_clock -name tck -period 20000 [get_ports tck]
+set_clock_uncertainty -setup 21 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Hold scan_mode low, so the time base runs on tb_clk and the reset synchronizers are in the path.
+set_case_analysis 0 [get_ports scan_mode]
+# Hold scan_en low, so every flop loads its functional input and the lane clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Derate the memories by 10% because only a typical Liberty exists for them.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
+
+# Packet bus, west
+set outside [at_mean_arrival clk]
+set packet_in [get_ports pkt_*]
+set_input_delay {*}$outside -max 461 $packet_in
+set_input_delay {*}$outside -min 0 $packet_in
+
+# Configuration request, west
+set request_in [get_ports {cfg_in_valid cfg_in_data* cfg_in_last}]
+set_input_delay {*}$outside -max 284 $request_in
+set_input_delay {*}$outside -min 0 $request_in
+set_output_delay {*}$outside -max 284 [get_ports cfg_in_ready]
+set_output_delay {*}$outside -min 0 [get_ports cfg_in_ready]
+
+# Configuration response, east
+set response_out [get_ports {cfg_out_valid cfg_out_data* cfg_out_last}]
+set_output_delay {*}$outside -max 284 $response_out
+set_output_delay {*}$outside -min 0 $response_out
+set_input_delay {*}$outside -max 284 [get_ports cfg_out_ready]
+set_input_delay {*}$outside -min 0 [get_ports cfg_out_ready]
+
+# Color output, east
+set color_out [get_ports color_*]
+set_output_delay {*}$outside -max 320 $color_out
+set_output_delay {*}$outside -min 0 $color_out
+
+# Test access port
+set tap_outside [at_mean_arrival tck]
+set tap_in [get_ports {tap_tms tap_tdi}]
+set_input_delay {*}$tap_outside -max 5000 $tap_in
+set_input_delay {*}$tap_outside -min 0 $tap_in
+set_output_delay {*}$tap_outside -max 5000 [get_ports tap_tdo]
+set_output_delay {*}$tap_outside -min 0 [get_ports tap_tdo]
+
+# Resets
+# Bound the core reset to one clk period. It asserts asynchronously at the
+# synchronizer and the three gated outputs, and its release is synchronized.
+set_max_delay 709 -ignore_clock_latency -from [get_ports rst_n]
+# Drop hold on the core reset because its assertion is asynchronous to clk.
+set_false_path -hold -from [get_ports rst_n]
+
+# Bound the time base reset to one tb_clk period, because only its own synchronizer takes it.
+set_max_delay 4000 -ignore_clock_latency -from [get_ports tb_rst_n]
+# Drop hold on the time base reset because its assertion is asynchronous to tb_clk.
+set_false_path -hold -from [get_ports tb_rst_n]
+
+# Bound the port reset to one tck period, because only its own synchronizer takes it.
+set_max_delay 20000 -ignore_clock_latency -from [get_ports tap_trst_n]
+# Drop hold on the port reset because its assertion is asynchronous to tck.
+set_false_path -hold -from [get_ports tap_trst_n]
+
+# Crossings
+# Bound the tick toggle into its clk synchronizer to one clk period, so that
+# the synchronizer keeps nearly a whole cycle to resolve.
+set_max_delay 709 -ignore_clock_latency -from [get_clocks tb_clk] -to [get_clocks clk]
+# Drop hold on the tick toggle because tb_clk is asynchronous to clk.
+set_false_path -hold -from [get_clocks tb_clk] -to [get_clocks clk]
+
+# Bound the memory-test start level into its clk synchronizer to one clk period.
+set_max_delay 709 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+# Drop hold on the start level because tck is asynchronous to clk.
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+
+# Bound the done level and the failure flags into tck to one clk period. The
+# flags are static by the time the synchronized done lets tck sample them.
+set_max_delay 709 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+# Drop hold on the done level and the flags because clk is asynchronous to tck.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+
+# Scan ports
+# Cut scan_in from the flops, because with scan_en low no flop loads its scan input.
+set_false_path -from [get_ports scan_in*]
+# Cut the paths to scan_out, because nothing outside reads it in functional use.
+set_false_path -to [get_ports scan_out*]

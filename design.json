@@ -1,0 +1,42 @@
+{
+  "top": "hogfish_cmr",
+  "files": [
+    "rtl/cmr_sync.sv",
+    "rtl/cmr_reset_sync.sv",
+    "rtl/cmr_clock_gate.sv",
+    "rtl/cmr_clock_mux.sv",
+    "rtl/cmr_ram_1r1w_128x64.sv",
+    "rtl/cmr_ram_1rw_128x64.sv",
+    "rtl/cmr_packet_in.sv",
+    "rtl/cmr_resolver.sv",
+    "rtl/cmr_crossbar.sv",
+    "rtl/cmr_counter_lane.sv",
+    "rtl/cmr_meter_multiplier.sv",
+    "rtl/cmr_meter_threshold.sv",
+    "rtl/cmr_meter_bucket.sv",
+    "rtl/cmr_meter_lane.sv",
+    "rtl/cmr_time_base.sv",
+    "rtl/cmr_time_sync.sv",
+    "rtl/cmr_config_request.sv",
+    "rtl/cmr_config_response.sv",
+    "rtl/cmr_mbist.sv",
+    "rtl/cmr_tap.sv",
+    "rtl/hogfish_cmr.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.709, "target_ns": 0.709},
+    {"port": "tb_clk", "period_ns": 4.0, "target_ns": 4.0},
+    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [],
+  "bench": null,
+  "spec": "doc/interface.rst",
+  "model": "model/hogfish_model.py",
+  "macros": ["fakeregfile_128x64", "fakeram7_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_packets_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,83 @@
+include = ["signoff/hogfish_cmr.limits.toml", "signoff/hogfish_cmr.power.toml"]
+design = "design.json"
+
+[files]
+synth = "build/synth/hogfish_cmr.v"
+def = "build/flow/2_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Test access port, timed against tck in both modes
+[[timing.port]]
+name = ["tap_tms", "tap_tdi", "tap_tdo"]
+input_pct = [0, 25]
+output_pct = [0, 25]
+
+# Every clocked port in shift, the scan chains included
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.v"]
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_time_base.tick_toggle"]
+reason = "tick toggle from tb_clk into clk, through a two-register cmr_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_start"]
+reason = "memory-test start level from tck into clk, through a two-register cmr_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done"]
+reason = "memory-test done level from clk into tck, through a two-register cmr_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*.test_fail"]
+reason = "failure flags are static once done is set, and tck samples them only after done has passed its synchronizer"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "tb_rst_n", "tap_trst_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through its own two-register cmr_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["tap_trst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the port's reset synchronizer, so the raw port reset drives the port's own flops"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after global placement, and scan_out is tied low until then"
+
+# Bump feed points, written by the power grid script for the die it builds
+[power]
+mode = "func"
+
+[[rebuilt]]
+committed = "signoff/hogfish_cmr.power.toml"
+built = "build/flow/power_sources.toml"
