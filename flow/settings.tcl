@@ -1,0 +1,64 @@
+# Layout settings
+
+# Outline
+set core_utilization 0.63
+set utilization_tolerance 0.01
+set die_aspect 1.6
+# The margin is a whole number of M4 track pitches and of eight rows (2.16 um),
+# so that macros flush with the core edges keep their M4 pins on track.
+set core_margin 2.16
+set row_block 8
+set site_name asap7sc7p5t
+
+# Macro bands
+# The west band takes the width that the counter and meter bands leave.
+set west_band_min 10.0
+set channel_width 4.6
+set channel_tolerance 0.1
+# The two macros of a counter lane are told apart by name order, bank 0 first.
+set counter_macro_pattern {g_lane\\?\[(\d+)\\?\][./]u_counter_lane[./]}
+set meter_macro_pattern {g_meter\\?\[(\d+)\\?\][./]u_meter_lane[./]u_(\w+)[./]}
+set meter_macro_order {rates bursts last state}
+set meter_north_lane 0
+
+# Keep-outs
+set macro_halo 0.54
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_spacing 25.0
+
+# Layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set clock_pin_window 6.0
+set pin_min_distance 0.48
+
+# Power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 5.4
+set m6_strap_width 0.288
+set m6_strap_pitch 5.4
+set m7_strap_width 0.544
+set m7_strap_pitch 10.8
+set top_strap_width 0.432
+set top_strap_spacing 0.048
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# Scan
+set scan_from_pattern {^DFFHQNx(\d+)_ASAP7_75t_(R|L|SL)$}
+set scan_to_format SDFHx%s_ASAP7_75t_%s
+set scan_exclude_patterns {u_tap[./] u_\w*reset\w*[./]}
+
+# Placement
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set place_density 0.72
+set meter_decision_pattern {u_meter_lane[./]m8_}
+set meter_state_pattern {u_meter_lane[./]u_state[./]}
