@@ -123,12 +123,14 @@ Meter lane pipeline
    * - e4
      - M4
      - ``elapsed``: ``t - t_j`` for the youngest older packet ``j`` of the
-       same meter still in the window, else ``min(t - last, 2**32 - 1)``
+       same meter still in the window, else ``min(t - last, 2**32 - 1)``;
+       the rates recoded into radix-4 digits
    * - e5, e6
      - M5, M6
-     - ``CIR * elapsed`` and ``PIR * elapsed``; M6 also forms the thresholds
-       ``CBS - refill`` and ``B - refill``, and the same with the previous
-       packet's length taken from the refill
+     - ``CIR * elapsed`` and ``PIR * elapsed`` in carry-save form at e5; M5
+       also adds the previous packet's length to the bursts and to ``B``; M6
+       forms the thresholds ``CBS - refill`` and ``B - refill``, and the same
+       with the previous packet's length taken from the refill
    * - e7
      - M7
      - refilled buckets for each of the previous packet's three outcomes,

@@ -6,6 +6,7 @@ module cmr_config_request #(
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  rst_early,
+  input  logic                  port_enable,
   input  logic                  test_active,
 
   input  logic                  cfg_in_valid,
@@ -67,7 +68,7 @@ module cmr_config_request #(
   logic [63:0] in_data_q;
   logic        in_last_q;
 
-  assign cfg_in_ready = ready_q & !rst;
+  assign cfg_in_ready = ready_q & port_enable;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -3,6 +3,7 @@
 module cmr_config_response (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_enable,
 
   input  logic        record_valid,
   output logic        record_ready,
@@ -56,7 +57,7 @@ module cmr_config_response (
     end
   end
 
-  assign cfg_out_valid = out_valid_q && !rst;
+  assign cfg_out_valid = out_valid_q && port_enable;
   assign cfg_out_data = out_data_q;
   assign cfg_out_last = out_last_q;
 

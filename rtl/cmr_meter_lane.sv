@@ -243,9 +243,6 @@ module cmr_meter_lane (
   logic [13:0] m4_length;
   logic [1:0]  m4_color;
   logic [47:0] m4_time;
-  logic [31:0] m4_elapsed;
-  logic [23:0] m4_cir;
-  logic [23:0] m4_pir;
   logic [19:0] m4_cbs;
   logic [19:0] m4_pbs;
   logic        m4_aware;
@@ -267,6 +264,7 @@ module cmr_meter_lane (
   logic [2:0] ahead_elapsed;
   logic [47:0] since_last;
   logic [31:0] stored_elapsed;
+  logic [31:0] elapsed;
 
   assign ahead_match[0] = m4_valid & (m4_index == m3_index);
   assign ahead_match[1] = m5_valid & (m5_index == m3_index);
@@ -298,6 +296,7 @@ module cmr_meter_lane (
   // Clamp the stored difference to 32 bits
   assign since_last = m3_time - m3_last;
   assign stored_elapsed = (|since_last[47:32]) ? 32'hFFFF_FFFF : since_last[31:0];
+  assign elapsed = (|ahead_match) ? {29'd0, ahead_elapsed} : stored_elapsed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -312,9 +311,6 @@ module cmr_meter_lane (
     m4_length <= m3_length;
     m4_color <= m3_color;
     m4_time <= m3_time;
-    m4_elapsed <= (|ahead_match) ? {29'd0, ahead_elapsed} : stored_elapsed;
-    m4_cir <= m3_cir;
-    m4_pir <= m3_pir;
     m4_cbs <= m3_cbs;
     m4_pbs <= m3_pbs;
     m4_aware <= m3_aware;
@@ -323,7 +319,8 @@ module cmr_meter_lane (
     m4_base <= ahead_match[4] ? {m8_tc, m8_tp} : m3_base;
   end
 
-  // M5 products in carry-save form
+  // M5 products in carry-save form. Each multiplier registers its own
+  // rate digits and elapsed copies at e4.
   logic [13:0] m5_length;
   logic [1:0]  m5_color;
   logic [19:0] m5_cbs;
@@ -336,19 +333,29 @@ module cmr_meter_lane (
   logic [55:0] m5_tc_carry;
   logic [55:0] m5_tp_sum;
   logic [55:0] m5_tp_carry;
+  logic [19:0] m5_minus_taken;
+  logic [20:0] m5_cbs_taken;
+  logic [20:0] m5_pbs_taken;
+  logic [14:0] m5_length_taken;
+
+  // Add the previous packet's length to the burst and length operands one
+  // stage early, so M6 has one carry-save level before each adder
+  logic [13:0] ahead_length;
+
+  assign ahead_length = m4_after_first ? m5_length : 14'd0;
 
   cmr_meter_multiplier u_committed (
     .clk           (clk),
-    .rate          (m4_cir),
-    .elapsed       (m4_elapsed),
+    .rate          (m3_cir),
+    .elapsed       (elapsed),
     .product_sum   (m5_tc_sum),
     .product_carry (m5_tc_carry)
   );
 
   cmr_meter_multiplier u_peak (
     .clk           (clk),
-    .rate          (m4_pir),
-    .elapsed       (m4_elapsed),
+    .rate          (m3_pir),
+    .elapsed       (elapsed),
     .product_sum   (m5_tp_sum),
     .product_carry (m5_tp_carry)
   );
@@ -371,6 +378,10 @@ module cmr_meter_lane (
     m5_aware <= m4_aware;
     m5_after_first <= m4_after_first;
     m5_after_second <= m4_after_second;
+    m5_minus_taken <= 20'd0 - {6'd0, ahead_length};
+    m5_cbs_taken <= {1'b0, m4_cbs} + {7'd0, ahead_length};
+    m5_pbs_taken <= {1'b0, m4_pbs} + {7'd0, ahead_length};
+    m5_length_taken <= {1'b0, m4_length} + {1'b0, ahead_length};
     if (m8_valid && m8_index == m4_index) begin
       m5_base <= {m8_tc, m8_tp};
     end else begin
@@ -385,6 +396,9 @@ module cmr_meter_lane (
   // X, the bucket is X + K clamped to the burst, and it is short of the length
   // when X + K < B. M6 prepares burst - K and B - K, so M7 needs one adder and
   // two compares in parallel. Every value is 34 bits, two's complement.
+  //
+  // M7 selects its base by one-hot codes registered here, one set for each
+  // bucket, to keep the select off the flags' fan-out.
   logic [13:0] m6_length;
   logic [1:0]  m6_color;
   logic [19:0] m6_cbs;
@@ -392,11 +406,12 @@ module cmr_meter_lane (
   logic        m6_aware;
   logic [63:0] m6_base;
   logic        m6_after_first;
-  logic        m6_after_second;
 
-  logic [13:0] previous_length;
+  logic [2:0]  m6_tc_select;
+  logic [2:0]  m6_tp_select;
+  logic [2:0]  select_next;
 
-  assign previous_length = m5_after_first ? m6_length : 14'd0;
+  assign select_next = {m5_after_first, m5_after_second, ~m5_after_first & ~m5_after_second};
 
   logic        tc_saturated;
   logic [31:0] tc_refill_keep;
@@ -411,8 +426,10 @@ module cmr_meter_lane (
     .product_sum     (m5_tc_sum),
     .product_carry   (m5_tc_carry),
     .burst           (m5_cbs),
+    .burst_taken     (m5_cbs_taken),
     .length          (m5_length),
-    .previous_length (previous_length),
+    .length_taken    (m5_length_taken),
+    .minus_taken     (m5_minus_taken),
     .saturated       (tc_saturated),
     .refill_keep     (tc_refill_keep),
     .refill_take     (tc_refill_take),
@@ -436,8 +453,10 @@ module cmr_meter_lane (
     .product_sum     (m5_tp_sum),
     .product_carry   (m5_tp_carry),
     .burst           (m5_pbs),
+    .burst_taken     (m5_pbs_taken),
     .length          (m5_length),
-    .previous_length (previous_length),
+    .length_taken    (m5_length_taken),
+    .minus_taken     (m5_minus_taken),
     .saturated       (tp_saturated),
     .refill_keep     (tp_refill_keep),
     .refill_take     (tp_refill_take),
@@ -482,7 +501,8 @@ module cmr_meter_lane (
     m6_pbs <= m5_pbs;
     m6_aware <= m5_aware;
     m6_after_first <= m5_after_first;
-    m6_after_second <= m5_after_second;
+    m6_tc_select <= select_next;
+    m6_tp_select <= select_next;
     if (m8_valid && m8_index == m5_index) begin
       m6_base <= {m8_tc, m8_tp};
     end else begin
@@ -528,18 +548,24 @@ module cmr_meter_lane (
   logic [31:0] tc_base;
   logic [31:0] tp_base;
 
-  always_comb begin
-    if (m6_after_first) begin
-      tc_base = (m8_color == GREEN) ? m7_tc_take : m7_tc_keep;
-      tp_base = m8_color[1] ? m7_tp_keep : m7_tp_take;
-    end else if (m6_after_second) begin
-      tc_base = m8_tc;
-      tp_base = m8_tp;
-    end else begin
-      tc_base = m6_base[63:32];
-      tp_base = m6_base[31:0];
-    end
+  logic [1:0]  m8_green;
+  logic [1:0]  m8_red;
+  logic [31:0] tc_candidate;
+  logic [31:0] tp_candidate;
+  logic [31:0] tc_other;
+  logic [31:0] tp_other;
+
+  // Pick the previous packet's candidate by its color, each half of the word
+  // from its own copy of the decoded color
+  for (genvar half = 0; half < 2; half++) begin : candidate
+    assign tc_candidate[16 * half +: 16] = m8_green[half] ? m7_tc_take[16 * half +: 16] : m7_tc_keep[16 * half +: 16];
+    assign tp_candidate[16 * half +: 16] = m8_red[half] ? m7_tp_keep[16 * half +: 16] : m7_tp_take[16 * half +: 16];
   end
+
+  assign tc_other = ({32{m6_tc_select[1]}} & m8_tc) | ({32{m6_tc_select[0]}} & m6_base[63:32]);
+  assign tp_other = ({32{m6_tp_select[1]}} & m8_tp) | ({32{m6_tp_select[0]}} & m6_base[31:0]);
+  assign tc_base = m6_tc_select[2] ? tc_candidate : tc_other;
+  assign tp_base = m6_tp_select[2] ? tp_candidate : tp_other;
 
   logic [31:0] tc_keep;
   logic [31:0] tc_take;
@@ -625,9 +651,10 @@ module cmr_meter_lane (
 
   // M8 decision
   //
-  // m8_color still holds the previous packet's color here. Use it only when
-  // that packet was for the same meter, so an unknown color after power-up
-  // cannot reach the state memory. Otherwise both variants are equal.
+  // m8_color still holds the previous packet's color here, and m8_green and
+  // m8_red hold copies of it, decoded, for M7 and M8 to read. Use the color
+  // only when that packet was for the same meter, so an unknown color after
+  // power-up cannot reach the state memory. Otherwise both variants are equal.
   logic        tc_taken;
   logic        tp_kept;
   logic [31:0] tc_refilled;
@@ -640,8 +667,8 @@ module cmr_meter_lane (
   logic [31:0] tc_next;
   logic [31:0] tp_next;
 
-  assign tc_taken = m7_after_first & (m8_color == GREEN);
-  assign tp_kept = ~m7_after_first | m8_color[1];
+  assign tc_taken = m7_after_first & m8_green[0];
+  assign tp_kept = ~m7_after_first | m8_red[0];
   assign tc_refilled = tc_taken ? m7_tc_take : m7_tc_keep;
   assign tc_below = tc_taken ? m7_tc_take_below : m7_tc_keep_below;
   assign tp_refilled = tp_kept ? m7_tp_keep : m7_tp_take;
@@ -683,6 +710,8 @@ module cmr_meter_lane (
 
   always_ff @(posedge clk) begin
     m8_color <= color;
+    m8_green <= {2{color == GREEN}};
+    m8_red <= {2{color[1]}};
     m8_index <= m7_index;
     m8_time <= m7_time[2:0];
     m8_tc <= tc_next;

@@ -5,7 +5,8 @@ module cmr_reset_sync (
   input  logic rst_n,
   input  logic scan_mode,
   output logic rst_n_early,
-  output logic rst_n_sync
+  output logic rst_n_sync,
+  output logic rst_n_port
 );
 
   logic stage1;
@@ -45,6 +46,16 @@ module cmr_reset_sync (
     .B1(stage2),
     .B2(scan_mode_n),
     .Y (rst_n_sync)
+  );
+
+  // Give the ports their own copy of the level, so that the gates at the pins
+  // do not wait at the end of the core's reset tree
+  AO22x1_ASAP7_75t_R u_port_bypass (
+    .A1(rst_n),
+    .A2(scan_mode),
+    .B1(stage2),
+    .B2(scan_mode_n),
+    .Y (rst_n_port)
   );
 
 endmodule

@@ -54,6 +54,7 @@ module hogfish_cmr #(
   // Resets
   logic rst_n_early;
   logic rst_n_sync;
+  logic rst_n_port;
   logic rst;
   logic rst_early;
   logic tb_clock;
@@ -67,7 +68,8 @@ module hogfish_cmr #(
     .rst_n      (rst_n),
     .scan_mode  (scan_mode),
     .rst_n_early(rst_n_early),
-    .rst_n_sync (rst_n_sync)
+    .rst_n_sync (rst_n_sync),
+    .rst_n_port (rst_n_port)
   );
 
   assign rst = !rst_n_sync;
@@ -86,7 +88,8 @@ module hogfish_cmr #(
     .rst_n      (tb_rst_n),
     .scan_mode  (scan_mode),
     .rst_n_early(),
-    .rst_n_sync (tb_rst_n_sync)
+    .rst_n_sync (tb_rst_n_sync),
+    .rst_n_port ()
   );
 
   cmr_reset_sync u_tap_reset (
@@ -94,7 +97,8 @@ module hogfish_cmr #(
     .rst_n      (tap_trst_n),
     .scan_mode  (scan_mode),
     .rst_n_early(),
-    .rst_n_sync (tap_rst_n_sync)
+    .rst_n_sync (tap_rst_n_sync),
+    .rst_n_port ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -383,6 +387,7 @@ module hogfish_cmr #(
     .clk             (clk),
     .rst             (rst),
     .rst_early       (rst_early),
+    .port_enable     (rst_n_port),
     .test_active     (mbist_active),
     .cfg_in_valid    (cfg_in_valid),
     .cfg_in_data     (cfg_in_data),
@@ -419,6 +424,7 @@ module hogfish_cmr #(
   cmr_config_response u_config_response (
     .clk            (clk),
     .rst            (rst),
+    .port_enable    (rst_n_port),
     .record_valid   (record_valid),
     .record_ready   (record_ready),
     .record_header  (record_header),
@@ -467,7 +473,7 @@ module hogfish_cmr #(
     color_tag_q <= color_stage_tag[8];
   end
 
-  assign color_valid = color_valid_q && rst_n_sync;
+  assign color_valid = color_valid_q && rst_n_port;
   assign color_value = color_value_q;
   assign color_tag = color_tag_q;
 
