@@ -37,6 +37,11 @@ foreach line [split [read $list_file] \n] {
   lappend files $line
 }
 close $list_file
+# Build the meter lane apart, at its own ports. Flattened into the whole, its
+# M7 carry networks came out as ripple chains and the clock went out of reach
+# (FLOW-042); built apart, the lane meets 709 ps.
+set_keep_hierarchy -ports cmr_meter_lane
+
 read_rtl -top hogfish_cmr -parameter LANES=$lanes {*}$files
 link_design hogfish_cmr
 
@@ -47,6 +52,9 @@ set_dont_touch [get_cells *u_clock_gate.u_icg*]
 # gate of its own and is not merged into the logic behind it
 set_dont_touch [get_cells {u_core_reset u_time_base_reset u_tap_reset}]
 
+# Keep the test clock mux as its two kit cells
+set_dont_touch [get_cells u_time_base_clock]
+
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # Cut clk to tb_clk. Synthesis carries clk through the time base clock mux
@@ -56,8 +64,10 @@ set_false_path -from [get_clocks clk] -to [get_clocks tb_clk]
 
 # Price the leakiest threshold higher, to keep SLVT under a quarter of the
 # cells. Give the clock tree no depth, so that port budgets count from the
-# registers' clock edge, as the constraints mean them.
-set_layout_estimate -figures {leak_price 0.08 latency 0}
+# registers' clock edge, as the constraints mean them. Aim at 85% of the
+# period, because placement, the clock tree and routing take back about 60 ps
+# that an estimate met to the picosecond does not leave.
+set_layout_estimate -figures {leak_price 0.08 latency 0 aim 0.85}
 
 # Synthesize
 synthesize -effort medium
