@@ -62,5 +62,15 @@ model:
 
 test: lock bench
 
+# Continuous integration: unit tests, sign-off's source checks, the flow at
+# full size as far as it goes, the early check and the floorplan check
+ci:
+	$(PYTHON) -m pytest -q model tests
+	$(SIGNOFF) validate $(CONFIG)
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff_ci
+	$(MAKE) place
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/2_place.def
+	$(PYTHON) flow/check_floorplan.py $(FLOW_DIR)/2_place.def
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) build/signoff_lock

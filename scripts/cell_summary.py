@@ -46,17 +46,41 @@ def kind_of(cell):
     return "combinational"
 
 
+def flat_counts(text, top):
+    # Count each module's instances, then expand the modules that the netlist
+    # itself defines from the top down
+    modules = {}
+    for match in re.finditer(r"^module\s+\\?(\S+?)\s*[(;#]", text, re.MULTILINE):
+        start = text.find(")", match.end())
+        end = text.find("endmodule", start)
+        body = text[start:end]
+        modules[match[1]] = collections.Counter(name.lstrip("\\") for name in CELL.findall(body))
+    if top not in modules:
+        sys.exit(f"cell_summary: no module {top} in the netlist")
+
+    flat = collections.Counter()
+
+    def expand(name, copies):
+        for cell, count in modules[name].items():
+            if cell in modules:
+                expand(cell, copies * count)
+            elif cell in MACROS or KIT_CELL.match(cell):
+                flat[cell] += copies * count
+
+    expand(top, 1)
+    return dict(flat)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("--out", help="also write the summary here")
+    parser.add_argument("--top", default="hogfish_cmr")
     args = parser.parse_args()
 
     print(f"cell_summary: reading {args.netlist}", flush=True)
     text = Path(args.netlist).read_text()
-    body = text[text.find(")", text.find("module")):]
-    counts = collections.Counter(name.lstrip("\\") for name in CELL.findall(body))
-    counts = {cell: count for cell, count in counts.items() if cell in MACROS or KIT_CELL.match(cell)}
+    counts = flat_counts(text, args.top)
 
     folder = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
     print(f"cell_summary: reading cell areas from {folder}", flush=True)
