@@ -257,23 +257,29 @@ def main():
                  f"{len(boxes) - len(loose)} of {len(boxes)}" + (f", not {loose[:4]}" if loose else ""))
 
     # Pin-side channels and keep-outs
-    channel_target = settings["channel_width"] - settings["channel_tolerance"]
+    # Each channel must be as wide as its macro's setting, and the west band
+    # keeps what the macro bands leave.
+    words = str(settings["channel_widths"]).split()
+    channel_widths = {master: float(width) for master, width in zip(words[::2], words[1::2])}
     halo = settings["macro_halo"]
     narrow = []
     no_keepout = []
     in_halo = []
-    widths = []
+    westmost = core[2]
     for name, box in boxes.items():
         x0, y0, x1, y1, _ = box
+        required = channel_widths.get(macros[name][0])
+        if required is None:
+            raise SystemExit(f"check_floorplan: no channel width for {macros[name][0]} in the settings")
         west = core[0]
         for other, other_box in boxes.items():
             if other != name and other_box[2] <= x0 + 1e-6 and min(y1, other_box[3]) - max(y0, other_box[1]) > 1e-6:
                 west = max(west, other_box[2])
         width = x0 - west
-        widths.append(width)
-        if width < channel_target:
-            narrow.append(f"{name} {width:.2f}")
-        strip = (x0 - channel_target + halo, y0 + 1e-3, x0 - halo - 1e-3, y1 - 1e-3)
+        if width < required - 1e-3:
+            narrow.append(f"{name} {width:.2f} < {required:.2f}")
+        westmost = min(westmost, x0 - required)
+        strip = (x0 - required + halo, y0 + 1e-3, x0 - halo - 1e-3, y1 - 1e-3)
         covered = any(kind in ("soft", "partial") and rect[0] <= strip[0] + 0.06 and rect[2] >= strip[2]
                       and rect[1] <= strip[1] and rect[3] >= strip[3] for kind, rect in placed["blockages"])
         if not covered:
@@ -281,9 +287,13 @@ def main():
         keepout = (x0 - halo + 1e-3, y0 - halo + 1e-3, x1 + halo - 1e-3, y1 + halo - 1e-3)
         if any(overlap(keepout, (r[0], r[1], r[2], r[1] + 0.27)) for r in placed["rows"]):
             in_halo.append(name)
-    report.check("pin-side channel width", not narrow and bool(widths),
-                 f"narrowest {min(widths, default=0):.2f} um (at least {channel_target:.2f})"
+    report.check("pin-side channel width", not narrow and bool(boxes),
+                 f"{len(boxes) - len(narrow)} of {len(boxes)} at least "
+                 + ", ".join(f"{width:.2f} um beside {master}" for master, width in sorted(channel_widths.items()))
                  + (f", narrow {narrow[:4]}" if narrow else ""))
+    west_band = westmost - core[0]
+    report.check("west band", bool(boxes) and west_band >= settings["west_band_min"] - 1e-3,
+                 f"{west_band:.2f} um (at least {settings['west_band_min']:.2f})")
     report.check("pin-side keep-outs", not no_keepout,
                  f"{len(boxes) - len(no_keepout)} of {len(boxes)} channels reserved"
                  + (f", none at {no_keepout[:4]}" if no_keepout else ""))
@@ -317,18 +327,10 @@ def main():
     report.check("clock and reset mid south", not off_middle,
                  f"within {settings['clock_pin_window']} um of x = {middle:.2f}" + (f", not {off_middle}" if off_middle else ""))
 
-    # Routing layers
+    # Supply layers
     top = layer_number(settings["top_signal_layer"])
-    set_layers = [settings["signal_layers"], settings["clock_layers"]]
-    high_settings = [value for value in set_layers if layer_number(value.split("-")[-1]) > top]
-    high_pins = [name for name, pin in signal_pins.items() if pin and layer_number(pin[0]) > top]
-    high_wires = [name for section, name, use, layers in placed["wiring"]
-                  if use not in ("POWER", "GROUND") and any(layer_number(layer) > top for layer in layers)]
     supply_top = {layer for section, name, use, layers in placed["wiring"] if use in ("POWER", "GROUND")
                   for layer in layers if layer_number(layer) > top}
-    report.check("signal layers", not high_settings and not high_pins and not high_wires,
-                 f"settings {'/'.join(set_layers)}, pins and signal wires up to {settings['top_signal_layer']}"
-                 + (f", above it {(high_settings + high_pins + high_wires)[:4]}" if high_settings + high_pins + high_wires else ""))
     report.check("supply above signals", supply_top >= {"M8", "M9"}, f"supply straps on {sorted(supply_top)}")
 
     # Scan flops

@@ -133,7 +133,10 @@ proc macro_height {inst} { return [expr {[[$inst getMaster] getHeight] / double(
 # Place the meter band
 # Each meter lane's macros run west to east in the set order with a pin-side
 # channel west of each, and the band ends at the core's east edge.
-set channel [expr {round($channel_width / $site_width) * $site_width}]
+proc channel_of {inst} {
+  set width [dict get $::channel_widths [[$inst getMaster] getName]]
+  return [expr {ceil($width / $::site_width - 1e-6) * $::site_width}]
+}
 set meter_west $core_x1
 foreach lane [dict keys $meter_macros] {
   set x_right $core_x1
@@ -149,19 +152,22 @@ foreach lane [dict keys $meter_macros] {
       set y $core_y0
     }
     place_fixed $inst $x $y
-    set x_right [expr {$x - $channel}]
+    set x_right [expr {$x - [channel_of $inst]}]
   }
   set meter_west [expr {min($meter_west, $x_right)}]
 }
 
 # Place the counter slices
-# A slice is a pin-side channel and one macro column. Lane 0 is the westmost
-# slice, and the counter band ends where the meter band begins.
-set slice_pitch [expr {round(([macro_width [dict get $counter_macros [lindex $lanes 0] 0]] + $channel_width) / $site_width) * $site_width}]
+# A slice is a pin-side channel and one macro column, a whole number of sites
+# wide. Lane 0 is the westmost slice, and the counter band ends where the
+# meter band begins.
+set first_bank [dict get $counter_macros [lindex $lanes 0] 0]
+set counter_channel [channel_of $first_bank]
+set slice_pitch [expr {ceil(([macro_width $first_bank] + $counter_channel) / $site_width - 1e-6) * $site_width}]
 set counter_west [expr {$core_x0 + [snap [expr {$meter_west - $lane_count * $slice_pitch - $core_x0}] $site_width]}]
 set west_band [expr {$counter_west - $core_x0}]
 foreach lane $lanes {
-  set x [expr {$counter_west + $lane * $slice_pitch + $channel}]
+  set x [expr {$counter_west + $lane * $slice_pitch + $counter_channel}]
   foreach bank {0 1} {
     set inst [dict get $counter_macros $lane $bank]
     if {$bank == 0} {
@@ -173,7 +179,8 @@ foreach lane $lanes {
   }
 }
 puts [format "floorplan: west band %.2f um, counter band %.2f um (slice %.2f um, channel %.2f um), meter band %.2f um" \
-  $west_band [expr {$lane_count * $slice_pitch}] $slice_pitch $channel [expr {$core_x1 - $meter_west - $channel}]]
+  $west_band [expr {$lane_count * $slice_pitch}] $slice_pitch [expr {$slice_pitch - [macro_width $first_bank]}] \
+  [expr {$core_x1 - $meter_west}]]
 if {$west_band < $west_band_min} {
   error [format "floorplan: west band of %.2f um is under %.2f um" $west_band $west_band_min]
 }
@@ -205,7 +212,7 @@ set keepouts 0
 foreach inst $macros {
   set box [$inst getBBox]
   set x1 [expr {[$box xMin] / double($dbu) - $macro_halo}]
-  set x0 [expr {$x1 - $channel + 2.0 * $macro_halo}]
+  set x0 [expr {$x1 - [channel_of $inst] + 2.0 * $macro_halo}]
   set y0 [expr {[$box yMin] / double($dbu)}]
   set y1 [expr {[$box yMax] / double($dbu)}]
   create_blockage -region [list $x0 $y0 $x1 $y1] -soft

@@ -33,7 +33,8 @@ set east_high [expr {[$core yMax] / double($dbu)}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || ![regexp $meter_macro_pattern [$inst getName]]} continue
   set box [$inst getBBox]
-  set meter_west [expr {min($meter_west, [$box xMin] / double($dbu) - $channel_width)}]
+  set channel [dict get $channel_widths [[$inst getMaster] getName]]
+  set meter_west [expr {min($meter_west, [$box xMin] / double($dbu) - $channel)}]
   if {[$box yMin] == [$core yMin]} {
     set east_low [expr {max($east_low, [$box yMax] / double($dbu) + $macro_halo)}]
   } else {

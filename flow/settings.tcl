@@ -1,5 +1,21 @@
 # Layout settings
 
+# Pin-side channels
+# Each macro input that is not tied needs about two hold delay cells at the
+# macro: 80 inputs of a 1R1W macro give 160 cells, 73 of a single-port one 146.
+# Sized as BUFx2 (0.27 um, 5 sites; HB1xp67 is 0.216 um), that is 1.3 cells a
+# row over the 124 rows beside a 1R1W macro and 1.8 over the 80 rows beside a
+# single-port one. At about 60% fill the hold strip is 11 and 16 sites wide.
+# Every channel row ends in an end-cap tap at both sides (2 x 0.108 um) and
+# keeps the macro halo at both sides (2 x 0.54 um). The halo at the pins is the
+# access strip, 15 M3 and 11 M5 tracks wide, where wires from the lane logic,
+# which cross the macro on M5 to M7, come down onto the M4 pins.
+#   1R1W:        1.08 + 0.216 + 0.594 = 1.89 um (35 sites)
+#   single port: 1.08 + 0.216 + 0.864 = 2.16 um (40 sites)
+# A counter slice is then 8.36 + 1.89 um, 10.26 um on the site grid, and the
+# meter band 2 x (16.72 + 2.16) + 2 x (8.36 + 1.89) = 58.26 um. With ten lanes
+# in a core of about 200 um the west band keeps about 39 um.
+
 # Outline
 set core_utilization 0.63
 set utilization_tolerance 0.01
@@ -12,9 +28,8 @@ set site_name asap7sc7p5t
 
 # Macro bands
 # The west band takes the width that the counter and meter bands leave.
-set west_band_min 10.0
-set channel_width 4.6
-set channel_tolerance 0.1
+set west_band_min 20.0
+set channel_widths {fakeregfile_128x64 1.89 fakeram7_128x64 2.16}
 # The two macros of a counter lane are told apart by name order, bank 0 first.
 set counter_macro_pattern {g_lane\\?\[(\d+)\\?\][./]u_counter_lane[./]}
 set meter_macro_pattern {g_meter\\?\[(\d+)\\?\][./]u_meter_lane[./]u_(\w+)[./]}
@@ -60,5 +75,16 @@ set scan_exclude_patterns {u_tap[./] u_\w*reset\w*[./]}
 # Placement
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set place_density 0.72
+set mask_tie_master TIEHIx1_ASAP7_75t_R
+set mask_pin_pattern {wmask_in*}
+set setup_margin 0
+set slvt_pattern {*_ASAP7_75t_SL}
+set slvt_limit_percent 25.0
+
+# Reports
 set meter_decision_pattern {u_meter_lane[./]m8_}
 set meter_state_pattern {u_meter_lane[./]u_state[./]}
+set unit_slack_window 30
+set unit_path_limit 50000
+set unit_paths_each 3
+set buffer_pattern {^(BUF|INV|HB)}
