@@ -316,3 +316,143 @@ Memory wrappers
    ``test_fail``. Read data is valid in the cycle after the read and holds
    until the next read. The 1R1W wrapper asserts that no edge both reads and
    writes one row.
+
+Size and lane count
+-------------------
+
+``LANES`` was set from the first synthesis at full size, to come nearest the
+planned 82,000 placed cells within its range of 4 to 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Synthesized cells
+     - Source
+   * - 4
+     - 39,559
+     - first synthesis, r01
+   * - 8
+     - 48,614
+     - first synthesis, r01
+   * - 10
+     - 52,829
+     - first synthesis, r01
+   * - 10
+     - 51,472
+     - synthesis with the meter lane built apart, r02
+
+A lane costs about 2,200 synthesized cells. Placement adds 6 to 7% in
+buffers and repair (49,448 placed for 46,052 synthesized in r01, 54,478 for
+51,472 in r02). Still to come are the hold delay cells, about two for each live
+input of a memory (2 x 2,212 at LANES = 10), and the clock tree, about 1,500
+cells. That gives about 60,000 placed cells at LANES = 10 and 57,000 at
+LANES = 8, so every lane count in the range misses 82,000 at its low side,
+and ``LANES`` = 10, the top of the range, comes nearest. Nothing was added to
+reach a size. At LANES = 10 the block has ``2 * LANES + 8`` = 28 memories.
+
+Floorplan
+---------
+
+The die is a 1.6:1 rectangle, long from west to east, sized for 63%
+utilization of standard cells and memories over the core. For the r02 netlist
+(7,109 um2 of cells, 7,981 um2 of memories) that gives a core of 199.58 x
+123.12 um inside a 203.90 x 127.44 um die, with a 2.16 um margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Width
+     - Contents
+   * - West
+     - 38.66 um, no memories
+     - packet and request pins and their registers, resolver, request parser,
+       crossbar drivers
+   * - Counter
+     - 10 slices of 10.26 um
+     - each an 8.36 um memory and a 1.90 um pin-side channel, the lane's two
+       memories flush with the north and south core edges, pins facing west;
+       lane logic and the crossbar in the central band
+   * - Meter
+     - 58.32 um
+     - lane 0's four memories along the north edge and lane 1's along the
+       south edge, each with a channel at its pin side (1.89 um beside a 1R1W
+       memory, 2.16 um beside a single-port one); multipliers and decision in
+       the middle; color and response registers at the east pins
+
+The channel holds the hold delay cells: two for each live input (80 inputs of
+a 1R1W memory over its 124 rows, 73 of a single-port one over 80 rows), at
+about 60% fill, an end-cap tap at each end of a row and a 0.54 um halo on
+each side. The channels are soft blockages, so the placer leaves them to the
+hold repair after the clock tree.
+
+Pins stand on M4 (west and east edges) and M5 (north and south), at least
+0.48 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+   * - West
+     - ``pkt_*``, ``cfg_in_*``, ``cfg_in_ready``
+     - 194
+   * - East
+     - ``cfg_out_*``, ``cfg_out_ready``, ``color_*``
+     - 82
+   * - North
+     - ``tb_clk``, ``tb_rst_n``, above the meter band
+     - 2
+   * - South
+     - ``clk`` and ``rst_n`` in the middle, ``tck``, ``tap_*``, ``scan_*``
+     - 41
+
+Timing budgets
+--------------
+
+The period is 709 ps at SS, less 21 ps of setup uncertainty, with 5% derates
+on cells and wires and 10% on the memories, whose Liberty is typical only, so
+figures that rest on the memories are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Spent on
+   * - ``pkt_*`` into S0
+     - 709 - 461 - 21 = 227 ps
+     - input buffer, a short wire and setup; S0 stands at the west pins
+   * - ``cfg_out_ready`` into the response registers
+     - 709 - 284 - 21 = 404 ps
+     - a buffer tree to 66 register enables and their muxes
+   * - response and ready registers to their pins
+     - 709 - 284 - 21 = 404 ps
+     - clock-to-output, the reset gate and the wire
+   * - color registers to ``color_*``
+     - 709 - 320 - 21 = 368 ps
+     - clock-to-output, the reset gate and the wire
+   * - counter lane A stage
+     - 688 ps less 55 ps of memory setup
+     - a three-operand 36-bit sum onto the write pins
+   * - counter lane R stage
+     - 688 ps
+     - the memory's 240 ps clock-to-data into the A register
+   * - meter M7 and M8
+     - 688 ps each
+     - M7: one select, parallel add and compares, one mux; M8: select,
+       decide, subtract onto the write pins
+
+Power grid
+----------
+
+Standard cells use M1 and M2 rails, with straps on M5, M6 and M7. M8 and M9
+carry power only, each about 90% covered by alternating VDD and VSS straps.
+Signals use M1 to M7. The grid is fed from a bump array at 50 um pitch with
+VDD and VSS in a checkerboard, each bump modeled as feed points on the M9
+straps under a 16 um pad, the array centered on the die. Static drop is linear
+in current, so the limit of 3% at 1.25 times the virus power is 2.4% at the
+virus power, or 16.8 mV at 0.7 V. It is split as 9 mV in M9 and M8, 3.5 mV in
+M7 to M5 and 4 mV in M4 to M1 and the memory stripes.

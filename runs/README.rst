@@ -1,0 +1,45 @@
+Runs
+====
+
+Each row is one run of the flow at full size that decided something. The
+slow corner (SS) is timed with the functional constraints, their 5% derates,
+10% on the memories and 21 ps of setup uncertainty, with ideal clocks until a
+clock tree exists. Hold, DRC and sign-off figures stand only where the run
+reached that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - LANES
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Die (um2)
+     - Placed cells
+   * - `r01 <r01_place_lanes8.rst>`_
+     - 38179ee (RTL 29c9d04, written clock mux)
+     - 8
+     - detailed placement
+     - -149.2
+     - -16,787
+     - not run
+     - 0 (trial global route)
+     - not run
+     - 22,582
+     - 49,448
+   * - `r02 <r02_place_lanes10.rst>`_
+     - 91403c7
+     - 10
+     - detailed placement
+     - +18.8
+     - 0
+     - not run
+     - 0 after the router's extra passes (1,856 tracks at first)
+     - not run
+     - 25,985
+     - 54,478
