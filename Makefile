@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 THREADS ?= 8
-LANES ?= 8
+LANES ?= 10
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/hogfish_cmr.toml
@@ -12,11 +12,13 @@ FLOW_DIR := build/flow
 NETLIST := $(SYNTH_DIR)/hogfish_cmr.v
 FLOW_SDC := constraints/func.sdc
 RTL := $(shell grep -v '^//' rtl/files.f)
-FLOW_SCRIPTS = $(wildcard flow/*.tcl) $(FLOW_SDC)
+LATE_SCRIPTS := flow/scan.tcl flow/corners.tcl flow/cts.tcl flow/route.tcl flow/finish.tcl flow/timing.tcl
+FLOW_SCRIPTS = $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl)) $(FLOW_SDC)
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place bumps early check-floorplan bench model test lock clean
+.PHONY: all synth floorplan place scan cts route finish timing check-scan bumps early check-floorplan bench model \
+  test lock clean
 
 all: place
 
@@ -42,6 +44,41 @@ place: $(FLOW_DIR)/2_place.def
 
 $(FLOW_DIR)/2_place.def: $(FLOW_DIR)/1_floorplan.def $(FLOW_SCRIPTS)
 	$(call run_stage,place,2_place,$(FLOW_DIR)/1_floorplan.odb)
+
+# Scan stitching by location
+scan: $(FLOW_DIR)/3_scan.def
+
+$(FLOW_DIR)/3_scan.def: $(FLOW_DIR)/2_place.def flow/scan.tcl flow/settings.tcl $(FLOW_SDC)
+	$(call run_stage,scan,3_scan,$(FLOW_DIR)/2_place.odb)
+
+# Clock tree, setup and hold repair at both corners
+cts: $(FLOW_DIR)/4_cts.def
+
+$(FLOW_DIR)/4_cts.def: $(FLOW_DIR)/3_scan.def flow/cts.tcl flow/corners.tcl flow/settings.tcl $(FLOW_SDC)
+	$(call run_stage,cts,4_cts,$(FLOW_DIR)/3_scan.odb)
+
+# Global and detailed routing
+route: $(FLOW_DIR)/5_route.def
+
+$(FLOW_DIR)/5_route.def: $(FLOW_DIR)/4_cts.def flow/route.tcl flow/corners.tcl flow/settings.tcl $(FLOW_SDC)
+	$(call run_stage,route,5_route,$(FLOW_DIR)/4_cts.odb)
+
+# Fillers, extraction, netlist, GDS and picture
+finish: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/5_route.def flow/finish.tcl flow/merge_gds.py flow/corners.tcl flow/settings.tcl
+	$(call run_stage,finish,final,$(FLOW_DIR)/5_route.odb)
+	$(run_gds_merge)
+
+# Routed timing with extracted parasitics, in each mode at both corners
+timing: $(FLOW_DIR)/final.gds flow/timing.tcl
+	$(call run_timing,func,constraints/func.sdc)
+	$(call run_timing,shift,constraints/shift.sdc)
+
+# Scan shift through every chain of the routed netlist
+check-scan: $(FLOW_DIR)/final.gds
+	$(PYTHON) flow/check_scan.py --netlist $(FLOW_DIR)/final.v --chains $(FLOW_DIR)/scan_chains.txt \
+	  --work $(FLOW_DIR)/scan_check
 
 # Checks
 early: $(FLOW_DIR)/2_place.def

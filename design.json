@@ -25,18 +25,84 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.709, "target_ns": 0.709},
-    {"port": "tb_clk", "period_ns": 4.0, "target_ns": 4.0},
-    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 0.709,
+      "target_ns": 0.709
+    },
+    {
+      "port": "tb_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [],
-  "bench": null,
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "tb_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tap_trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "hogfish_cmr_tb",
+    "files": [
+      "tb/cmr_tb_pkg.sv",
+      "tb/hogfish_cmr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/vectors"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=virus",
+      "+test=reset_core",
+      "+test=reset_time",
+      "+test=reset_tap",
+      "+test=reset_all",
+      "+test=mbist",
+      "+test=remap",
+      "+test=busy",
+      "+test=meter_same",
+      "+test=config",
+      "+test=vectors"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/hogfish_model.py",
-  "macros": ["fakeregfile_128x64", "fakeram7_128x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_packets_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_packets_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

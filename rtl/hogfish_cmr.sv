@@ -1,7 +1,7 @@
 // hogfish-CMR top
 
 module hogfish_cmr #(
-  parameter int LANES = 8
+  parameter int LANES = 10
 ) (
   input  logic        clk,
   input  logic        rst_n,

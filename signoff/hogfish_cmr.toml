@@ -81,3 +81,9 @@ mode = "func"
 [[rebuilt]]
 committed = "signoff/hogfish_cmr.power.toml"
 built = "build/flow/power_sources.toml"
+
+# Meter lane alone, with the timestamp driven directly
+[[extra_bench]]
+top = "cmr_meter_lane_tb"
+files = ["tb/cmr_tb_pkg.sv", "tb/cmr_meter_lane_tb.sv"]
+plusargs = ["+test=refill", "+test=random"]
