@@ -25,3 +25,18 @@ define run_stage
 	  REPORTS=$(FLOW_DIR)/reports THREADS=$(THREADS) \
 	  $(ROUTER) -threads $(THREADS) -no_splash -exit -log $(FLOW_DIR)/$(2).log flow/$(1).tcl
 endef
+
+# GDS merge
+# KLayout streams the final DEF with the kit's cell layouts into one GDS.
+define run_gds_merge
+	klayout -zz -r flow/merge_gds.py -rd def=$(FLOW_DIR)/final.def -rd gds=$(FLOW_DIR)/final.gds \
+	  -rd platform=$(FLOW_HOME)/platforms/asap7 2>&1 | tee $(FLOW_DIR)/final_gds.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+endef
+
+# Routed timing
+# $(1) is the mode and $(2) its SDC; the stage reads the final database and the extracted parasitics.
+define run_timing
+	MODE=$(1) SDC=$(2) IN_DB=$(FLOW_DIR)/final.odb REPORTS=$(FLOW_DIR)/reports THREADS=$(THREADS) \
+	  $(ROUTER) -threads $(THREADS) -no_splash -exit -log $(FLOW_DIR)/timing_$(1).log flow/timing.tcl
+endef
