@@ -12,12 +12,12 @@ FLOW_DIR := build/flow
 NETLIST := $(SYNTH_DIR)/hogfish_cmr.v
 FLOW_SDC := constraints/func.sdc
 RTL := $(shell grep -v '^//' rtl/files.f)
-LATE_SCRIPTS := flow/scan.tcl flow/corners.tcl flow/cts.tcl flow/route.tcl flow/finish.tcl flow/timing.tcl
+LATE_SCRIPTS := flow/scan.tcl flow/corners.tcl flow/cts.tcl flow/global_route.tcl flow/route.tcl flow/finish.tcl flow/timing.tcl
 FLOW_SCRIPTS = $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl)) $(FLOW_SDC)
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place scan cts route finish timing check-scan bumps early check-floorplan bench model \
+.PHONY: all synth floorplan place scan cts groute route finish timing check-scan bumps early check-floorplan bench model \
   test lock clean
 
 all: place
@@ -57,11 +57,18 @@ cts: $(FLOW_DIR)/4_cts.def
 $(FLOW_DIR)/4_cts.def: $(FLOW_DIR)/3_scan.def flow/cts.tcl flow/corners.tcl flow/settings.tcl $(FLOW_SDC)
 	$(call run_stage,cts,4_cts,$(FLOW_DIR)/3_scan.odb)
 
-# Global and detailed routing
+# Global routing, with repair on its wires
+groute: $(FLOW_DIR)/5_1_groute.def
+
+$(FLOW_DIR)/5_1_groute.def: $(FLOW_DIR)/4_cts.def flow/global_route.tcl flow/corners.tcl flow/settings.tcl \
+  $(FLOW_SDC)
+	$(call run_stage,global_route,5_1_groute,$(FLOW_DIR)/4_cts.odb)
+
+# Detailed routing
 route: $(FLOW_DIR)/5_route.def
 
-$(FLOW_DIR)/5_route.def: $(FLOW_DIR)/4_cts.def flow/route.tcl flow/corners.tcl flow/settings.tcl $(FLOW_SDC)
-	$(call run_stage,route,5_route,$(FLOW_DIR)/4_cts.odb)
+$(FLOW_DIR)/5_route.def: $(FLOW_DIR)/5_1_groute.def flow/route.tcl flow/corners.tcl flow/settings.tcl $(FLOW_SDC)
+	$(call run_stage,route,5_route,$(FLOW_DIR)/5_1_groute.odb)
 
 # Fillers, extraction, netlist, GDS and picture
 finish: $(FLOW_DIR)/final.gds
@@ -104,7 +111,7 @@ test: lock bench
 ci:
 	$(PYTHON) -m pytest -q model tests
 	$(SIGNOFF) validate $(CONFIG)
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff_ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,goals --out build/signoff_ci
 	$(MAKE) place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/2_place.def
 	$(PYTHON) flow/check_floorplan.py $(FLOW_DIR)/2_place.def

@@ -88,3 +88,33 @@ set unit_slack_window 30
 set unit_path_limit 50000
 set unit_paths_each 3
 set buffer_pattern {^(BUF|INV|HB)}
+
+# Scan stitching
+set scan_chain_count 16
+set scan_clock_port clk
+set scan_in_format {scan_in[%d]}
+set scan_out_format {scan_out[%d]}
+set scan_register_pattern {^SDFH}
+set sync_first_pattern {^(.*sync)[./]meta(.*)$}
+set sync_second_format {%s.q%s}
+
+# Clock tree
+# The tree is estimated on M5, which the router gives clocks, and not on the
+# platform's average layer, whose resistance is over twice M5's.
+set clock_wire_layer M5
+set clock_max_skew 30
+set clock_max_slew 50
+set macro_clock_pins {clk rclk wclk}
+# Each memory's clock cell stands in its channel, whose rows keep 0.59 um
+# beside a 1R1W memory, so it is the widest buffer that fits there.
+set macro_clock_buffer BUFx6f_ASAP7_75t_R
+set hold_margin 4
+set setup_margin_cts 5
+
+# Routing
+# Rows take the filler of their own threshold. Decaps, whose M1 can come too
+# close to routed wires, are left out after routing.
+set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
+set route_time_limit 2700
+set gds_allow_empty {fake.*}
+set setup_margin_grt 3

@@ -1,0 +1,32 @@
+# Routed timing in one mode
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+set mode $env(MODE)
+set reports $env(REPORTS)
+set_thread_count [expr {[info exists env(THREADS)] ? $env(THREADS) : 8}]
+
+# Read the final layout with its parasitics
+source $flow_dir/corners.tcl
+read_db $env(IN_DB)
+read_spef [file dirname $env(IN_DB)]/final.spef
+set ::clock_tree_built 1
+read_sdc $env(SDC)
+set_propagated_clock [all_clocks]
+
+# Report both corners
+set summary [open $reports/timing_$mode.txt w]
+foreach corner {ss ff} {
+  set line [format "%s %s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $mode $corner \
+    [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+    [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+  puts "timing: $line"
+  puts $summary $line
+}
+close $summary
+report_clock_skew -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+report_checks -path_delay max -scenes ss -digits 1 -format end -group_path_count 10
+report_checks -path_delay min -scenes ff -digits 1 -format end -group_path_count 10
+report_checks -path_delay max -scenes ss -digits 1 -fields {slew capacitance fanout} > $reports/timing_${mode}_setup.rpt
+report_checks -path_delay min -scenes ff -digits 1 -fields {slew capacitance fanout} > $reports/timing_${mode}_hold.rpt
