@@ -193,6 +193,30 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
+
+# Pad the chain heads
+# The functional constraints cut scan_in, so hold repair never sees the shift
+# paths into each chain's first register, which missed hold by up to 63 ps.
+# Three delay cells before each head give them about 80 ps of margin.
+set head_cells 0
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in*} [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins [string map {[ \\[ ] \\]} [$iterm getName]]]
+    for {set cell 0} {$cell < $scan_head_delay_cells} {incr cell} {
+      insert_buffer -buffer_cell $scan_head_delay_cell -load_pins [list $pin] \
+        -buffer_name scan_head_delay -net_name scan_head_net
+      incr head_cells
+    }
+  }
+}
+puts "cts: $head_cells delay cells before the chain heads"
+
 detailed_placement
 check_placement
 

@@ -163,7 +163,7 @@ foreach lane [dict keys $meter_macros] {
 # meter band begins.
 set first_bank [dict get $counter_macros [lindex $lanes 0] 0]
 set counter_channel [channel_of $first_bank]
-set slice_pitch [expr {ceil(([macro_width $first_bank] + $counter_channel) / $site_width - 1e-6) * $site_width}]
+set slice_pitch [expr {ceil(([macro_width $first_bank] + $counter_channel) / $slice_grid - 1e-6) * $slice_grid}]
 set counter_west [expr {$core_x0 + [snap [expr {$meter_west - $lane_count * $slice_pitch - $core_x0}] $site_width]}]
 set west_band [expr {$counter_west - $core_x0}]
 foreach lane $lanes {

@@ -12,7 +12,7 @@
 # which cross the macro on M5 to M7, come down onto the M4 pins.
 #   1R1W:        1.08 + 0.216 + 0.594 = 1.89 um (35 sites)
 #   single port: 1.08 + 0.216 + 0.864 = 2.16 um (40 sites)
-# A counter slice is then 8.36 + 1.89 um, 10.26 um on the site grid, and the
+# A counter slice is then 8.36 + 1.89 um, 10.368 um on the slice grid, and the
 # meter band 2 x (16.72 + 2.16) + 2 x (8.36 + 1.89) = 58.26 um. With ten lanes
 # in a core of about 200 um the west band keeps about 39 um.
 
@@ -27,6 +27,11 @@ set row_block 8
 set site_name asap7sc7p5t
 
 # Macro bands
+# Slices step by a whole number of sites and of M5 tracks (0.054 and 0.048 um),
+# so that every lane's M4 pins keep the same phase against the M5 tracks. At a
+# pitch of whole sites only, the phase moved 12 nm a lane, and at the worst
+# phase no M5 track could drop a via onto the pins of lanes 3 and 7.
+set slice_grid 0.432
 # The west band takes the width that the counter and meter bands leave.
 set west_band_min 20.0
 set channel_widths {fakeregfile_128x64 1.89 fakeram7_128x64 2.16}
@@ -118,3 +123,7 @@ set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 set route_time_limit 2700
 set gds_allow_empty {fake.*}
 set setup_margin_grt 3
+
+# Scan chain heads
+set scan_head_delay_cell HB4xp67_ASAP7_75t_R
+set scan_head_delay_cells 3

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/hogfish_cmr.v"
-def = "build/flow/2_place.def"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
