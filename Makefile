@@ -106,8 +106,9 @@ model:
 
 test: lock bench
 
-# Continuous integration: unit tests, sign-off's source checks, the flow at
-# full size as far as it goes, the early check and the floorplan check
+# Continuous integration: unit tests, sign-off's source checks and mutants,
+# the flow at full size through detailed routing, the early check on the
+# placed DEF, the floorplan check and the route check
 ci:
 	$(PYTHON) -m pytest -q model tests
 	$(SIGNOFF) validate $(CONFIG)
@@ -115,6 +116,8 @@ ci:
 	$(MAKE) place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/2_place.def
 	$(PYTHON) flow/check_floorplan.py $(FLOW_DIR)/2_place.def
+	$(MAKE) route
+	$(PYTHON) scripts/check_route.py $(FLOW_DIR)/reports/5_route_summary.txt
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) build/signoff_lock

@@ -43,3 +43,25 @@ reached that stage.
      - not run
      - 25,985
      - 54,478
+   * - `r03 <r03_route_first.rst>`_
+     - 2e5a751
+     - 10
+     - GDS, router not clean
+     - +1.4
+     - 0
+     - +5.7 func FF, -63 shift
+     - 0 (2,109 tracks at the first pass)
+     - 1,450
+     - 25,985
+     - 58,736
+   * - `r04 <r04_route_clean.rst>`_
+     - bd63dfb
+     - 10
+     - GDS
+     - +9.9
+     - 0
+     - +8.4 (FF, func and shift)
+     - 0
+     - 0
+     - 25,985
+     - 59,610
