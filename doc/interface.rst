@@ -515,8 +515,8 @@ While ``rst_n`` is asserted, ``cfg_in_ready``, ``cfg_out_valid`` and
 ``color_valid`` are low, from the moment of assertion and also at power-up
 before ``clk`` runs. Packets are ignored. The synchronizer releases the core two
 edges after ``rst_n`` rises. A packet or a request word present in the first
-cycle after that release is taken, because ``cfg_in_ready`` is released one
-synchronizer stage early. The 160 cycles cover the 128 rows of the memory
+cycle after that release is taken, because the ready register is already set
+when the reset level releases the pin. The 160 cycles cover the 128 rows of the memory
 clear, the synchronizer and the lane clock gates, with margin.
 
 All-zero state after reset

@@ -198,10 +198,14 @@ done has passed its synchronizer.
 
 Each domain has a ``cmr_reset_sync`` with asynchronous assertion and a
 two-register release. Core registers use the released reset synchronously,
-because scan flip-flops have no asynchronous reset. The first stage's output
-also releases the ready register one cycle early. ``cfg_in_ready``,
-``cfg_out_valid`` and ``color_valid`` are each the AND of their register and
-the synchronizer's output, so they are low from the moment ``rst_n`` falls.
+because scan flip-flops have no asynchronous reset. ``cfg_in_ready``,
+``cfg_out_valid`` and ``color_valid`` are each the AND of their register and a
+copy of the synchronizer's output, so they are low from the moment ``rst_n``
+falls. The ready register itself has no reset: the empty skid buffer sets it
+during the reset, so ready is high in the first cycle after the release. An
+earlier form released the ready register from the synchronizer's first stage,
+which the crossing check rejects, because a first stage must feed only the
+second.
 With ``scan_mode`` high the synchronizers are bypassed, ``cmr_clock_mux`` gives
 the time base ``clk``, and ``scan_en`` enables every clock gate.
 

@@ -5,7 +5,6 @@ module cmr_config_request #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
-  input  logic                  rst_early,
   input  logic                  port_enable,
   input  logic                  test_active,
 
@@ -139,12 +138,11 @@ module cmr_config_request #(
 
   // Ready is registered, so one more word can land after it falls, and the
   // word already in the port register still has to enter the skid buffer.
+  // The register has no reset: the empty skid buffer raises it during a reset,
+  // and the reset level at the port holds the pin low until the release, so
+  // ready is high in the first cycle after it.
   always_ff @(posedge clk) begin
-    if (rst_early) begin
-      ready_q <= 1'b0;
-    end else begin
-      ready_q <= !test_active && ({1'b0, skid_count_next} + {2'b00, ready_q} < 3'd2);
-    end
+    ready_q <= !test_active && (skid_count_next == 2'd0 || (skid_count_next == 2'd1 && !ready_q));
   end
 
   // Capture the message fields

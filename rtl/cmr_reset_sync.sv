@@ -4,7 +4,6 @@ module cmr_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
-  output logic rst_n_early,
   output logic rst_n_sync,
   output logic rst_n_port
 );
@@ -30,14 +29,6 @@ module cmr_reset_sync (
   INVx1_ASAP7_75t_R u_scan_mode_inverter (
     .A(scan_mode),
     .Y(scan_mode_n)
-  );
-
-  AO22x1_ASAP7_75t_R u_early_bypass (
-    .A1(rst_n),
-    .A2(scan_mode),
-    .B1(stage1),
-    .B2(scan_mode_n),
-    .Y (rst_n_early)
   );
 
   AO22x1_ASAP7_75t_R u_sync_bypass (

@@ -52,11 +52,9 @@ module hogfish_cmr #(
   localparam logic [31:0] IDCODE = 32'h10C3_A001;
 
   // Resets
-  logic rst_n_early;
   logic rst_n_sync;
   logic rst_n_port;
   logic rst;
-  logic rst_early;
   logic tb_clock;
   logic tb_rst_n_sync;
   logic tb_rst;
@@ -67,13 +65,11 @@ module hogfish_cmr #(
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_mode  (scan_mode),
-    .rst_n_early(rst_n_early),
     .rst_n_sync (rst_n_sync),
     .rst_n_port (rst_n_port)
   );
 
   assign rst = !rst_n_sync;
-  assign rst_early = !rst_n_early;
 
   cmr_clock_mux u_time_base_clock (
     .clk_functional(tb_clk),
@@ -87,7 +83,6 @@ module hogfish_cmr #(
     .clk        (tb_clock),
     .rst_n      (tb_rst_n),
     .scan_mode  (scan_mode),
-    .rst_n_early(),
     .rst_n_sync (tb_rst_n_sync),
     .rst_n_port ()
   );
@@ -96,7 +91,6 @@ module hogfish_cmr #(
     .clk        (tck),
     .rst_n      (tap_trst_n),
     .scan_mode  (scan_mode),
-    .rst_n_early(),
     .rst_n_sync (tap_rst_n_sync),
     .rst_n_port ()
   );
@@ -386,7 +380,6 @@ module hogfish_cmr #(
   ) u_config_request (
     .clk             (clk),
     .rst             (rst),
-    .rst_early       (rst_early),
     .port_enable     (rst_n_port),
     .test_active     (mbist_active),
     .cfg_in_valid    (cfg_in_valid),
