@@ -96,8 +96,15 @@ set_max_delay 709 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks t
 # Drop hold on the done level and the flags because clk is asynchronous to tck.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
-# Scan ports
-# Cut scan_in from the flops, because with scan_en low no flop loads its scan input.
-set_false_path -from [get_ports scan_in*]
-# Cut the paths to scan_out, because nothing outside reads it in functional use.
-set_false_path -to [get_ports scan_out*]
+# Scan ports, south
+# With scan_en held low no flop loads scan_in, so its delay times nothing here,
+# but the ports keep the budgets of the shift mode's tester interface.
+set scan_in [get_ports scan_in*]
+set_input_delay {*}$outside -max 284 $scan_in
+set_input_delay {*}$outside -min 0 $scan_in
+# Drop setup from scan_in, because with scan_en low no flop loads its scan
+# input; hold stays, so that the chain heads keep their delay cells.
+set_false_path -setup -from $scan_in
+set scan_out [get_ports scan_out*]
+set_output_delay {*}$outside -max 284 $scan_out
+set_output_delay {*}$outside -min 0 $scan_out
