@@ -180,7 +180,8 @@ foreach corner {ss ff} {
 }
 
 # Repair setup
-repair_design
+# Keep the case-held scan enable's tree within the slew limit too
+repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin_cts
 detailed_placement
 

@@ -31,7 +31,8 @@ foreach corner {ss ff} {
 
 # Repair on the routes
 global_route -start_incremental
-repair_design
+# Keep the case-held scan enable's tree within the slew limit too
+repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin_grt
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

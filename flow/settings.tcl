@@ -127,3 +127,7 @@ set setup_margin_grt 3
 # Scan chain heads
 set scan_head_delay_cell HB4xp67_ASAP7_75t_R
 set scan_head_delay_cells 3
+
+# Port buffers
+set clock_ports {clk tb_clk tck}
+set port_buffer_cell BUFx2_ASAP7_75t_R
