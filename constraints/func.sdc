@@ -85,6 +85,13 @@ set_max_delay 709 -ignore_clock_latency -from [get_clocks tb_clk] -to [get_clock
 # Drop hold on the tick toggle because tb_clk is asynchronous to clk.
 set_false_path -hold -from [get_clocks tb_clk] -to [get_clocks clk]
 
+# Bound the scan path into the time base to one tb_clk period, the time base's
+# own clock. In shift the time base runs on clk; here only the chain's scan
+# input reaches it, and no flop loads that input with scan_en low.
+set_max_delay 4000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tb_clk]
+# Drop hold on that path because tb_clk is asynchronous to clk.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tb_clk]
+
 # Bound the memory-test start level into its clk synchronizer to one clk period.
 set_max_delay 709 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 # Drop hold on the start level because tck is asynchronous to clk.
@@ -102,9 +109,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 set scan_in [get_ports scan_in*]
 set_input_delay {*}$outside -max 284 $scan_in
 set_input_delay {*}$outside -min 0 $scan_in
-# Drop setup from scan_in, because with scan_en low no flop loads its scan
-# input; hold stays, so that the chain heads keep their delay cells.
-set_false_path -setup -from $scan_in
+# Drop setup from scan_in to the core, because with scan_en low no flop loads
+# its scan input. Hold stays, so that the chain heads keep their delay cells,
+# and the path into the time base keeps its crossing bound below.
+set_false_path -setup -from $scan_in -to [get_clocks clk]
 set scan_out [get_ports scan_out*]
 set_output_delay {*}$outside -max 284 $scan_out
 set_output_delay {*}$outside -min 0 $scan_out

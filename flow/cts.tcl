@@ -210,13 +210,19 @@ foreach bterm [$block getBTerms] {
     }
     set pin [get_pins [string map {[ \\[ ] \\]} [$iterm getName]]]
     for {set cell 0} {$cell < $scan_head_delay_cells} {incr cell} {
-      insert_buffer -buffer_cell $scan_head_delay_cell -load_pins [list $pin] \
-        -buffer_name scan_head_delay -net_name scan_head_net
+      set_dont_touch [insert_buffer -buffer_cell $scan_head_delay_cell -load_pins [list $pin] \
+        -buffer_name scan_head_delay -net_name scan_head_net]
       incr head_cells
     }
   }
 }
 puts "cts: $head_cells delay cells before the chain heads"
+
+# Buffer the ports again
+# Stitching joined scan_out to registers that also feed logic, and repair took
+# some placement buffers out.
+source $flow_dir/port_buffers.tcl
+puts "cts: [buffer_bare_ports $block] port buffers added"
 
 detailed_placement
 check_placement

@@ -35,6 +35,11 @@ global_route -start_incremental
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin_grt
 repair_timing -hold -hold_margin $hold_margin
+
+# Repair setup again
+# Hold cells land on some setup paths into the memories, which then missed by
+# about 20 ps after routing.
+repair_timing -setup -setup_margin $setup_margin_grt
 detailed_placement
 global_route -end_incremental
 check_placement

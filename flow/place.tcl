@@ -167,30 +167,8 @@ foreach blockage [$block getBlockages] {
 puts "place: [llength $channel_blocks] channels closed during placement"
 
 # Buffer the bare ports
-# Synthesis left a few ports (the ready and valid gates, the resets) wired
-# straight into gates, and every port that switches must meet a buffer or a
-# register.
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
-    continue
-  }
-  set bare 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![string match BUF* [$master getName]] && ![$master isSequential]} {
-      set bare 1
-    }
-  }
-  if {!$bare || [llength [$net getITerms]] == 0} {
-    continue
-  }
-  set sta_net [get_nets [string map {[ \\[ ] \\]} [$net getName]]]
-  insert_buffer -buffer_cell $port_buffer_cell -net $sta_net -buffer_name port_buffer -net_name port_net
-  incr port_buffers
-}
-puts "place: $port_buffers port buffers added"
+source $flow_dir/port_buffers.tcl
+puts "place: [buffer_bare_ports $block] port buffers added"
 
 # Place globally
 # A first pass without the pins lets them follow their registers, then the

@@ -114,7 +114,7 @@ set macro_clock_pins {clk rclk wclk}
 # beside a 1R1W memory, so it is the widest buffer that fits there.
 set macro_clock_buffer BUFx6f_ASAP7_75t_R
 set hold_margin 4
-set setup_margin_cts 5
+set setup_margin_cts 15
 
 # Routing
 # Rows take the filler of their own threshold. Decaps, whose M1 can come too
@@ -122,7 +122,7 @@ set setup_margin_cts 5
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 set route_time_limit 2700
 set gds_allow_empty {fake.*}
-set setup_margin_grt 3
+set setup_margin_grt 15
 
 # Scan chain heads
 set scan_head_delay_cell HB4xp67_ASAP7_75t_R

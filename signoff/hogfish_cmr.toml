@@ -20,6 +20,13 @@ name = ["tap_tms", "tap_tdi", "tap_tdo"]
 input_pct = [0, 25]
 output_pct = [0, 25]
 
+# Scan ports in the functional mode, with the tester interface's budgets
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
 # Every clocked port in shift, the scan chains included
 [[timing.port]]
 name = "*"
