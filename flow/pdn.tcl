@@ -29,10 +29,14 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # Connect the macros
-# Their supply pins are M4 stripes across the macro, which the core's M5 straps
-# cross, so one connection from M4 to M5 feeds them.
+# Their supply pins are M4 stripes across the macro. The core's M5 straps left
+# one strap of each net over a memory, which carried all of its current, so the
+# macro grid lays its own M5 straps across the pins and joins them to M6.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_halo
+add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch \
+  -offset $macro_strap_offset
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
@@ -49,7 +53,8 @@ foreach net {VDD VSS} {
 # Write the bump sources
 # The bumps stand at the bump pitch in a checkerboard centered on the die, and
 # only those whose pad lies wholly on the die are kept. Each bump feeds every
-# M9 strap of its net that crosses its pad, at the pad's center line.
+# M9 strap of its net that crosses its pad, at points one strap pitch apart
+# over the pad's height, because the pad joins those straps over its whole area.
 set die [$block getDieArea]
 set die_x0 [expr {[$die xMin] / double($dbu)}]
 set die_y0 [expr {[$die yMin] / double($dbu)}]
@@ -71,6 +76,7 @@ foreach net_name {VDD VSS} {
   }
 }
 
+set feed_steps [expr {int(floor(($bump_pad - $top_strap_width) / 2.0 / $top_strap_pitch))}]
 set sources_file $out_dir/power_sources.toml
 set stream [open $sources_file w]
 puts $stream "# Bump feed points, [format %.0f $bump_pitch] um checkerboard, [format %.0f $bump_pad] um pads"
@@ -87,10 +93,14 @@ foreach net_name {VDD VSS} {
       set fed 0
       foreach strap [dict get $m9_straps $net_name] {
         lassign $strap strap_x strap_y0 strap_y1
-        if {abs($strap_x - $x) <= $bump_pad / 2.0 && $y >= $strap_y0 && $y <= $strap_y1} {
-          lappend points [format {["M9", %.3f, %.3f]} $strap_x $y]
-          incr fed
+        if {abs($strap_x - $x) > $bump_pad / 2.0 || $y < $strap_y0 || $y > $strap_y1} continue
+        for {set step -$feed_steps} {$step <= $feed_steps} {incr step} {
+          set feed_y [expr {$y + $step * $top_strap_pitch}]
+          if {$feed_y >= $strap_y0 && $feed_y <= $strap_y1} {
+            lappend points [format {["M9", %.3f, %.3f]} $strap_x $feed_y]
+          }
         }
+        incr fed
       }
       if {$fed == 0} {
         error [format "pdn: %s bump at (%.1f, %.1f) has no M9 strap under its pad" $net_name $x $y]

@@ -58,13 +58,20 @@ set clock_pin_window 6.0
 set pin_min_distance 0.48
 
 # Power grid
+# M6 and M7 straps stand at 2.7 um, because M8 and M9 alone spread the bump
+# current with over 20 mV of drop at the virus workload. M6 stays at 0.288 um:
+# at 0.416 um and wider, pdngen narrowed the M5 straps it adds in the counter
+# channels to 24 nm, which took no vias.
 set rail_width 0.018
 set m5_strap_width 0.12
 set m5_strap_pitch 5.4
 set m6_strap_width 0.288
-set m6_strap_pitch 5.4
+set m6_strap_pitch 2.7
 set m7_strap_width 0.544
-set m7_strap_pitch 10.8
+set m7_strap_pitch 2.7
+set macro_strap_width 0.12
+set macro_strap_pitch 1.08
+set macro_strap_offset 0.3
 set top_strap_width 0.432
 set top_strap_spacing 0.048
 set m6_m7_cut_pitch 0.078
