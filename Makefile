@@ -17,7 +17,7 @@ FLOW_SCRIPTS = $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl)) $(FLOW_SDC)
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place scan cts groute route finish timing check-scan bumps early check-floorplan bench model \
+.PHONY: all views synth floorplan place scan cts groute route finish timing check-scan bumps early check-floorplan bench model \
   test lock clean
 
 all: place
@@ -87,6 +87,12 @@ check-scan: $(FLOW_DIR)/final.gds
 	$(PYTHON) flow/check_scan.py --netlist $(FLOW_DIR)/final.v --chains $(FLOW_DIR)/scan_chains.txt \
 	  --work $(FLOW_DIR)/scan_check
 
+# Memory views for sign-off: the kit's Liberty without internal power
+views: build/views/fakeregfile_128x64.lib
+
+build/views/fakeregfile_128x64.lib: scripts/macro_views.py
+	$(PYTHON) scripts/macro_views.py build/views
+
 # Checks
 early: $(FLOW_DIR)/2_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/2_place.def
@@ -112,6 +118,7 @@ test: lock bench
 ci:
 	$(PYTHON) -m pytest -q model tests
 	$(SIGNOFF) validate $(CONFIG)
+	$(MAKE) views
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,goals --out build/signoff_ci
 	$(MAKE) place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/2_place.def

@@ -37,10 +37,18 @@ output_pct = [0, 40]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
+# The kit's typical view without its internal power, made by make views, so
+# that the specification's analysis power per memory (power.macro_mw) is the
+# memory's whole power
+lib = { slow = "build/views/fakeregfile_128x64.lib", typical = "build/views/fakeregfile_128x64.lib", fast = "build/views/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.v"]
+# The kit's typical view without its internal power, made by make views, so
+# that the specification's analysis power per memory (power.macro_mw) is the
+# memory's whole power
+lib = { slow = "build/views/fakeram7_128x64.lib", typical = "build/views/fakeram7_128x64.lib", fast = "build/views/fakeram7_128x64.lib" }
 
 # Crossings
 [[crossing]]
