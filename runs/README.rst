@@ -65,3 +65,14 @@ reached that stage.
      - 0
      - 25,985
      - 59,610
+   * - `r05 <r05_signoff.rst>`_
+     - ce5a65f
+     - 10
+     - GDS and whole sign-off
+     - +27.3
+     - 0
+     - +0.8 (sign-off, all modes and corners)
+     - 0
+     - 0
+     - 25,986
+     - 59,251

@@ -20,54 +20,67 @@ are in [runs/](runs/README.rst).
 
 ## Status
 
-The block is **not signed off**. The RTL, testbench, reference model,
-protocol models, constraints and the flow to detailed placement are in place
-at full size; clock tree, routing, GDS and a whole sign-off run are not done
-yet. Every open item stands in [signoff/pending](signoff/pending).
+The layout passes every check of the sign-off command (run r05), but the
+block is **not signed off**: `make signoff` (a rebuild from a clean checkout
+that runs the command and the project's own scripts) is not written yet, and
+four of the own scripts that the specification asks for are still missing.
+Every open item stands in [signoff/pending](signoff/pending).
 
-Figures below come from commit `8aecbf8` (RTL and testbench) and from run r02
-(placement, commit `91403c7`, same RTL and synthesis as `8aecbf8` at
-`LANES` = 10).
+Figures below come from run r05: the layout that `make LANES=10 timing`
+builds at commit `ce5a65f`, and the whole sign-off run on it (report
+excerpts in [runs/signoff/](runs/signoff/), figures in
+[runs/signoff.csv](runs/signoff.csv)).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 709 ps | placed WNS +18.8 ps, TNS 0, ideal clocks | r02 |
-| Hold at FF | met | not run (no clock tree yet) | |
-| Throughput | 1 packet a cycle | 1.000 packets a cycle | bench `workload`, signoff bench check |
-| Outline | 1.6:1, 63% starting utilization | 1.600, 62.2% | r02, floorplan check |
-| Placed cells | about 82,000 (estimate) | 54,478 after placement at `LANES` = 10 | r02 |
-| Memories | 2 x `LANES` + 8 | 28 at `LANES` = 10 | r02 |
-| SLVT share | at most 25% | 15.0% after placement | r02 |
-| Signal layers | M1 to M7 | not routed yet | |
-| Static IR drop | 3% at 1.25 x virus power | not run | |
-| Virus vs workload cell power | at least 1.3 | not run | |
+| Core clock at SS | 709 ps | setup slack +27.3 ps over all modes and corners, extracted | r05, sign-off |
+| Hold at FF | met | +0.8 ps worst over all modes and corners | r05, sign-off |
+| Throughput | 1 packet a cycle | 1.000 packets a cycle | bench `workload` |
+| Outline | 1.6:1, 63% starting utilization | 1.600, 62.2% | floorplan check |
+| Placed cells | about 82,000 (estimate) | 59,251 at `LANES` = 10, the top of the range | r05, sign-off |
+| Memories | 2 x `LANES` + 8 | 28 | r05 |
+| SLVT share | at most 25% | 10.5% after synthesis, 14.1% after placement | synthesis and placement reports |
+| Signal layers | M1 to M7 | M2 to M7; M8 and M9 power only | r05, sign-off routing check |
+| Static IR drop | 2.4% at the virus power | 1.01% VDD, 1.30% VSS at 105.9 mW | r05, sign-off |
+| IR at 1.25 x virus power, own map | 3% | not written | |
+| Virus vs workload cell power | at least 1.3 | not measured | |
+| Scan | 16 balanced chains | 16 chains of 581 and 582; shift check passes 16 of 16 | `make check-scan` |
 
-`LANES` is 10, the top of its range, because every lane count falls short of
-the planned 82,000 placed cells and ten comes nearest; doc/plan.rst gives the
-derivation.
+`LANES` is 10 because every lane count falls short of the planned 82,000
+placed cells and ten comes nearest; doc/plan.rst gives the derivation.
+Memory power for sign-off is the specification's analysis figure (2.5 mW a
+1R1W memory, 1.5 mW a single-port one): the configuration reads run-time
+copies of the kit's memory views without their placeholder internal power
+(`make views`). With that placeholder power counted, the virus run reads
+302 mW. Figures that rest on the memories are estimates, because their views
+are typical only.
 
 What is closed:
 
-- Specification, review table and reference model with 42 tests.
+- Specification, review table (first review and second review), integration
+  notes, and a reference model with 42 tests.
 - Murphi models of the configuration protocol and the counter lane
-  (`make model`, outside CI), both passing, with the two design-review
-  failures shown by negative runs.
+  (`make model`, outside CI).
 - RTL of every unit; testbench of 12 runs plus a meter lane unit bench, all
-  passing in Verilator and in sign-off's bench check.
-- Constraints for `func` and `shift`; `signoff validate` and the early check
-  on the placed DEF pass.
-- Floorplan, power grid, pins and placement at full size, within the period
-  at SS after placement.
+  passing in Verilator; mutants 26 of 30 (18 of 20 in control logic);
+  coverage 98.8% of lines and 94.4% of branches.
+- Constraints for `func` and `shift`; floorplan, power grid, placement, scan
+  stitching, clock tree, routing and GDS at full size; the whole sign-off run
+  passes every check.
 
 What is open, and why:
 
-- Clock tree, scan stitching, routing, GDS and the whole sign-off run: the next
-  stages of the flow.
+- `make signoff` and RTL freeze: not done in this pass.
+- Own scripts not written yet: the IR map at 1.25 times the virus power, the
+  virus against workload power ratio, clock slew at every tree pin, and skew
+  over every register and memory clock pin.
 - Four-state simulation from an unknown start: the memory-clear row counter
   has no reset, so the first core reset after power-up clears no row in a
   four-state simulator; the 12 runs fail there, and pass from zero or random
   starts (tb/README.rst). Silicon starts from some value and is not affected.
-- Mutant and coverage results: see signoff/pending for the current figures.
+- CI does not yet run the equivalence tool on the routed netlist; sign-off's
+  own equivalence check passes on it.
+- Hold margin is thin (+0.8 ps at sign-off).
 
 ## Use
 
@@ -78,10 +91,12 @@ described in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: unit tests, sign-off's lock, design and bench checks, synthesis, floorplan and placement at full size, the early sign-off check on the placed DEF, and the floorplan check |
+| `make ci` | the test command: unit tests, sign-off's lock, design, bench, mutant and goal checks, synthesis and the flow at full size through detailed routing, the early sign-off check on the placed DEF, the floorplan check and the route check |
 | `make bench` | every testbench run in Verilator (`tb/run_bench.sh simulator` for the team's simulator) |
 | `make model` | the Murphi models |
-| `make synth`, `make floorplan`, `make place` | the flow stages, into `build/` |
+| `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make groute`, `make route`, `make finish` | the flow stages, into `build/` |
+| `make timing`, `make check-scan` | extracted timing in both modes, and the shift simulation through every chain |
+| `make views`, then `signoff run signoff/hogfish_cmr.toml` | the whole sign-off on the routed layout |
 | `make early`, `make check-floorplan` | the early sign-off check and the floorplan check on the placed DEF |
 
 `build/` is a link to a folder outside the checkout on the team's machines;
