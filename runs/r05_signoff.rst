@@ -38,6 +38,10 @@ from eleven failing checks to none. Excerpts of the reports are in
      - ce5a65f
      - nothing but the stale IR row of the pending list
      - row removed (0d7ca1e)
+   * - 5 (``r05_final_run.txt``)
+     - ce5a65f
+     - nothing: ``SIGNOFF PASS hogfish_cmr: 29 passed``
+     - figures recorded in ``runs/signoff.csv``
 
 Run 3 passed every other check: setup +8.7 ps and hold +4.0 ps over both
 modes and corners with extracted parasitics, equivalence and the RTL
