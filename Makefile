@@ -17,7 +17,7 @@ FLOW_SCRIPTS = $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl)) $(FLOW_SDC)
 
 include tools/tools.mk
 
-.PHONY: all views synth floorplan place scan cts groute route finish timing check-scan bumps early check-floorplan bench model \
+.PHONY: all signoff views synth floorplan place scan cts groute route finish timing check-scan bumps early check-floorplan bench model \
   test lock clean
 
 all: place
@@ -125,6 +125,14 @@ ci:
 	$(PYTHON) flow/check_floorplan.py $(FLOW_DIR)/2_place.def
 	$(MAKE) route
 	$(PYTHON) scripts/check_route.py $(FLOW_DIR)/reports/5_route_summary.txt
+
+# Sign-off: the flow to GDS from the committed files, the sign-off command on
+# the routed layout, and the project's own checks
+signoff: views timing check-scan
+	$(PYTHON) flow/check_floorplan.py $(FLOW_DIR)/2_place.def
+	$(PYTHON) scripts/check_route.py $(FLOW_DIR)/reports/5_route_summary.txt
+	$(PYTHON) scripts/cell_summary.py $(FLOW_DIR)/final.v --out $(FLOW_DIR)/reports/final_cells.rpt
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) build/signoff_lock

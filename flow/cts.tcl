@@ -14,7 +14,9 @@ read_db $env(IN_DB)
 read_sdc $env(SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
-set_dont_use $dont_use_cells
+# Keep repair off SLVT, which placement already brought near its share of the
+# cells; LVT gives the speed that the repairs here need.
+set_dont_use [concat $dont_use_cells $slvt_pattern]
 
 set db [ord::get_db]
 set block [ord::get_db_block]

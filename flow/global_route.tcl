@@ -15,7 +15,9 @@ set ::clock_tree_built 1
 read_sdc $env(SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-set_dont_use $dont_use_cells
+# Keep repair off SLVT, which placement already brought near its share of the
+# cells; LVT gives the speed that the repairs here need.
+set_dont_use [concat $dont_use_cells $slvt_pattern]
 set block [ord::get_db_block]
 
 # Route
