@@ -183,7 +183,7 @@ foreach corner {ss ff} {
 
 # Repair setup
 # Keep the case-held scan enable's tree within the slew limit too
-repair_design -case_ports
+repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin_cts
 detailed_placement
 

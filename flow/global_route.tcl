@@ -34,7 +34,7 @@ foreach corner {ss ff} {
 # Repair on the routes
 global_route -start_incremental
 # Keep the case-held scan enable's tree within the slew limit too
-repair_design -case_ports
+repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin_grt
 repair_timing -hold -hold_margin $hold_margin
 

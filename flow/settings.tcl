@@ -138,3 +138,7 @@ set scan_head_delay_cells 3
 # Port buffers
 set clock_ports {clk tb_clk tck}
 set port_buffer_cell BUFx2_ASAP7_75t_R
+
+# Slew margin of the repairs after placement
+# Routed wires took one gate input to exactly the 320 ps limit; keep 10% in hand.
+set slew_margin 10
