@@ -104,3 +104,18 @@ Not checked: the project's own IR map at 1.25 times the virus power, and the
 virus against workload power ratio (both in signoff/pending). Figures that
 rest on the memories' power and timing are estimates, because their views are
 typical only and their power is the specification's figure.
+
+After the pass
+--------------
+
+The project's threshold check on the routed netlist of ce5a65f, which
+sign-off does not make, found 25.3% SLVT cells against the 25% limit:
+placement had left 14.1%, and the repairs after the tree and at global route
+swapped thresholds freely. Those repairs now may use LVT but not SLVT, and
+keep 10% of the slew limit in hand. ``make signoff`` on that flow
+(``runs/signoff/make_signoff_last.txt``, figures now in
+``runs/signoff.csv``) gives 4.9% SLVT, SS setup +6.1 ps and FF hold +1.6 ps
+in both modes, 0 router violations and the shift check 16 of 16, and sign-off
+passes 28 checks but fails electrical: two pins at 320.4 ps against the
+320 ps slew limit, a port buffer that repair may not size and its load. That
+miss stands in signoff/pending.

@@ -20,16 +20,19 @@ are in [runs/](runs/README.rst).
 
 ## Status
 
-The layout passes every check of the sign-off command (run r05), but the
-block is **not signed off**: `make signoff` (a rebuild from a clean checkout
-that runs the command and the project's own scripts) is not written yet, and
-four of the own scripts that the specification asks for are still missing.
+The block is **not signed off**. The sign-off command passed every check
+(`SIGNOFF PASS hogfish_cmr: 29 passed`) on the layout of commit `ce5a65f`
+(run r05), but that layout's routed netlist had 25.3% SLVT cells, over the
+specification's 25%, which sign-off does not judge. The flow now keeps the
+repairs after placement off SLVT (4.9% on the routed netlist, `make signoff`
+at the last commit), and that layout misses the 320 ps slew limit by 0.4 ps
+on two pins behind one port buffer. Four of the own scripts are not written.
+`make signoff` rebuilds the level and runs the command and the own checks.
 Every open item stands in [signoff/pending](signoff/pending).
 
-Figures below come from run r05: the layout that `make LANES=10 timing`
-builds at commit `ce5a65f`, and the whole sign-off run on it (report
-excerpts in [runs/signoff/](runs/signoff/), figures in
-[runs/signoff.csv](runs/signoff.csv)).
+Figures below come from run r05 (layout of `ce5a65f`, whole sign-off run;
+report excerpts in [runs/signoff/](runs/signoff/), figures in
+[runs/signoff.csv](runs/signoff.csv)) unless the row says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -39,7 +42,7 @@ excerpts in [runs/signoff/](runs/signoff/), figures in
 | Outline | 1.6:1, 63% starting utilization | 1.600, 62.2% | floorplan check |
 | Placed cells | about 82,000 (estimate) | 59,251 at `LANES` = 10, the top of the range | r05, sign-off |
 | Memories | 2 x `LANES` + 8 | 28 | r05 |
-| SLVT share | at most 25% | 10.5% after synthesis, 14.1% after placement | synthesis and placement reports |
+| SLVT share | at most 25% | 25.3% on the routed netlist of r05; 4.9% with the repairs kept off SLVT (last `make signoff`, which misses slew by 0.4 ps on 2 pins) | `scripts/cell_summary.py` on the routed netlist |
 | Signal layers | M1 to M7 | M2 to M7; M8 and M9 power only | r05, sign-off routing check |
 | Static IR drop | 2.4% at the virus power | 1.01% VDD, 1.30% VSS at 105.9 mW | r05, sign-off |
 | IR at 1.25 x virus power, own map | 3% | not written | |
@@ -80,7 +83,8 @@ What is open, and why:
   starts (tb/README.rst). Silicon starts from some value and is not affected.
 - CI does not yet run the equivalence tool on the routed netlist; sign-off's
   own equivalence check passes on it.
-- Hold margin is thin (+0.8 ps at sign-off).
+- Hold margin is thin (+0.8 ps at sign-off in r05).
+- SLVT and slew: see the status above; the slew row is in signoff/pending.
 
 ## Use
 
