@@ -22,7 +22,7 @@ define run_stage
 	mkdir -p $(FLOW_DIR)/reports
 	NETLIST=$(NETLIST) SDC=$(FLOW_SDC) IN_DB=$(3) \
 	  OUT_DB=$(FLOW_DIR)/$(2).odb OUT_DEF=$(FLOW_DIR)/$(2).def \
-	  REPORTS=$(FLOW_DIR)/reports THREADS=$(THREADS) \
+	  REPORTS=$(FLOW_DIR)/reports THREADS=$(THREADS) ROUTER_HOOKS=tools/router_hooks.tcl \
 	  $(ROUTER) -threads $(THREADS) -no_splash -exit -log $(FLOW_DIR)/$(2).log flow/$(1).tcl
 endef
 
