@@ -12,12 +12,15 @@ FLOW_DIR := build/flow
 NETLIST := $(SYNTH_DIR)/hogfish_cmr.v
 FLOW_SDC := constraints/func.sdc
 RTL := $(shell grep -v '^//' rtl/files.f)
-LATE_SCRIPTS := flow/scan.tcl flow/corners.tcl flow/cts.tcl flow/global_route.tcl flow/route.tcl flow/finish.tcl flow/timing.tcl
+LATE_SCRIPTS := flow/scan.tcl flow/corners.tcl flow/cts.tcl flow/global_route.tcl flow/route.tcl flow/route_summary.tcl \
+  flow/eco.tcl flow/finish.tcl flow/timing.tcl
+STAGE_LOGS = $(addprefix $(FLOW_DIR)/,1_floorplan.log 2_place.log 3_scan.log 4_cts.log 5_1_groute.log 5_route.log \
+  5_2_eco.log final.log)
 FLOW_SCRIPTS = $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl)) $(FLOW_SDC)
 
 include tools/tools.mk
 
-.PHONY: all signoff views synth floorplan place scan cts groute route finish timing check-scan bumps early check-floorplan bench model \
+.PHONY: all signoff views synth floorplan place scan cts groute route eco finish timing check-scan bumps early check-floorplan bench model \
   test lock clean
 
 all: place
@@ -54,7 +57,8 @@ $(FLOW_DIR)/3_scan.def: $(FLOW_DIR)/2_place.def flow/scan.tcl flow/settings.tcl 
 # Clock tree, setup and hold repair at both corners
 cts: $(FLOW_DIR)/4_cts.def
 
-$(FLOW_DIR)/4_cts.def: $(FLOW_DIR)/3_scan.def flow/cts.tcl flow/corners.tcl flow/settings.tcl $(FLOW_SDC)
+$(FLOW_DIR)/4_cts.def: $(FLOW_DIR)/3_scan.def flow/cts.tcl flow/port_buffers.tcl flow/corners.tcl flow/settings.tcl \
+  tools/router_hooks.tcl $(FLOW_SDC)
 	$(call run_stage,cts,4_cts,$(FLOW_DIR)/3_scan.odb)
 
 # Global routing, with repair on its wires
@@ -67,14 +71,22 @@ $(FLOW_DIR)/5_1_groute.def: $(FLOW_DIR)/4_cts.def flow/global_route.tcl flow/cor
 # Detailed routing
 route: $(FLOW_DIR)/5_route.def
 
-$(FLOW_DIR)/5_route.def: $(FLOW_DIR)/5_1_groute.def flow/route.tcl flow/corners.tcl flow/settings.tcl $(FLOW_SDC)
+$(FLOW_DIR)/5_route.def: $(FLOW_DIR)/5_1_groute.def flow/route.tcl flow/route_summary.tcl flow/corners.tcl \
+  flow/settings.tcl tools/router_hooks.tcl $(FLOW_SDC)
 	$(call run_stage,route,5_route,$(FLOW_DIR)/5_1_groute.odb)
+
+# Repair of the last timing misses on the routed layout
+eco: $(FLOW_DIR)/5_2_eco.def
+
+$(FLOW_DIR)/5_2_eco.def: $(FLOW_DIR)/5_route.def flow/eco.tcl flow/route_summary.tcl flow/corners.tcl \
+  flow/settings.tcl tools/router_hooks.tcl $(FLOW_SDC)
+	$(call run_stage,eco,5_2_eco,$(FLOW_DIR)/5_route.odb)
 
 # Fillers, extraction, netlist, GDS and picture
 finish: $(FLOW_DIR)/final.gds
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/5_route.def flow/finish.tcl flow/merge_gds.py flow/corners.tcl flow/settings.tcl
-	$(call run_stage,finish,final,$(FLOW_DIR)/5_route.odb)
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/5_2_eco.def flow/finish.tcl flow/merge_gds.py flow/corners.tcl flow/settings.tcl
+	$(call run_stage,finish,final,$(FLOW_DIR)/5_2_eco.odb)
 	$(run_gds_merge)
 
 # Routed timing with extracted parasitics, in each mode at both corners
@@ -83,7 +95,7 @@ timing: $(FLOW_DIR)/final.gds flow/timing.tcl
 	$(call run_timing,shift,constraints/shift.sdc)
 
 # Scan shift through every chain of the routed netlist
-check-scan: $(FLOW_DIR)/final.gds
+check-scan: $(FLOW_DIR)/final.gds tools/simulate_netlist.sh
 	$(PYTHON) flow/check_scan.py --netlist $(FLOW_DIR)/final.v --chains $(FLOW_DIR)/scan_chains.txt \
 	  --work $(FLOW_DIR)/scan_check
 
@@ -113,24 +125,27 @@ model:
 test: lock bench
 
 # Continuous integration: unit tests, sign-off's source checks and mutants,
-# the flow at full size through detailed routing, the early check on the
-# placed DEF, the floorplan check and the route check
+# the flow at full size through detailed routing and its repair, the early
+# check on the placed DEF, the floorplan check, the stage logs' constraint
+# check and the route check against signoff/pending
 ci:
-	$(PYTHON) -m pytest -q model tests
+	$(PYTHON) -m pytest -q model tests tools
 	$(SIGNOFF) validate $(CONFIG)
 	$(MAKE) views
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,goals --out build/signoff_ci
 	$(MAKE) place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/2_place.def
 	$(PYTHON) flow/check_floorplan.py $(FLOW_DIR)/2_place.def
-	$(MAKE) route
-	$(PYTHON) scripts/check_route.py $(FLOW_DIR)/reports/5_route_summary.txt
+	$(MAKE) finish
+	$(PYTHON) tools/check_logs.py $(STAGE_LOGS)
+	$(PYTHON) scripts/check_route.py $(FLOW_DIR)/reports/5_2_eco_summary.txt --pending signoff/pending
 
 # Sign-off: the flow to GDS from the committed files, the sign-off command on
 # the routed layout, and the project's own checks
 signoff: views timing check-scan
 	$(PYTHON) flow/check_floorplan.py $(FLOW_DIR)/2_place.def
-	$(PYTHON) scripts/check_route.py $(FLOW_DIR)/reports/5_route_summary.txt
+	$(PYTHON) tools/check_logs.py $(STAGE_LOGS) $(FLOW_DIR)/timing_func.log $(FLOW_DIR)/timing_shift.log
+	$(PYTHON) scripts/check_route.py $(FLOW_DIR)/reports/5_2_eco_summary.txt --pending signoff/pending
 	$(PYTHON) scripts/cell_summary.py $(FLOW_DIR)/final.v --out $(FLOW_DIR)/reports/final_cells.rpt
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
 

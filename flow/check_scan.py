@@ -10,6 +10,8 @@ import sys
 
 CELL_MODELS = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "verilog", "stdcell")
 MACRO_MODELS = ["rtl/macros/fakeregfile_128x64.v", "rtl/macros/fakeram7_128x64.v"]
+SIMULATE = os.environ.get("NETLIST_SIMULATION",
+                          os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tools", "simulate_netlist.sh"))
 PATTERN_BITS = 600
 
 # Sequential cells modelled with non-blocking assignments
@@ -195,21 +197,22 @@ def main():
     write_bench(bench, cycles, pattern_file, out_file)
 
     # Simulate
-    print("check_scan: compiling the netlist in Icarus Verilog")
+    # The simulator's command lives in the project's tool hooks.
+    print("check_scan: simulating the netlist, four states, from an unknown start")
     library = [arg for name in sorted(os.listdir(CELL_MODELS))
                if name.startswith("asap7sc7p5t_") and "_SEQ_" not in name
-               for arg in ("-l", os.path.join(CELL_MODELS, name))]
-    binary = os.path.join(args.work, "scan_check.vvp")
-    compile_run = subprocess.run(["iverilog", "-g2012", "-o", binary, "-s", "scan_check", bench, models, netlist,
-                                  *MACRO_MODELS, *library], capture_output=True, text=True)
-    if compile_run.returncode != 0:
-        print(compile_run.stderr[-4000:])
-        sys.exit("check_scan: the netlist did not compile")
-    print("check_scan: shifting")
-    simulate = subprocess.run(["vvp", "-n", binary], capture_output=True, text=True)
+               for arg in ("-v", os.path.join(CELL_MODELS, name))]
+    args_file = os.path.join(args.work, "sources.args")
+    with open(args_file, "w") as stream:
+        stream.write("\n".join([bench, models, netlist, *MACRO_MODELS, *library]) + "\n")
+    if os.path.exists(out_file):
+        os.remove(out_file)
+    simulate = subprocess.run([SIMULATE, args_file, "scan_check"], capture_output=True, text=True)
     if simulate.returncode != 0:
         print(simulate.stdout[-2000:], simulate.stderr[-2000:])
         sys.exit("check_scan: the simulation failed")
+    if not os.path.exists(out_file):
+        sys.exit(f"check_scan: the simulation wrote no {out_file}")
     samples = [line.strip() for line in open(out_file) if line.strip()]
     if len(samples) != cycles:
         sys.exit(f"check_scan: {len(samples)} samples of scan_out, not {cycles}")

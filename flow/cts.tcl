@@ -20,6 +20,7 @@ set_dont_use [concat $dont_use_cells $slvt_pattern]
 
 set db [ord::get_db]
 set block [ord::get_db_block]
+source $env(ROUTER_HOOKS)
 set dbu [$block getDbUnitsPerMicron]
 
 # Take the memories off the clock
@@ -162,7 +163,7 @@ set_dont_touch [get_cells $macro_buffer_names]
 # Even out the tree with the memories on it
 detailed_placement
 estimate_parasitics -placement
-repair_clock_tree -max_skew $clock_max_skew -no_timing
+balance_clock_tree $clock_max_skew
 detailed_placement
 
 # Read the constraints again behind the tree
@@ -225,6 +226,7 @@ puts "cts: $head_cells delay cells before the chain heads"
 # some placement buffers out.
 source $flow_dir/port_buffers.tcl
 puts "cts: [buffer_bare_ports $block] port buffers added"
+puts "cts: [place_port_buffers $block] port buffers moved beside their pins"
 
 detailed_placement
 check_placement

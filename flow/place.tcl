@@ -176,6 +176,7 @@ puts "place: [buffer_bare_ports $block] port buffers added"
 global_placement -skip_io -density $place_density
 source $flow_dir/pins.tcl
 global_placement -timing_driven -density $place_density
+puts "place: [place_port_buffers $block] port buffers moved beside their pins"
 
 # Repair and legalize
 # The SDC holds scan_en low, and repair leaves such ports unbuffered unless told,

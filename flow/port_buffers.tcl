@@ -36,7 +36,58 @@ proc buffer_bare_ports {block} {
     set sta_net [get_nets [string map {[ \\[ ] \\]} [$net getName]]]
     set buffer [insert_buffer -buffer_cell $::port_buffer_cell -net $sta_net -buffer_name port_buffer -net_name port_net]
     set_dont_touch $buffer
+
+    # Hand an output's inner loads back to the driver side, so that the buffer
+    # drives only the pin and is placed beside it. Left on the pin's net, they
+    # drew the buffer away from its pin onto a long wire that no repair may
+    # buffer.
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      set inst [$block findInst [get_full_name $buffer]]
+      set driver_net [[$inst findITerm A] getNet]
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          $iterm disconnect
+          $iterm connect $driver_net
+        }
+      }
+    }
     incr added
   }
   return $added
+}
+
+# Move each port buffer beside its pin
+# The placer pulls a buffer toward the logic behind it, which can leave a long
+# wire between buffer and pin that no repair may split, since the buffer is
+# kept. Beside the pin, that wire is short and the long one lies in front of
+# the buffer, where repair can buffer it.
+proc place_port_buffers {block} {
+  set core [$block getCoreArea]
+  set inset [expr {[$block getDbUnitsPerMicron] * 2}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match port_buffer* [$inst getName]]} {
+      continue
+    }
+    set bterms {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        lappend bterms {*}[$net getBTerms]
+      }
+    }
+    if {[llength $bterms] != 1} {
+      continue
+    }
+    set box [[lindex $bterms 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set master [$inst getMaster]
+    set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  return $moved
 }

@@ -131,6 +131,13 @@ set route_time_limit 2700
 set gds_allow_empty {fake.*}
 set setup_margin_grt 15
 
+# Repair on the routed layout
+# The extracted wires cost the slow corner up to 20 ps against the global
+# routes; the repair aims a little above zero so that sign-off's own
+# extraction keeps the gain.
+set setup_margin_eco 5
+set eco_rounds 3
+
 # Scan chain heads
 set scan_head_delay_cell HB4xp67_ASAP7_75t_R
 set scan_head_delay_cells 3
