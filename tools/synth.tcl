@@ -70,7 +70,13 @@ set_false_path -from [get_clocks clk] -to [get_clocks tb_clk]
 set_layout_estimate -figures {leak_price 0.08 latency 0 aim 0.85}
 
 # Synthesize
-synthesize -effort medium
+# SYNTH_STAGES names a folder for the inner stages that guide the equivalence
+# check. They leave the netlist as it is.
+set stage_options {}
+if {[info exists env(SYNTH_STAGES)] && $env(SYNTH_STAGES) ne ""} {
+  set stage_options [list -stages $env(SYNTH_STAGES)]
+}
+synthesize -effort medium {*}$stage_options
 report_results
 report_results > $out_dir/results.rpt
 report_estimate > $out_dir/estimate.rpt

@@ -1,0 +1,28 @@
+# Equivalence of the routed netlist with the RTL
+
+EQUIV_DIR := build/equiv
+EQUIV_BUDGET ?= 600
+LIBERTY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach family,INVBUF SIMPLE AO OA SEQ, \
+  $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*))) \
+  $(LIBERTY_DIR)/fakeregfile_128x64.lib $(LIBERTY_DIR)/fakeram7_128x64.lib
+
+.PHONY: equivalence
+
+# Synthesize once more, with the inner stages that guide the proof
+# Same inputs give the same netlist byte for byte, so the stages fit the
+# netlist that the layout started from. The driver checks this and warns.
+$(EQUIV_DIR)/synth/hogfish_cmr.v: SYNTH_DIR := $(EQUIV_DIR)/synth
+$(EQUIV_DIR)/synth/hogfish_cmr.v: export SYNTH_STAGES := $(EQUIV_DIR)/synth/stages
+$(EQUIV_DIR)/synth/hogfish_cmr.v: $(RTL) rtl/files.f $(FLOW_SDC) tools/synth.tcl
+	rm -rf $(EQUIV_DIR)/synth
+	$(run_synthesis)
+
+# Prove the routed netlist, scan off, against the RTL
+equivalence: $(FLOW_DIR)/final.gds $(EQUIV_DIR)/synth/hogfish_cmr.v tools/equivalence.py
+	SYNTHESIS="$(SYNTHESIS)" EQUIVALENCE="$(EQUIVALENCE)" $(PYTHON) tools/equivalence.py \
+	  --netlist $(FLOW_DIR)/final.v --stages $(EQUIV_DIR)/synth/stages --synthesized $(NETLIST) \
+	  --work $(EQUIV_DIR)/final --files rtl/files.f --top hogfish_cmr --parameter LANES=$(LANES) \
+	  $(addprefix --liberty ,$(EQUIV_LIBERTY)) \
+	  --clock clk --clock tb_clk --clock tck --constant scan_en=0 --constant scan_mode=0 \
+	  --remove-port scan_out --threads $(THREADS) --budget $(EQUIV_BUDGET)
