@@ -19,8 +19,10 @@ STAGE_LOGS = $(addprefix $(FLOW_DIR)/,1_floorplan.log 2_place.log 3_scan.log 4_c
 FLOW_SCRIPTS = $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl)) $(FLOW_SDC)
 
 include tools/tools.mk
+include tools/clock.mk
+include tools/equivalence.mk
 
-.PHONY: all signoff views synth floorplan place scan cts groute route eco finish timing check-scan bumps early check-floorplan bench model \
+.PHONY: all signoff views synth floorplan place scan cts groute route eco finish timing check-scan check-clock bumps early check-floorplan bench model \
   test lock clean
 
 all: place
@@ -99,6 +101,12 @@ check-scan: $(FLOW_DIR)/final.gds tools/simulate_netlist.sh
 	$(PYTHON) flow/check_scan.py --netlist $(FLOW_DIR)/final.v --chains $(FLOW_DIR)/scan_chains.txt \
 	  --work $(FLOW_DIR)/scan_check
 
+# Clock skew and insertion delay at every register and memory clock pin
+check-clock: $(FLOW_DIR)/final.gds flow/clock_report.tcl scripts/check_clock.py
+	$(call run_clock_report,func,constraints/func.sdc)
+	$(call run_clock_report,shift,constraints/shift.sdc)
+	$(PYTHON) scripts/check_clock.py $(FLOW_DIR)/reports/clock_func.rpt $(FLOW_DIR)/reports/clock_shift.rpt
+
 # Memory views for sign-off: the kit's Liberty without internal power
 views: build/views/fakeregfile_128x64.lib
 
@@ -139,6 +147,7 @@ ci:
 	$(MAKE) finish
 	$(PYTHON) tools/check_logs.py $(STAGE_LOGS)
 	$(PYTHON) scripts/check_route.py $(FLOW_DIR)/reports/5_2_eco_summary.txt --pending signoff/pending
+	$(MAKE) equivalence
 
 # Sign-off: the flow to GDS from the committed files, the sign-off command on
 # the routed layout, and the project's own checks
@@ -150,4 +159,4 @@ signoff: views timing check-scan
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) build/signoff_lock
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) build/signoff_lock build/equiv

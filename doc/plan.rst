@@ -449,6 +449,31 @@ figures that rest on the memories are estimates.
      - M7: one select, parallel add and compares, one mux; M8: select,
        decide, subtract onto the write pins
 
+Clock tree
+~~~~~~~~~~
+
+The specification sets no skew or insertion figure, so the project holds
+``clk`` to the tree's own target at every register and memory clock pin, at
+SS and FF in both modes (``make check-clock``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Reason
+   * - skew over the registers, over the memories and over all sinks
+     - 30 ps
+     - the target that the tree is built and balanced to (``clock_max_skew``)
+   * - mean arrival at the memories less that at the registers
+     - within 15 ps
+     - the memories are clocked with the lane registers with no intended
+       skew, so their offset must stay within half the skew target
+   * - latest arrival
+     - 300 ps
+     - the early and late derates differ by 10%, so 300 ps of insertion
+       costs up to 30 ps where two paths part near the root, one skew target
+
 Power grid
 ----------
 
