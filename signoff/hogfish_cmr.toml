@@ -103,3 +103,9 @@ built = "build/flow/power_sources.toml"
 top = "cmr_meter_lane_tb"
 files = ["tb/cmr_tb_pkg.sv", "tb/cmr_meter_lane_tb.sv"]
 plusargs = ["+test=refill", "+test=random"]
+
+# Conflict counter saturation, 22,000 cycles, kept out of the gate-level runs
+[[extra_bench]]
+top = "hogfish_cmr_tb"
+files = ["tb/cmr_tb_pkg.sv", "tb/hogfish_cmr_tb.sv"]
+plusargs = ["+test=saturation"]

@@ -9,7 +9,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-top_runs=(workload virus reset_core reset_time reset_tap reset_all mbist remap busy meter_same config vectors)
+top_runs=(workload virus reset_core reset_time reset_tap reset_all mbist remap busy meter_same config vectors saturation four_state)
 unit_runs=(refill random)
 period_ns=0.709
 run_timeout=300
@@ -25,7 +25,7 @@ else
   selected=""
 fi
 
-build=build/bench/$simulator
+build=${BENCH_BUILD:-build/bench}/$simulator
 mkdir -p "$build/logs"
 
 # The RTL instantiates a few kit cells; their models are read in place
