@@ -21,8 +21,9 @@ FLOW_SCRIPTS = $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl)) $(FLOW_SDC)
 include tools/tools.mk
 include tools/clock.mk
 include tools/equivalence.mk
+include tools/verification.mk
 
-.PHONY: all signoff views synth floorplan place scan cts groute route eco finish timing check-scan check-clock bumps early check-floorplan bench model \
+.PHONY: all signoff views synth floorplan place scan cts groute route eco finish timing check-scan check-clock check-vt check-logs check-route ir-map power-ratio bumps early check-floorplan bench model \
   test lock clean
 
 all: place
@@ -149,14 +150,48 @@ ci:
 	$(PYTHON) scripts/check_route.py $(FLOW_DIR)/reports/5_2_eco_summary.txt --pending signoff/pending
 	$(MAKE) equivalence
 
-# Sign-off: the flow to GDS from the committed files, the sign-off command on
-# the routed layout, and the project's own checks
-signoff: views timing check-scan
-	$(PYTHON) flow/check_floorplan.py $(FLOW_DIR)/2_place.def
-	$(PYTHON) tools/check_logs.py $(STAGE_LOGS) $(FLOW_DIR)/timing_func.log $(FLOW_DIR)/timing_shift.log
-	$(PYTHON) scripts/check_route.py $(FLOW_DIR)/reports/5_2_eco_summary.txt --pending signoff/pending
+# Own static IR map at 1.25 times the virus power, by rail, from the sign-off
+# command's last whole run
+SIGNOFF_OUT := build/signoff/hogfish_cmr
+ir-map:
+	$(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT) --out build/checks/ir_map --sources signoff/hogfish_cmr.power.toml
+
+# Standard-cell power of the virus run against the workload's, over their
+# traffic windows
+power-ratio: views $(FLOW_DIR)/final.gds
+	$(SIGNOFF) run signoff/workload_power.toml --only power -j $(THREADS) -D flow=$(FLOW_DIR) -D run=test=virus \
+	  --out build/checks/power_virus
+	$(SIGNOFF) run signoff/workload_power.toml --only power -j $(THREADS) -D flow=$(FLOW_DIR) \
+	  --out build/checks/power_workload
+	$(PYTHON) scripts/power_ratio.py --virus build/checks/power_virus --workload build/checks/power_workload
+
+# Threshold mix of the routed netlist
+check-vt: $(FLOW_DIR)/final.gds
 	$(PYTHON) scripts/cell_summary.py $(FLOW_DIR)/final.v --out $(FLOW_DIR)/reports/final_cells.rpt
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
+
+# Constraint warnings of every stage, and the routed summary
+check-logs: $(FLOW_DIR)/final.gds
+	$(PYTHON) tools/check_logs.py $(STAGE_LOGS) $(FLOW_DIR)/timing_func.log $(FLOW_DIR)/timing_shift.log
+
+check-route: $(FLOW_DIR)/final.gds
+	$(PYTHON) scripts/check_route.py $(FLOW_DIR)/reports/5_2_eco_summary.txt --pending signoff/pending
+
+# Sign-off: the flow to GDS from the committed files, the project's own checks,
+# the sign-off command on the routed layout, and the checks that read its
+# output. Every check runs; the target fails at the end if any failed.
+OWN_CHECKS := check-floorplan check-vt check-logs check-route check-scan check-clock four-state equivalence
+LATE_CHECKS := ir-map power-ratio
+signoff: views timing
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== make $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	echo "== signoff run"; $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	for check in $(LATE_CHECKS); do \
+	  echo "== make $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) build/signoff_lock build/equiv
