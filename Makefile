@@ -133,15 +133,16 @@ model:
 
 test: lock bench
 
-# Continuous integration: unit tests, sign-off's source checks and mutants,
-# the flow at full size through detailed routing and its repair, the early
-# check on the placed DEF, the floorplan check, the stage logs' constraint
-# check and the route check against signoff/pending
+# Continuous integration: unit tests, sign-off's source checks, coverage and
+# mutants, the flow at full size through detailed routing and its repair, the
+# early check on the placed DEF, the floorplan check, the stage logs'
+# constraint check, the route check against signoff/pending, and the
+# equivalence of the routed netlist with the RTL
 ci:
 	$(PYTHON) -m pytest -q model tests tools
 	$(SIGNOFF) validate $(CONFIG)
 	$(MAKE) views
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,goals --out build/signoff_ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants,goals --out build/signoff_ci
 	$(MAKE) place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/2_place.def
 	$(PYTHON) flow/check_floorplan.py $(FLOW_DIR)/2_place.def
