@@ -39,9 +39,12 @@ The stage summaries, with the flow's own extraction and both corners loaded::
      - 3,978
      - 3,315
 
-Clock latency at SS runs from 144 ps (meter multiplier registers) to 380 ps
-(lane memories' clock pins); the skew that the tree report gives counts the
-lane clock gates, which stand early in the tree by design.
+Clock latency runs from 144 ps (meter multiplier registers) to 380 ps (lane
+memories' clock pins). Note that the report took the extremes over both
+corners, so the 144 ps is an FF arrival and the span is not that of one
+corner (``make check-clock`` in r06 measures each corner alone). The skew
+that the tree report gives counts the lane clock gates, which stand early in
+the tree by design.
 
 Not checked by the flow: metal fill (the platform has no fill rules), antennas
 and the clock slew at every pin. The whole sign-off run on this layout is
