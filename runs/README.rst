@@ -76,3 +76,25 @@ reached that stage.
      - 0
      - 25,986
      - 59,251
+   * - `r06 <r06_port_buffers_eco.rst>`_
+     - b309956
+     - 10
+     - GDS, with the routed ECO stage
+     - +5.5
+     - 0
+     - +5.0 (FF, func and shift)
+     - 0
+     - 0
+     - 25,986
+     - 59,494
+   * - `r07 <r07_make_signoff.rst>`_
+     - 0c12169 (clean clone, ``make signoff``)
+     - 10
+     - GDS and whole sign-off; RTL freeze
+     - +14.3
+     - 0
+     - +5.7 (sign-off, all modes and corners)
+     - 0
+     - 0
+     - 25,986
+     - 59,494

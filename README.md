@@ -10,7 +10,7 @@ profiles, counter read and clear) travels in-band on 64-bit valid/ready
 streams. It is one flat block, `hogfish_cmr`, in ASAP7 at 709 ps (1.41 GHz) at
 the slow corner, with `LANES` = 10 and 28 memory macros.
 
-![Placed layout, run r02](runs/layout_small.png)
+![Routed layout, run r07](runs/layout_small.png)
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports,
 messages, resets, where requests meet) and [doc/plan.rst](doc/plan.rst)
@@ -20,71 +20,96 @@ are in [runs/](runs/README.rst).
 
 ## Status
 
-The block is **not signed off**. The sign-off command passed every check
-(`SIGNOFF PASS hogfish_cmr: 29 passed`) on the layout of commit `ce5a65f`
-(run r05), but that layout's routed netlist had 25.3% SLVT cells, over the
-specification's 25%, which sign-off does not judge. The flow now keeps the
-repairs after placement off SLVT (4.9% on the routed netlist, `make signoff`
-at the last commit), and that layout misses the 320 ps slew limit by 0.4 ps
-on two pins behind one port buffer. Four of the own scripts are not written.
-`make signoff` rebuilds the level and runs the command and the own checks.
-Every open item stands in [signoff/pending](signoff/pending).
+The block is **not signed off**, by one own check. RTL is frozen (below). The
+last `make signoff` ran from a clean clone of commit `0c12169` (run r07,
+[runs/r07_make_signoff.rst](runs/r07_make_signoff.rst)): the sign-off command
+gave `SIGNOFF PASS hogfish_cmr: 29 passed` on the routed layout, and every own
+check passed except the clock check (`make check-clock`), whose skew and
+insertion limits the project derives itself (doc/plan.rst, Clock tree): the
+memories are clocked 42 ps after the registers at SS and skew over all sinks
+is 75 ps against 30 ps. That miss stands in [signoff/pending](signoff/pending).
 
-Figures below come from run r05 (layout of `ce5a65f`, whole sign-off run;
-report excerpts in [runs/signoff/](runs/signoff/), figures in
-[runs/signoff.csv](runs/signoff.csv)) unless the row says otherwise.
+Figures below come from run r07 (layout of `0c12169`; report excerpts in
+[runs/signoff/](runs/signoff/), figures in [runs/signoff.csv](runs/signoff.csv))
+unless the row says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 709 ps | setup slack +27.3 ps over all modes and corners, extracted | r05, sign-off |
-| Hold at FF | met | +0.8 ps worst over all modes and corners | r05, sign-off |
+| Core clock at SS | 709 ps | setup slack +14.3 ps over all modes and corners, extracted | r07, sign-off |
+| Hold | met at every corner | +5.7 ps worst over all modes and corners | r07, sign-off |
 | Throughput | 1 packet a cycle | 1.000 packets a cycle | bench `workload` |
-| Outline | 1.6:1, 63% starting utilization | 1.600, 62.2% | floorplan check |
-| Placed cells | about 82,000 (estimate) | 59,251 at `LANES` = 10, the top of the range | r05, sign-off |
-| Memories | 2 x `LANES` + 8 | 28 | r05 |
-| SLVT share | at most 25% | 25.3% on the routed netlist of r05; 4.9% with the repairs kept off SLVT (last `make signoff`, which misses slew by 0.4 ps on 2 pins) | `scripts/cell_summary.py` on the routed netlist |
-| Signal layers | M1 to M7 | M2 to M7; M8 and M9 power only | r05, sign-off routing check |
-| Static IR drop | 2.4% at the virus power | 1.01% VDD, 1.30% VSS at 105.9 mW | r05, sign-off |
-| IR at 1.25 x virus power, own map | 3% | not written | |
-| Virus vs workload cell power | at least 1.3 | not measured | |
-| Scan | 16 balanced chains | 16 chains of 581 and 582; shift check passes 16 of 16 | `make check-scan` |
+| Outline | 1.6:1, 63% starting utilization | 1.600, 62.36% | `make check-floorplan` |
+| Placed cells | about 82,000 (estimate) | 59,494 at `LANES` = 10, the top of the range | r07, sign-off |
+| Memories | 2 x `LANES` + 8 | 28 | r07 |
+| SLVT share | at most 25% | 5.5% of the routed cells | `make check-vt` |
+| Signal layers | M1 to M7 | M2 to M7; M8 and M9 power only | r07, sign-off routing check |
+| Static IR drop | 2.4% at the virus power | 1.16% VDD, 1.26% VSS at 120.0 mW | r07, sign-off |
+| IR at 1.25 x virus power, own map | 3% per rail | 1.45% VDD, 1.57% VSS | `make ir-map`, r07 |
+| Virus vs workload cell power | at least 1.3 | 1.313 (54.95 mW against 41.85 mW over the traffic windows, TT) | `make power-ratio`, r07 |
+| Coverage | 90% of lines and branches | 99.7% and 99.4%, no exclusion | r07, sign-off |
+| Scan | 16 balanced chains | 16 chains of 581 and 582; the shift simulation passes 16 of 16 | `make check-scan` |
+| Four-state start | no control output unknown after reset | none unknown | `make four-state` |
+| Clock skew and insertion (own limits) | 30 ps skew, memories within 15 ps, 300 ps latest | 75.1 ps, +42.1 ps, 380.9 ps at SS | `make check-clock`, miss |
 
 `LANES` is 10 because every lane count falls short of the planned 82,000
 placed cells and ten comes nearest; doc/plan.rst gives the derivation.
 Memory power for sign-off is the specification's analysis figure (2.5 mW a
 1R1W memory, 1.5 mW a single-port one): the configuration reads run-time
 copies of the kit's memory views without their placeholder internal power
-(`make views`). With that placeholder power counted, the virus run reads
-302 mW. Figures that rest on the memories are estimates, because their views
-are typical only.
+(`make views`). Figures that rest on the memories are estimates, because their
+views are typical only.
 
-What is closed:
+### RTL freeze
 
-- Specification, review table (first review and second review), integration
-  notes, and a reference model with 42 tests.
-- Murphi models of the configuration protocol and the counter lane
-  (`make model`, outside CI).
-- RTL of every unit; testbench of 12 runs plus a meter lane unit bench, all
-  passing in Verilator; mutants 26 of 30 (18 of 20 in control logic);
-  coverage 98.8% of lines and 94.4% of branches.
+The RTL is frozen at this point of the history. It has not changed since
+commit `2207bf6`; the freeze run is r07, `make signoff` on commit `0c12169`,
+whose RTL and flow are those of the freeze. The starting utilization of 63%
+and the 1.6:1 aspect give this outline (62.36% measured at the floorplan):
+
+| Outline | Width (um) | Height (um) | Area (um2) |
+|---|---|---|---|
+| Die | 203.904 | 127.440 | 25,985.5 |
+| Core | 199.584 | 123.120 | 24,572.8 |
+
+After freeze, an RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
+
+### Closed
+
+- Specification, review table (first and second review), integration notes,
+  and a reference model with 42 tests; Murphi models of the configuration
+  protocol and the counter lane (`make model`, outside CI).
+- RTL of every unit. Testbench of 12 runs plus a meter lane bench and the
+  `saturation` and `four_state` runs; mutants 26 of 30 (18 of 20 in control
+  logic); coverage 99.7% of lines and 99.4% of branches. The two points left
+  cannot be reached (tb/README.rst).
 - Constraints for `func` and `shift`; floorplan, power grid, placement, scan
-  stitching, clock tree, routing and GDS at full size; the whole sign-off run
-  passes every check.
+  stitching, clock tree, routing, a routed ECO stage and GDS at full size.
+- The sign-off command passes every check on the routed layout (r07).
+- Own checks: shift simulation of every chain, four-state start, outline,
+  threshold mix, IR map at 1.25 times the virus power, virus against workload
+  power, stage-log constraint check, route summary, equivalence of the routed
+  netlist with the RTL.
+- CI runs the flow at full size through detailed routing and the ECO, and the
+  equivalence check, in about ten minutes on a clean clone.
 
-What is open, and why:
+### Open, and why
 
-- `make signoff` and RTL freeze: not done in this pass.
-- Own scripts not written yet: the IR map at 1.25 times the virus power, the
-  virus against workload power ratio, clock slew at every tree pin, and skew
-  over every register and memory clock pin.
-- Four-state simulation from an unknown start: the memory-clear row counter
-  has no reset, so the first core reset after power-up clears no row in a
-  four-state simulator; the 12 runs fail there, and pass from zero or random
-  starts (tb/README.rst). Silicon starts from some value and is not affected.
-- CI does not yet run the equivalence tool on the routed netlist; sign-off's
-  own equivalence check passes on it.
-- Hold margin is thin (+0.8 ps at sign-off in r05).
-- SLVT and slew: see the status above; the slew row is in signoff/pending.
+- Clock skew and insertion over every register and memory clock pin (own
+  check, limits of doc/plan.rst): the memory clock cells hang one level below
+  the register leaves' drivers and drive two 25 fF pins each, so the memories
+  arrive late. Three tree trials did not mend it (r06); the next step is a
+  tree that takes the memory pins as sinks with their load.
+- Weaknesses, listed for the record: the twelve bench runs still fail in a
+  four-state simulation on memory data after the first reset, because the
+  memory-clear row counter has no reset and a four-state simulator cannot
+  step an unknown count (silicon clears every row from any start; after a
+  second reset the data is known, and no control output is ever unknown).
+  The virus/workload ratio has about 1% of margin, measured at the typical
+  corner without glitch power. Hold margin is thin (+5.7 ps).
+- The SDC sets no clock-path slew limit, so the own clock-slew measurement
+  that such a limit would call for is not made; sign-off's clock check holds
+  clock-pin slew (35 ps).
 
 ## Use
 
@@ -95,12 +120,14 @@ described in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: unit tests, sign-off's lock, design, bench, mutant and goal checks, synthesis and the flow at full size through detailed routing, the early sign-off check on the placed DEF, the floorplan check and the route check |
+| `make ci` | the test command: unit tests, sign-off's lock, design, bench, coverage, mutant and goal checks, synthesis and the flow at full size through detailed routing and the ECO stage, the early sign-off check on the placed DEF, the floorplan, stage-log and route checks, and the equivalence of the routed netlist with the RTL |
+| `make signoff` | the flow to GDS, every own check, the whole sign-off command, then the IR map and the power ratio; fails at the end if any failed (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv) |
 | `make bench` | every testbench run in Verilator (`tb/run_bench.sh simulator` for the team's simulator) |
 | `make model` | the Murphi models |
-| `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make groute`, `make route`, `make finish` | the flow stages, into `build/` |
-| `make timing`, `make check-scan` | extracted timing in both modes, and the shift simulation through every chain |
-| `make views`, then `signoff run signoff/hogfish_cmr.toml` | the whole sign-off on the routed layout |
+| `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make groute`, `make route`, `make eco`, `make finish` | the flow stages, into `build/` |
+| `make timing`, `make check-scan`, `make check-clock` | extracted timing in both modes, the shift simulation through every chain, and the clock check |
+| `make four-state`, `make equivalence`, `make check-vt`, `make check-logs`, `make check-route` | the own checks that `make signoff` runs |
+| `make ir-map`, `make power-ratio` | the IR map at 1.25 times the virus power from the last sign-off run, and the virus/workload power ratio |
 | `make early`, `make check-floorplan` | the early sign-off check and the floorplan check on the placed DEF |
 
 `build/` is a link to a folder outside the checkout on the team's machines;
