@@ -115,11 +115,18 @@ set sync_second_format {%s.q%s}
 # platform's average layer, whose resistance is over twice M5's.
 set clock_wire_layer M5
 set clock_max_skew 30
+# The builder aims well under the target, because routing and the memory
+# clock cells added about 18 ps to its skew.
+set clock_build_skew 12
 set clock_max_slew 50
 set macro_clock_pins {clk rclk wclk}
-# Each memory's clock cell stands in its channel, whose rows keep 0.59 um
+# The tree is built of SLVT buffers. With RVT ones the memories arrived 42 ps
+# after the registers and the latest pin 381 ps after the edge at SS; the
+# few hundred clock cells leave the SLVT share far under its limit.
+set clock_buffers [lmap size {4f 6f 8 10 12 12f 16f 24} { string cat BUFx $size _ASAP7_75t_SL }]
+# Each memory clock pin's cell stands in its channel, whose rows keep 0.59 um
 # beside a 1R1W memory, so it is the widest buffer that fits there.
-set macro_clock_buffer BUFx6f_ASAP7_75t_R
+set macro_clock_buffer BUFx6f_ASAP7_75t_SL
 set hold_margin 4
 set setup_margin_cts 15
 
