@@ -98,3 +98,14 @@ reached that stage.
      - 0
      - 25,986
      - 59,494
+   * - `r08 <r08_clock_tree.rst>`_
+     - 50afce7 (clean clone, ``make signoff``)
+     - 10
+     - GDS and whole sign-off, every own check passing
+     - +23.3
+     - 0
+     - +7.2 (sign-off, all modes and corners)
+     - 0
+     - 0
+     - 25,986
+     - 59,750

@@ -10,7 +10,7 @@ profiles, counter read and clear) travels in-band on 64-bit valid/ready
 streams. It is one flat block, `hogfish_cmr`, in ASAP7 at 709 ps (1.41 GHz) at
 the slow corner, with `LANES` = 10 and 28 memory macros.
 
-![Routed layout, run r07](runs/layout_small.png)
+![Routed layout, run r08](runs/layout_small.png)
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports,
 messages, resets, where requests meet) and [doc/plan.rst](doc/plan.rst)
@@ -20,36 +20,35 @@ are in [runs/](runs/README.rst).
 
 ## Status
 
-The block is **not signed off**, by one own check. RTL is frozen (below). The
-last `make signoff` ran from a clean clone of commit `0c12169` (run r07,
-[runs/r07_make_signoff.rst](runs/r07_make_signoff.rst)): the sign-off command
-gave `SIGNOFF PASS hogfish_cmr: 29 passed` on the routed layout, and every own
-check passed except the clock check (`make check-clock`), whose skew and
-insertion limits the project derives itself (doc/plan.rst, Clock tree): the
-memories are clocked 42 ps after the registers at SS and skew over all sinks
-is 75 ps against 30 ps. That miss stands in [signoff/pending](signoff/pending).
+The block is **signed off**. `make signoff` passes: on a clean clone of
+commit `50afce7` (run r08,
+[runs/r08_clock_tree.rst](runs/r08_clock_tree.rst)) it rebuilt the block to
+GDS, the sign-off command gave `SIGNOFF PASS hogfish_cmr: 29 passed` on the
+routed layout in both modes, and every own check passed (`make signoff: every
+check passed`, 1,751 s on eight threads). [signoff/pending](signoff/pending)
+is empty. RTL is frozen (below).
 
-Figures below come from run r07 (layout of `0c12169`; report excerpts in
+Figures below come from run r08 (layout of `50afce7`; report excerpts in
 [runs/signoff/](runs/signoff/), figures in [runs/signoff.csv](runs/signoff.csv))
 unless the row says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 709 ps | setup slack +14.3 ps over all modes and corners, extracted | r07, sign-off |
-| Hold | met at every corner | +5.7 ps worst over all modes and corners | r07, sign-off |
+| Core clock at SS | 709 ps | setup slack +23.3 ps over all modes and corners, extracted | r08, sign-off |
+| Hold | met at every corner | +7.2 ps worst over all modes and corners | r08, sign-off |
 | Throughput | 1 packet a cycle | 1.000 packets a cycle | bench `workload` |
 | Outline | 1.6:1, 63% starting utilization | 1.600, 62.36% | `make check-floorplan` |
-| Placed cells | about 82,000 (estimate) | 59,494 at `LANES` = 10, the top of the range | r07, sign-off |
-| Memories | 2 x `LANES` + 8 | 28 | r07 |
-| SLVT share | at most 25% | 5.5% of the routed cells | `make check-vt` |
-| Signal layers | M1 to M7 | M2 to M7; M8 and M9 power only | r07, sign-off routing check |
-| Static IR drop | 2.4% at the virus power | 1.16% VDD, 1.26% VSS at 120.0 mW | r07, sign-off |
-| IR at 1.25 x virus power, own map | 3% per rail | 1.45% VDD, 1.57% VSS | `make ir-map`, r07 |
-| Virus vs workload cell power | at least 1.3 | 1.313 (54.95 mW against 41.85 mW over the traffic windows, TT) | `make power-ratio`, r07 |
-| Coverage | 90% of lines and branches | 99.7% and 99.4%, no exclusion | r07, sign-off |
+| Placed cells | about 82,000 (estimate) | 59,750 at `LANES` = 10, the top of the range | r08, sign-off |
+| Memories | 2 x `LANES` + 8 | 28 | r08 |
+| SLVT share | at most 25% | 5.3% of the routed cells | `make check-vt` |
+| Signal layers | M1 to M7 | M2 to M7; M8 and M9 power only | r08, sign-off routing check |
+| Static IR drop | 2.4% at the virus power | 1.10% VDD, 1.42% VSS at 122.3 mW | r08, sign-off |
+| IR at 1.25 x virus power, own map | 3% per rail | 1.37% VDD, 1.78% VSS | `make ir-map`, r08 |
+| Virus vs workload cell power | at least 1.3 | 1.301 (57.45 mW against 44.15 mW over the traffic windows, TT) | `make power-ratio`, r08 |
+| Coverage | 90% of lines and branches | 99.7% and 99.4%, no exclusion | r08, sign-off |
 | Scan | 16 balanced chains | 16 chains of 581 and 582; the shift simulation passes 16 of 16 | `make check-scan` |
 | Four-state start | no control output unknown after reset | none unknown | `make four-state` |
-| Clock skew and insertion (own limits) | 30 ps skew, memories within 15 ps, 300 ps latest | 75.1 ps, +42.1 ps, 380.9 ps at SS | `make check-clock`, miss |
+| Clock skew and insertion (limits of doc/plan.rst) | 30 ps skew, memories within 15 ps, 300 ps latest | 28.9 ps, +13.6 ps, 238.3 ps at SS | `make check-clock`, r08 |
 
 `LANES` is 10 because every lane count falls short of the planned 82,000
 placed cells and ten comes nearest; doc/plan.rst gives the derivation.
@@ -61,10 +60,11 @@ views are typical only.
 
 ### RTL freeze
 
-The RTL is frozen at this point of the history. It has not changed since
-commit `2207bf6`; the freeze run is r07, `make signoff` on commit `0c12169`,
-whose RTL and flow are those of the freeze. The starting utilization of 63%
-and the 1.6:1 aspect give this outline (62.36% measured at the floorplan):
+The RTL was frozen with commit `afe0408`; it has not changed since commit
+`2207bf6`. The freeze run is r07 (`make signoff` on commit `0c12169`, whose
+RTL the freeze keeps); r08 has the same outline. The starting utilization of
+63% and the 1.6:1 aspect give this outline (62.36% measured at the
+floorplan):
 
 | Outline | Width (um) | Height (um) | Area (um2) |
 |---|---|---|---|
@@ -85,28 +85,28 @@ failing test, named in its commit.
   cannot be reached (tb/README.rst).
 - Constraints for `func` and `shift`; floorplan, power grid, placement, scan
   stitching, clock tree, routing, a routed ECO stage and GDS at full size.
-- The sign-off command passes every check on the routed layout (r07).
+- The sign-off command passes every check on the routed layout (r07, r08).
 - Own checks: shift simulation of every chain, four-state start, outline,
-  threshold mix, IR map at 1.25 times the virus power, virus against workload
-  power, stage-log constraint check, route summary, equivalence of the routed
-  netlist with the RTL.
+  threshold mix, clock skew and insertion at every register and memory clock
+  pin, IR map at 1.25 times the virus power, virus against workload power,
+  stage-log constraint check, route summary, equivalence of the routed netlist
+  with the RTL.
 - CI runs the flow at full size through detailed routing and the ECO, and the
   equivalence check, in about ten minutes on a clean clone.
 
 ### Open, and why
 
-- Clock skew and insertion over every register and memory clock pin (own
-  check, limits of doc/plan.rst): the memory clock cells hang one level below
-  the register leaves' drivers and drive two 25 fF pins each, so the memories
-  arrive late. Three tree trials did not mend it (r06); the next step is a
-  tree that takes the memory pins as sinks with their load.
-- Weaknesses, listed for the record: the twelve bench runs still fail in a
-  four-state simulation on memory data after the first reset, because the
-  memory-clear row counter has no reset and a four-state simulator cannot
-  step an unknown count (silicon clears every row from any start; after a
-  second reset the data is known, and no control output is ever unknown).
-  The virus/workload ratio has about 1% of margin, measured at the typical
-  corner without glitch power. Hold margin is thin (+5.7 ps).
+No check is open. Weaknesses, listed for the record:
+
+- The virus/workload power ratio passes by 0.1% (1.301), measured at the
+  typical corner without glitch power; a later layout can tip it.
+- The twelve bench runs still fail in a four-state simulation on memory data
+  after the first reset, because the memory-clear row counter has no reset and
+  a four-state simulator cannot step an unknown count. Silicon clears every
+  row from any start; after a second reset the data is known, and no control
+  output is ever unknown (`make four-state`).
+- The clock check's skew and insertion limits are the project's own (doc/plan.rst,
+  Clock tree); skew over all sinks at SS is 28.9 ps against 30 ps.
 - The SDC sets no clock-path slew limit, so the own clock-slew measurement
   that such a limit would call for is not made; sign-off's clock check holds
   clock-pin slew (35 ps).
