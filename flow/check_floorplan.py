@@ -202,6 +202,9 @@ def main():
     aspect = (die_x1 - die_x0) / (die_y1 - die_y0)
     report.check("die aspect", abs(aspect - settings["die_aspect"]) <= 0.005,
                  f"{die_x1 - die_x0:.3f} x {die_y1 - die_y0:.3f} um, {aspect:.4f} (target {settings['die_aspect']})")
+    fixed = (settings["die_width"], settings["die_height"])
+    report.check("die outline", abs(die_x1 - die_x0 - fixed[0]) <= 1e-3 and abs(die_y1 - die_y0 - fixed[1]) <= 1e-3,
+                 f"{die_x1 - die_x0:.3f} x {die_y1 - die_y0:.3f} um (fixed {fixed[0]:.3f} x {fixed[1]:.3f} um)")
     rows_inside = all(core[0] - 1e-3 <= r[0] and r[2] <= core[2] + 1e-3 and core[1] - 1e-3 <= r[1] < core[3]
                       for r in placed["rows"])
     report.check("rows in core", rows_inside and bool(placed["rows"]),

@@ -47,40 +47,23 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: %d cells of %.1f um2, %d macros of %.1f um2" \
   [expr {[llength [$block getInsts]] - [llength $macros]}] $cell_area [llength $macros] $macro_area]
 
-# Size the die
-# The die is 1.6 times as wide as it is high, with the core margin on every side,
-# and the core holds cells and macros at the starting utilization.
+# The die
+# The outline is fixed in the settings (the freeze run's die); the core keeps
+# the margin on every side. The utilization printed is the current netlist's.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $site_name]
   if {$site ne "NULL"} break
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set a $die_aspect
 set m $core_margin
-set b [expr {2.0 * $m * ($a + 1.0)}]
-set c [expr {4.0 * $m * $m - $core_target}]
-set die_height [expr {($b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-
-# Snap the core height to whole row blocks, up or down, whichever comes nearer
-# the utilization, and the width to pairs of sites.
-set height_step [expr {$row_block * $row_height}]
-set width_step [expr {2.0 * $site_width}]
-set steps [expr {($die_height - 2.0 * $m) / $height_step}]
-set best_error 1.0
-foreach count [list [expr {floor($steps)}] [expr {ceil($steps)}]] {
-  set height [expr {$count * $height_step}]
-  set width [expr {round($a * ($height + 2.0 * $m) / $width_step) * $width_step - 2.0 * $m}]
-  set error [expr {abs(($cell_area + $macro_area) / ($width * $height) - $core_utilization)}]
-  if {$error < $best_error} {
-    set best_error $error
-    set core_height $height
-    set core_width $width
-  }
+set core_width [expr {$die_width - 2.0 * $m}]
+set core_height [expr {$die_height - 2.0 * $m}]
+set rows [expr {$core_height / $row_height}]
+set sites [expr {$core_width / $site_width}]
+if {abs($rows - round($rows)) > 1e-6 || abs($sites - round($sites)) > 1e-6} {
+  error [format "floorplan: core %.3f x %.3f um is not whole rows and sites" $core_width $core_height]
 }
-set die_height [expr {$core_height + 2.0 * $m}]
-set die_width [expr {$core_width + 2.0 * $m}]
 set core_x0 $m
 set core_y0 $m
 set core_x1 [expr {$m + $core_width}]

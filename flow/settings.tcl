@@ -17,13 +17,19 @@
 # in a core of about 200 um the west band keeps about 39 um.
 
 # Outline
+# The die is fixed at RTL freeze: the outline of the freeze run (r07, commit
+# 0c12169), 63% starting utilization at 1.6:1, as the specification's limits
+# hold it. The floorplan check reports the current netlist's starting
+# utilization against core_utilization and fails where it moves by more than
+# utilization_tolerance.
+set die_width 203.904
+set die_height 127.440
 set core_utilization 0.63
 set utilization_tolerance 0.01
 set die_aspect 1.6
 # The margin is a whole number of M4 track pitches and of eight rows (2.16 um),
 # so that macros flush with the core edges keep their M4 pins on track.
 set core_margin 2.16
-set row_block 8
 set site_name asap7sc7p5t
 
 # Macro bands

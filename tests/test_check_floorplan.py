@@ -94,11 +94,26 @@ def layout(west_band=None, ram_channel=None):
     return "\n".join(lines) + "\n"
 
 
+def good_die():
+    """The good layout's die in um, which the test's settings fix as the outline"""
+    match = re.search(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", layout())
+    return int(match.group(1)) / UNITS, int(match.group(2)) / UNITS
+
+
 def run_check(tmp_path, text):
+    """Run the check with the project's settings, the fixed outline replaced by
+    the good layout's die"""
+    width, height = good_die()
+    settings = (ROOT / "flow/settings.tcl").read_text()
+    settings = re.sub(r"^set die_width \S+$", f"set die_width {width:.3f}", settings, flags=re.M)
+    settings = re.sub(r"^set die_height \S+$", f"set die_height {height:.3f}", settings, flags=re.M)
+    settings_path = tmp_path / "settings.tcl"
+    settings_path.write_text(settings)
     path = tmp_path / "2_place.def"
     path.write_text(text)
     result = subprocess.run([sys.executable, str(ROOT / "flow/check_floorplan.py"), str(path),
-                             "--floorplan", str(path)], capture_output=True, text=True)
+                             "--floorplan", str(path), "--settings", str(settings_path)],
+                            capture_output=True, text=True)
     print(result.stdout, result.stderr)
     return result
 
@@ -125,6 +140,9 @@ BROKEN = {
     "pin off its edge": ("pin sides", lambda t: re.sub(r"(- pkt_valid .*?PLACED \( )(\d+)", r"\g<1>60000", t)),
     "die too wide": ("die aspect", lambda t: re.sub(r"DIEAREA \( 0 0 \) \( (\d+)",
                                                     lambda m: f"DIEAREA ( 0 0 ) ( {int(m.group(1)) + 12000}", t)),
+    "outline moved": ("die outline", lambda t: re.sub(
+        r"DIEAREA \( 0 0 \) \( (\d+) (\d+)",
+        lambda m: f"DIEAREA ( 0 0 ) ( {int(m.group(1)) + 2592} {int(m.group(2)) + 1620}", t)),
     "too few cells": ("starting utilization",
                       lambda t: "\n".join(l for l in t.splitlines() if not l.startswith("- cell_1")) + "\n"),
     "plain flop": ("scan flops", lambda t: t.replace("- cell_0 SDFHx4_ASAP7_75t_R", "- cell_0 DFFHQNx1_ASAP7_75t_R")),
