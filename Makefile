@@ -23,7 +23,7 @@ include tools/clock.mk
 include tools/equivalence.mk
 include tools/verification.mk
 
-.PHONY: all signoff views synth floorplan place scan cts groute route eco finish timing check-scan check-clock check-vt check-logs check-route ir-map power-ratio bumps early check-floorplan bench model \
+.PHONY: all signoff views synth floorplan place scan cts groute route eco finish timing check-scan check-clock check-gating check-vt check-logs check-route ir-map power-ratio bumps early check-floorplan bench model \
   test lock clean
 
 all: place
@@ -102,6 +102,10 @@ check-scan: $(FLOW_DIR)/final.gds tools/simulate_netlist.sh
 	$(PYTHON) flow/check_scan.py --netlist $(FLOW_DIR)/final.v --chains $(FLOW_DIR)/scan_chains.txt \
 	  --work $(FLOW_DIR)/scan_check
 
+# Lane clock gating: no gated edge at an unmapped, idle lane
+check-gating:
+	tools/simulate_gating.sh
+
 # Clock skew and insertion delay at every register and memory clock pin
 check-clock: $(FLOW_DIR)/final.gds flow/clock_report.tcl scripts/check_clock.py
 	$(call run_clock_report,func,constraints/func.sdc)
@@ -143,6 +147,7 @@ ci:
 	$(SIGNOFF) validate $(CONFIG)
 	$(MAKE) views
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants,goals --out build/signoff_ci
+	$(MAKE) check-gating
 	$(MAKE) place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/2_place.def
 	$(PYTHON) flow/check_floorplan.py $(FLOW_DIR)/2_place.def
@@ -180,7 +185,7 @@ check-route: $(FLOW_DIR)/final.gds
 # Sign-off: the flow to GDS from the committed files, the project's own checks,
 # the sign-off command on the routed layout, and the checks that read its
 # output. Every check runs; the target fails at the end if any failed.
-OWN_CHECKS := check-floorplan check-vt check-logs check-route check-scan check-clock four-state equivalence
+OWN_CHECKS := check-floorplan check-vt check-logs check-route check-scan check-clock check-gating four-state equivalence
 LATE_CHECKS := ir-map power-ratio
 signoff: views timing
 	@failed=""; \

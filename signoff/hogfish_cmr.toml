@@ -109,3 +109,26 @@ plusargs = ["+test=refill", "+test=random"]
 top = "hogfish_cmr_tb"
 files = ["tb/cmr_tb_pkg.sv", "tb/hogfish_cmr_tb.sv"]
 plusargs = ["+test=saturation"]
+
+# Lane clock gating, which no port shows: the own check bench counts gated
+# clock edges (make check-gating). The sign-off bench cannot look inside the
+# design, so these mutants survive its mutant check.
+[[fault]]
+patch = "tests/faults/lane_busy_stuck.patch"
+command = "make check-gating"
+says = "is unmapped but got"
+
+[[fault]]
+patch = "tests/faults/lane9_member_stuck.patch"
+command = "make check-gating"
+says = "is unmapped but got"
+
+[[fault]]
+patch = "tests/faults/lane_mapped_table_address.patch"
+command = "make check-gating"
+says = "must be clocked at every edge"
+
+[[fault]]
+patch = "tests/faults/lane_mapped_address_bit.patch"
+command = "make check-gating"
+says = "must be clocked at every edge"
