@@ -497,11 +497,12 @@ domain alone leaves the others running.
      - Minimum length
      - What it does
    * - ``rst_n``
-     - 160 cycles of ``clk``, with ``clk`` running
+     - 4 cycles of ``clk``, with ``clk`` running
      - Clears the whole core: pipelines, counters, meters, profiles, tables,
        conflict counters, ``now`` and the configuration units. Every row of
-       every memory is written with zero while it is asserted. A request or
-       response in progress is dropped. The memory test stops.
+       every memory is written with zero in the 128 cycles after the
+       synchronizer releases it (the memory clear). A request or response in
+       progress is dropped. The memory test stops.
    * - ``tb_rst_n``
      - 4 cycles of ``tb_clk``, with ``tb_clk`` running
      - Stops the tick toggle, so ``now`` stops counting; the assertion may add
@@ -511,13 +512,18 @@ domain alone leaves the others running.
      - Returns the test access port to Test-Logic-Reset with ``IDCODE``
        selected, and stops a memory test in progress.
 
-While ``rst_n`` is asserted, ``cfg_in_ready``, ``cfg_out_valid`` and
-``color_valid`` are low, from the moment of assertion and also at power-up
-before ``clk`` runs. Packets are ignored. The synchronizer releases the core two
-edges after ``rst_n`` rises. A packet or a request word present in the first
-cycle after that release is taken, because the ready register is already set
-when the reset level releases the pin. The 160 cycles cover the 128 rows of the memory
-clear, the synchronizer and the lane clock gates, with margin.
+The core reset is in force from the assertion of ``rst_n`` to the end of the
+memory clear. The synchronizer releases two edges after ``rst_n`` rises; the
+memory clear then writes rows 0 to 127 at the next 128 edges, from row 0 in
+every start, and the core leaves reset at the last of them, the 130th edge
+after ``rst_n`` rises. While the core reset is in force, ``cfg_in_ready``,
+``cfg_out_valid`` and ``color_valid`` are low, from the moment of assertion
+and also at power-up before ``clk`` runs, packets are ignored and ``now`` is
+zero. A packet or a request word present in the first cycle after the core
+leaves reset is taken, because the ready register is already set when the
+port gate opens. The minimum length of 4 cycles covers the synchronizer and
+the lane clock gates, which are enabled while the core reset is in force; a
+longer reset only writes row 0 again.
 
 All-zero state after reset
    Counters read zero. Tables are disabled. A meter has ``CIR = PIR = 0``,

@@ -209,13 +209,24 @@ second.
 With ``scan_mode`` high the synchronizers are bypassed, ``cmr_clock_mux`` gives
 the time base ``clk``, and ``scan_en`` enables every clock gate.
 
-While the core reset is asserted, a 7-bit row counter steps every cycle and
-every memory writes zero at that row. It counts modulo 128 from any start, so
-128 cycles of reset clear every row. In a four-state simulation the row
-counter is unknown through the first core reset after power-up, so that reset
-clears no row there; the silicon starts from some value and is not affected.
-Four-state runs therefore start from random register values, or apply the
-core reset twice.
+The memory clear follows the synchronizer's release. A 7-bit row counter and
+a ``clearing`` flag are reset asynchronously by the synchronizer's output, to
+row 0 and 1; from the release they step one row a cycle, every memory writes
+zero at that row, and the flag falls at the edge that writes row 127. ``rst``
+is the synchronizer's reset OR ``clearing``, so the core stays in reset for the
+128 cycles of the clear, and the port gates (``cfg_in_ready``,
+``cfg_out_valid``, ``color_valid``) take the synchronizer's port copy AND NOT
+``clearing``. These eight registers have an asynchronous reset and so are not
+scanned.
+
+An earlier form stepped the counter while the reset was asserted, without a
+reset of its own, modulo 128 from any start. The silicon cleared every row, but
+in a four-state simulation the counter stayed unknown through the first core
+reset, so that reset cleared no row there and the bench's runs failed on memory
+data (tb/README.rst, Four-state run). No counter without a reset can step from
+a known row while the reset holds every reset register, so the clear moved
+after the release; the reset's minimum length fell from 160 cycles to 4, and
+the core leaves reset 128 cycles later than before.
 
 Unit ports
 ----------

@@ -69,7 +69,13 @@ module hogfish_cmr #(
     .rst_n_port (rst_n_port)
   );
 
-  assign rst = !rst_n_sync;
+  // The core stays in reset while the memories clear (below), and the port
+  // gates open only after the clear.
+  logic clearing;
+  logic port_enable;
+
+  assign rst = !rst_n_sync || clearing;
+  assign port_enable = rst_n_port && !clearing;
 
   cmr_clock_mux u_time_base_clock (
     .clk_functional(tb_clk),
@@ -99,14 +105,20 @@ module hogfish_cmr #(
   assign tb_rst = !tb_rst_n_sync;
   assign tap_rst = !tap_rst_n_sync;
 
-  // Step the clear row during reset
+  // Memory clear: after the synchronizer releases the core reset, every memory
+  // writes zero at rows 0 to 127, one a cycle, while the core is still held in
+  // reset. The row counter and its flag are reset asynchronously with the
+  // synchronizer, so that the clear starts from row 0 in every start, a
+  // four-state one included.
   logic [6:0] clear_row;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      clear_row <= clear_row + 7'd1;
-    end else begin
+  always_ff @(posedge clk or negedge rst_n_sync) begin
+    if (!rst_n_sync) begin
       clear_row <= 7'd0;
+      clearing <= 1'b1;
+    end else if (clearing) begin
+      clear_row <= clear_row + 7'd1;
+      clearing <= clear_row != 7'd127;
     end
   end
 
@@ -380,7 +392,7 @@ module hogfish_cmr #(
   ) u_config_request (
     .clk             (clk),
     .rst             (rst),
-    .port_enable     (rst_n_port),
+    .port_enable     (port_enable),
     .test_active     (mbist_active),
     .cfg_in_valid    (cfg_in_valid),
     .cfg_in_data     (cfg_in_data),
@@ -417,7 +429,7 @@ module hogfish_cmr #(
   cmr_config_response u_config_response (
     .clk            (clk),
     .rst            (rst),
-    .port_enable    (rst_n_port),
+    .port_enable    (port_enable),
     .record_valid   (record_valid),
     .record_ready   (record_ready),
     .record_header  (record_header),
@@ -466,7 +478,7 @@ module hogfish_cmr #(
     color_tag_q <= color_stage_tag[8];
   end
 
-  assign color_valid = color_valid_q && rst_n_port;
+  assign color_valid = color_valid_q && port_enable;
   assign color_value = color_value_q;
   assign color_tag = color_tag_q;
 
