@@ -196,7 +196,7 @@ Port timing
    * - ``cfg_out_*``, ``cfg_in_ready``
      - output delay up to 284 ps (40%)
    * - ``color_*``
-     - output delay up to 319 ps (45%)
+     - output delay up to 320 ps (45%, rounded up)
    * - ``tb_rst_n``, ``tap_*``, ``scan_*``
      - asynchronous or static in ``func``
 
@@ -555,7 +555,7 @@ The port follows IEEE 1149.1 with a 4-bit instruction register, which captures
    * - ``IDCODE``
      - 0001
      - 32 bits, ``32'h10C3_A001``: version 1, part ``0x0C3A``, manufacturer
-       field zero (set by the ``IDCODE`` parameter at integration), bit 0 one
+       field zero, bit 0 one; a constant of the RTL, the same in every instance
    * - ``MBIST_CTRL``
      - 0100
      - 1 bit, ``start``; updated at Update-DR
