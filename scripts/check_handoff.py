@@ -1,0 +1,842 @@
+#!/usr/bin/env python3
+"""Hand-off view checks"""
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+NAME = "check_handoff"
+# A port path's slack from the Liberty view may differ from the routed block's
+# by this much. The largest difference seen was 1.4 ps, from the view's tables
+# and the path reports' four significant digits; a clock driver counted into
+# the arcs (about 25 ps) or a view of another corner (25 ps and more) stands
+# well outside it.
+TOLERANCE_PS = 3.0
+# Every mode must have a setup path compared at these ports.
+REQUIRED_PORTS = {
+    "func": ("pkt_hit_index[0]", "cfg_in_data[0]", "color_value[0]"),
+    "shift": ("scan_in[0]", "scan_out[0]", "pkt_hit_index[0]"),
+}
+OBSTRUCTED_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
+POWER_LAYERS = ("M8", "M9")
+
+
+class Unreadable(Exception):
+    """An input that can't be read or has a form the check does not know."""
+
+
+def say(text):
+    print(f"{NAME}: {text}", flush=True)
+
+
+def read_text(path):
+    try:
+        return Path(path).read_text()
+    except OSError as error:
+        raise Unreadable(str(error))
+
+
+class Judge:
+    def __init__(self):
+        self.failures = 0
+        self.passes = 0
+
+    def check(self, name, passed, detail):
+        say(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+        if passed:
+            self.passes += 1
+        else:
+            self.failures += 1
+
+
+# Liberty
+
+class Group:
+    def __init__(self, kind, args):
+        self.kind = kind
+        self.args = args
+        self.simple = {}
+        self.complex = {}
+        self.groups = []
+
+    @property
+    def name(self):
+        return self.args[0] if self.args else ""
+
+    def children(self, kind):
+        return [group for group in self.groups if group.kind == kind]
+
+
+LIBERTY_TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"]+')
+
+
+def unquote(token):
+    return token[1:-1] if token.startswith('"') else token
+
+
+def parse_liberty(path):
+    text = read_text(path)
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"\\\r?\n", " ", text)
+    tokens = LIBERTY_TOKEN.findall(text)
+    root = Group("file", [])
+    position = parse_statements(tokens, 0, root, path)
+    if position != len(tokens):
+        raise Unreadable(f"{path}: unmatched '}}' near token {position}")
+    libraries = root.children("library")
+    if len(libraries) != 1:
+        raise Unreadable(f"{path}: {len(libraries)} library groups, expected one")
+    return libraries[0]
+
+
+def parse_statements(tokens, position, group, path):
+    def expect(index, what):
+        if index >= len(tokens):
+            raise Unreadable(f"{path}: ends inside group {group.kind}({group.name}), expected {what}")
+        return tokens[index]
+
+    while position < len(tokens):
+        token = tokens[position]
+        if token == "}":
+            return position + 1
+        if token == ";":
+            position += 1
+            continue
+        if token in "(){}:,":
+            raise Unreadable(f"{path}: unexpected '{token}' in group {group.kind}({group.name})")
+        name = token
+        after = expect(position + 1, "':' or '('")
+        if after == ":":
+            value = expect(position + 2, "a value")
+            if expect(position + 3, "';'") != ";":
+                raise Unreadable(f"{path}: attribute {name} in {group.kind}({group.name}) has no ';'")
+            group.simple[name] = unquote(value)
+            position += 4
+        elif after == "(":
+            args = []
+            position += 2
+            while expect(position, "')'") != ")":
+                if tokens[position] != ",":
+                    args.append(unquote(tokens[position]))
+                position += 1
+            position += 1
+            if position < len(tokens) and tokens[position] == "{":
+                child = Group(name, args)
+                group.groups.append(child)
+                position = parse_statements(tokens, position + 1, child, path)
+            else:
+                group.complex.setdefault(name, []).append(args)
+        else:
+            raise Unreadable(f"{path}: statement {name} in {group.kind}({group.name}) is neither attribute nor group")
+    if group.kind != "file":
+        raise Unreadable(f"{path}: group {group.kind}({group.name}) is not closed")
+    return position
+
+
+def liberty_units(library, path):
+    """Factors from the library's time and capacitance units to ps and fF."""
+    time = re.fullmatch(r"1(ps|ns)", library.simple.get("time_unit", ""))
+    load = library.complex.get("capacitive_load_unit")
+    if not time or not load or len(load[0]) != 2 or load[0][1].lower() not in ("ff", "pf"):
+        raise Unreadable(f"{path}: time_unit or capacitive_load_unit missing or of an unknown form")
+    to_ps = 1.0 if time.group(1) == "ps" else 1000.0
+    to_ff = float(load[0][0]) * (1.0 if load[0][1].lower() == "ff" else 1000.0)
+    return to_ps, to_ff
+
+
+def liberty_cell(library, path):
+    cells = library.children("cell")
+    if len(cells) != 1:
+        raise Unreadable(f"{path}: {len(cells)} cells, expected the block alone")
+    return cells[0]
+
+
+def liberty_ports(library, cell, path):
+    """{port: (direction, width or None for a scalar, {bit: pin group})}."""
+    types = {}
+    for group in library.children("type") + cell.children("type"):
+        try:
+            width = int(group.simple["bit_width"])
+            first, last = int(group.simple["bit_from"]), int(group.simple["bit_to"])
+        except (KeyError, ValueError):
+            raise Unreadable(f"{path}: bus type {group.name} lacks bit_width, bit_from or bit_to")
+        types[group.name] = (width, first, last)
+    ports = {}
+    for group in cell.children("pin"):
+        ports[group.name] = (group.simple.get("direction"), None, {None: group})
+    for bus in cell.children("bus"):
+        kind = bus.simple.get("bus_type")
+        if kind not in types:
+            raise Unreadable(f"{path}: bus {bus.name} has no known bus_type")
+        width, first, last = types[kind]
+        bits = {}
+        directions = {bus.simple.get("direction")} - {None}
+        for pin in bus.children("pin"):
+            match = re.fullmatch(rf"{re.escape(bus.name)}\[(\d+)\]", pin.name)
+            if not match:
+                raise Unreadable(f"{path}: pin {pin.name} of bus {bus.name} is not one bit of it")
+            bits[int(match.group(1))] = pin
+            directions |= {pin.simple.get("direction")} - {None}
+        if set(bits) != set(range(min(first, last), max(first, last) + 1)) or abs(first - last) + 1 != width:
+            raise Unreadable(f"{path}: the pins of bus {bus.name} do not fill its type {kind}")
+        ports[bus.name] = (directions.pop() if len(directions) == 1 else None, width, bits)
+    return ports
+
+
+def pin_group(ports, name):
+    """The pin group of a port or bus bit, and its direction."""
+    match = re.fullmatch(r"(.+)\[(\d+)\]", name)
+    if name in ports and ports[name][1] is None:
+        return ports[name][2][None], ports[name][0]
+    if match and match.group(1) in ports and int(match.group(2)) in ports[match.group(1)][2]:
+        return ports[match.group(1)][2][int(match.group(2))], ports[match.group(1)][0]
+    return None, None
+
+
+class Table:
+    def __init__(self, group, templates, path):
+        template = templates.get(group.name) if group.name != "scalar" else None
+        if group.name != "scalar" and template is None:
+            raise Unreadable(f"{path}: table template {group.name} is not defined")
+        self.variables = []
+        self.indices = []
+        for number in (1, 2):
+            variable = template.simple.get(f"variable_{number}") if template else None
+            if variable is None:
+                break
+            source = group if f"index_{number}" in group.complex else template
+            try:
+                index = [float(value) for value in source.complex[f"index_{number}"][0][0].split(",")]
+            except (KeyError, ValueError):
+                raise Unreadable(f"{path}: table {group.kind} has no readable index_{number}")
+            self.variables.append(variable)
+            self.indices.append(index)
+        try:
+            rows = group.complex["values"][0]
+            self.values = [[float(value) for value in row.split(",")] for row in rows]
+        except (KeyError, ValueError):
+            raise Unreadable(f"{path}: table {group.kind} has no readable values")
+        shape = [len(index) for index in self.indices]
+        if len(shape) == 2 and (len(self.values) != shape[0] or any(len(row) != shape[1] for row in self.values)):
+            raise Unreadable(f"{path}: table {group.kind} values do not fit its indices")
+        if len(shape) == 1:
+            if len(self.values) == 1 and len(self.values[0]) == shape[0]:
+                self.values = self.values[0]
+            elif len(self.values) == shape[0] and all(len(row) == 1 for row in self.values):
+                self.values = [row[0] for row in self.values]
+            else:
+                raise Unreadable(f"{path}: table {group.kind} values do not fit its index")
+        if not shape and (len(self.values) != 1 or len(self.values[0]) != 1):
+            raise Unreadable(f"{path}: scalar table {group.kind} holds more than one value")
+
+    def lookup(self, **point):
+        """Value at the named variables, linear between and beyond the index points."""
+        try:
+            place = [point[variable] for variable in self.variables]
+        except KeyError as missing:
+            raise Unreadable(f"table variable {missing} has no value in the path")
+        if not place:
+            return self.values[0][0]
+        if len(place) == 1:
+            return interpolate(self.indices[0], self.values, place[0])
+        column = [interpolate(self.indices[1], row, place[1]) for row in self.values]
+        return interpolate(self.indices[0], column, place[0])
+
+
+def interpolate(index, values, at):
+    if len(index) == 1:
+        return values[0]
+    upper = next((number for number, value in enumerate(index) if value >= at), len(index) - 1)
+    upper = min(max(upper, 1), len(index) - 1)
+    low, high = index[upper - 1], index[upper]
+    share = (at - low) / (high - low)
+    return values[upper - 1] + share * (values[upper] - values[upper - 1])
+
+
+# Netlist
+
+def netlist_ports(path, module):
+    text = read_text(path)
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", text, flags=re.S)
+    match = re.search(rf"\bmodule\s+{re.escape(module)}\s*\((.*?)\)\s*;(.*?)\bendmodule\b", text, re.S)
+    if not match:
+        raise Unreadable(f"{path}: no module {module}")
+    header = [name.strip() for name in match.group(1).split(",") if name.strip()]
+    ports = {}
+    declaration = re.compile(r"\b(input|output|inout)\s+(?:wire\s+)?(?:\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?([^;]+);")
+    for found in declaration.finditer(match.group(2)):
+        direction, msb, lsb, names = found.groups()
+        width = abs(int(msb) - int(lsb)) + 1 if msb is not None else None
+        for name in names.split(","):
+            ports[name.strip()] = (direction, width)
+    if not ports:
+        raise Unreadable(f"{path}: module {module} declares no ports")
+    undeclared = [name for name in header if name not in ports]
+    if undeclared:
+        raise Unreadable(f"{path}: ports without a declaration: {', '.join(undeclared[:5])}")
+    return ports
+
+
+def check_liberty(args, judge):
+    say(f"reading {args.netlist}")
+    netlist = netlist_ports(args.netlist, args.module)
+    for path in args.lib:
+        say(f"reading {path}")
+        library = parse_liberty(path)
+        cell = liberty_cell(library, path)
+        ports = liberty_ports(library, cell, path)
+        label = Path(path).name
+        judge.check(f"{label} cell", cell.name == args.module,
+                    f"cell {cell.name}, netlist module {args.module}")
+        missing = sorted(set(netlist) - set(ports))
+        extra = sorted(set(ports) - set(netlist))
+        judge.check(f"{label} port names", not missing and not extra,
+                    f"{len(ports)} in the view, {len(netlist)} in the netlist"
+                    + (f"; missing {', '.join(missing[:8])}" if missing else "")
+                    + (f"; not in the netlist {', '.join(extra[:8])}" if extra else ""))
+        wrong = []
+        bits = 0
+        for name, (direction, width) in sorted(netlist.items()):
+            if name not in ports:
+                continue
+            view_direction, view_width, _ = ports[name]
+            bits += width or 1
+            if view_direction != direction:
+                wrong.append(f"{name} is {view_direction or 'of no single direction'} for {direction}")
+            if view_width != width:
+                wrong.append(f"{name} is {view_width or 'a scalar'} bits wide for {width or 'a scalar'}")
+        judge.check(f"{label} directions and widths", not wrong,
+                    f"{bits} bits compared" + (f"; {'; '.join(wrong[:8])}" if wrong else ""))
+
+
+# Placed views: LEF and DEF
+
+def read_lef(path):
+    text = read_text(path)
+    text = re.sub(r"#[^\n]*", " ", text)
+    words = text.split()
+    macros = {}
+    position = 0
+
+    def statement(start):
+        end = words.index(";", start)
+        return words[start:end], end + 1
+
+    try:
+        while position < len(words):
+            if words[position] != "MACRO":
+                position += 1
+                continue
+            name = words[position + 1]
+            macro = {"size": None, "pins": {}, "obstructions": []}
+            macros[name] = macro
+            position += 2
+            while words[position] != "END" or words[position + 1] != name:
+                word = words[position]
+                if word == "SIZE":
+                    fields, position = statement(position)
+                    macro["size"] = (float(fields[1]), float(fields[3]))
+                elif word == "PIN":
+                    pin_name = words[position + 1]
+                    pin = {"direction": None, "use": "SIGNAL", "shapes": []}
+                    macro["pins"][pin_name] = pin
+                    position += 2
+                    layer = None
+                    while words[position] != "END" or words[position + 1] != pin_name:
+                        if words[position] in ("DIRECTION", "USE"):
+                            fields, position = statement(position)
+                            pin[fields[0].lower()] = fields[1]
+                        elif words[position] == "LAYER":
+                            fields, position = statement(position)
+                            layer = fields[1]
+                        elif words[position] == "RECT":
+                            fields, position = statement(position)
+                            pin["shapes"].append((layer, *map(float, fields[-4:])))
+                        elif words[position] in ("PORT", "END"):
+                            position += 1
+                        else:
+                            _, position = statement(position)
+                    position += 2
+                elif word == "OBS":
+                    position += 1
+                    layer = None
+                    while words[position] != "END":
+                        fields, position = statement(position)
+                        if fields[0] == "LAYER":
+                            layer = fields[1]
+                        elif fields[0] == "RECT":
+                            macro["obstructions"].append((layer, *map(float, fields[-4:])))
+                        else:
+                            raise Unreadable(f"{path}: OBS statement {fields[0]} is not read")
+                    position += 1
+                elif word in ("CLASS", "FOREIGN", "ORIGIN", "SYMMETRY", "SITE", "SOURCE", "EEQ", "PROPERTY"):
+                    _, position = statement(position)
+                else:
+                    raise Unreadable(f"{path}: MACRO statement {word} is not read")
+            position += 2
+    except (IndexError, ValueError) as error:
+        raise Unreadable(f"{path}: cut short or malformed ({error})")
+    return macros
+
+
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
+}
+
+
+def place_shape(shape, origin, orientation):
+    layer, x1, y1, x2, y2 = shape
+    turn = ORIENTATIONS[orientation]
+    (ax, ay), (bx, by) = turn(x1, y1), turn(x2, y2)
+    return (layer, min(ax, bx) + origin[0], min(ay, by) + origin[1], max(ax, bx) + origin[0], max(ay, by) + origin[1])
+
+
+def read_def(path):
+    """Design name, units, die and pins, with each power net's stripes on the power layers."""
+    design = {"name": None, "units": None, "die": None, "pins": {}, "stripes": {}}
+    section = None
+    pin = None
+    net = None
+    try:
+        stream = open(path)
+    except OSError as error:
+        raise Unreadable(str(error))
+    with stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[0] == "DESIGN":
+                    design["name"] = words[1]
+                elif words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                    design["units"] = int(words[3])
+                elif words[0] == "DIEAREA":
+                    points = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+                    if len(points) != 4:
+                        raise Unreadable(f"{path}: DIEAREA is not a rectangle")
+                    design["die"] = tuple(points)
+                elif words[0] in ("PINS", "SPECIALNETS"):
+                    section = words[0]
+                continue
+            if words[0] == "END" and words[1] == section:
+                if pin:
+                    raise Unreadable(f"{path}: pin {pin['name']} has no placement")
+                section = None
+                continue
+            if section == "PINS":
+                if words[0] == "-":
+                    pin = {"name": words[1], "direction": None, "use": "SIGNAL", "shapes": []}
+                    design["pins"][pin["name"]] = pin
+                if pin is None:
+                    raise Unreadable(f"{path}: PINS line outside a pin: {line.strip()}")
+                for key in ("DIRECTION", "USE"):
+                    if key in words:
+                        pin[key.lower()] = words[words.index(key) + 1]
+                for found in re.finditer(r"\+ LAYER (\S+) (?:MASK \d+ )?\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                                         line):
+                    pin["shapes"].append((found.group(1), *map(int, found.groups()[1:])))
+                placed = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", line)
+                if placed:
+                    if len(pin["shapes"]) == 0:
+                        raise Unreadable(f"{path}: pin {pin['name']} is placed with no shape")
+                    origin = (int(placed.group(1)), int(placed.group(2)))
+                    pin["shapes"] = [place_shape(shape, origin, placed.group(3)) for shape in pin["shapes"]]
+                    pin = None
+            elif section == "SPECIALNETS":
+                if words[0] == "-":
+                    net = words[1]
+                wire = re.search(r"(M\d+) (\d+) \+ SHAPE \S+ \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", line)
+                if wire and wire.group(1) in POWER_LAYERS:
+                    layer, width, x1, y1 = wire.group(1), int(wire.group(2)), int(wire.group(3)), int(wire.group(4))
+                    x2 = x1 if wire.group(5) == "*" else int(wire.group(5))
+                    y2 = y1 if wire.group(6) == "*" else int(wire.group(6))
+                    half = width // 2
+                    if y1 == y2:
+                        rectangle = (layer, min(x1, x2), y1 - half, max(x1, x2), y1 + half)
+                    elif x1 == x2:
+                        rectangle = (layer, x1 - half, min(y1, y2), x1 + half, max(y1, y2))
+                    else:
+                        raise Unreadable(f"{path}: diagonal special wire on {layer}")
+                    design["stripes"].setdefault(net, set()).add(rectangle)
+    if None in (design["name"], design["units"], design["die"]) or not design["pins"]:
+        raise Unreadable(f"{path}: DESIGN, UNITS, DIEAREA or PINS missing")
+    return design
+
+
+def edges(shapes, width, height):
+    found = set()
+    for _, x1, y1, x2, y2 in shapes:
+        found |= {side for side, touches in (("west", x1 == 0), ("east", x2 == width),
+                                              ("south", y1 == 0), ("north", y2 == height)) if touches}
+    return found
+
+
+def union_area(rectangles):
+    xs = sorted({x for _, x1, _, x2, _ in rectangles for x in (x1, x2)})
+    area = 0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((y1, y2) for _, x1, y1, x2, y2 in rectangles if x1 <= left and x2 >= right)
+        covered = 0
+        top = None
+        for y1, y2 in spans:
+            if top is None or y1 > top:
+                covered += y2 - y1
+                top = y2
+            elif y2 > top:
+                covered += y2 - top
+                top = y2
+        area += covered * (right - left)
+    return area
+
+
+def overlaps(first, second):
+    return first[0] == second[0] and first[1] < second[3] and second[1] < first[3] \
+        and first[2] < second[4] and second[2] < first[4]
+
+
+def check_lef(args, judge):
+    say(f"reading {args.lef}")
+    macros = read_lef(args.lef)
+    say(f"reading {args.def_file}")
+    design = read_def(args.def_file)
+    units = design["units"]
+    x0, y0, x1, y1 = design["die"]
+    width, height = x1 - x0, y1 - y0
+    name = design["name"]
+    label = Path(args.lef).name
+
+    judge.check(f"{label} macro", list(macros) == [name],
+                f"macros {', '.join(macros) or 'none'}, DEF design {name}")
+    if name not in macros:
+        return
+    macro = macros[name]
+
+    def to_units(shape):
+        return (shape[0], *(round(value * units) for value in shape[1:]))
+
+    size = tuple(round(value * units) for value in macro["size"] or (0, 0))
+    judge.check(f"{label} size", size == (width, height) and (x0, y0) == (0, 0),
+                f"LEF {size[0] / units:.3f} x {size[1] / units:.3f} um, DEF die {width / units:.3f} x "
+                f"{height / units:.3f} um from ({x0 / units:.3f}, {y0 / units:.3f})")
+
+    lef_pins = macro["pins"]
+    def_pins = design["pins"]
+    missing = sorted(set(def_pins) - set(lef_pins))
+    extra = sorted(set(lef_pins) - set(def_pins))
+    judge.check(f"{label} pin names", not missing and not extra,
+                f"{len(lef_pins)} in the LEF, {len(def_pins)} in the DEF"
+                + (f"; missing {', '.join(missing[:8])}" if missing else "")
+                + (f"; not in the DEF {', '.join(extra[:8])}" if extra else ""))
+
+    wrong = []
+    sides = {}
+    layers = {}
+    for pin_name, def_pin in sorted(def_pins.items()):
+        lef_pin = lef_pins.get(pin_name)
+        if lef_pin is None or def_pin["use"] in ("POWER", "GROUND"):
+            continue
+        if lef_pin["direction"] != def_pin["direction"] or lef_pin["use"] != def_pin["use"]:
+            wrong.append(f"{pin_name} is {lef_pin['direction']} {lef_pin['use']} for "
+                         f"{def_pin['direction']} {def_pin['use']}")
+        lef_shapes = sorted(to_units(shape) for shape in lef_pin["shapes"])
+        def_shapes = sorted(def_pin["shapes"])
+        if lef_shapes != def_shapes:
+            wrong.append(f"{pin_name} has {describe_shapes(lef_shapes, units)} for {describe_shapes(def_shapes, units)}")
+        lef_sides = edges(lef_shapes, width, height)
+        def_sides = edges(def_shapes, width, height)
+        if len(def_sides) != 1 or lef_sides != def_sides:
+            wrong.append(f"{pin_name} is on edge {'/'.join(sorted(lef_sides)) or 'none'} for "
+                         f"{'/'.join(sorted(def_sides)) or 'none'}")
+        for side in lef_sides:
+            sides[side] = sides.get(side, 0) + 1
+        for shape in lef_shapes:
+            layers[shape[0]] = layers.get(shape[0], 0) + 1
+    summary = ", ".join(f"{side} {count}" for side, count in sorted(sides.items()))
+    on_layers = ", ".join(f"{layer} {count}" for layer, count in sorted(layers.items()))
+    judge.check(f"{label} signal pins", not wrong,
+                f"edges {summary or 'none'}; shapes {on_layers or 'none'}"
+                + (f"; {'; '.join(wrong[:8])}" if wrong else ""))
+
+    power = [pin_name for pin_name, pin in def_pins.items() if pin["use"] in ("POWER", "GROUND")]
+    judge.check(f"{label} supplies", bool(power), f"DEF supply pins {', '.join(sorted(power)) or 'none'}")
+    for pin_name in sorted(power):
+        lef_pin = lef_pins.get(pin_name)
+        if lef_pin is None:
+            continue
+        lef_shapes = {to_units(shape) for shape in lef_pin["shapes"]}
+        stripes = design["stripes"].get(pin_name, set())
+        counts = ", ".join(f"{layer} {sum(1 for shape in lef_shapes if shape[0] == layer)}" for layer in POWER_LAYERS)
+        problems = []
+        if lef_pin["use"] != def_pins[pin_name]["use"]:
+            problems.append(f"USE {lef_pin['use']} for {def_pins[pin_name]['use']}")
+        for layer in POWER_LAYERS:
+            lef_layer = {shape for shape in lef_shapes if shape[0] == layer}
+            def_layer = {shape for shape in stripes if shape[0] == layer}
+            if not def_layer:
+                problems.append(f"the DEF has no {layer} stripes")
+            elif lef_layer != def_layer:
+                problems.append(f"{len(lef_layer - def_layer)} {layer} shapes not in the DEF, "
+                                f"{len(def_layer - lef_layer)} DEF stripes missing")
+        others = sorted({shape[0] for shape in lef_shapes} - set(POWER_LAYERS))
+        if others:
+            problems.append(f"shapes on {', '.join(others)}")
+        pin_shapes = set(def_pins[pin_name]["shapes"])
+        if not pin_shapes <= lef_shapes:
+            problems.append(f"{len(pin_shapes - lef_shapes)} DEF pin shapes missing")
+        judge.check(f"{label} {pin_name}", not problems,
+                    f"{counts} shapes" + (f"; {'; '.join(problems)}" if problems else ""))
+
+    obstructions = [to_units(shape) for shape in macro["obstructions"]]
+    signal_shapes = [shape for pin_name, pin in def_pins.items() if pin["use"] not in ("POWER", "GROUND")
+                     for shape in pin["shapes"]]
+    obstructed = sorted({shape[0] for shape in obstructions})
+    judge.check(f"{label} obstruction layers", obstructed == sorted(OBSTRUCTED_LAYERS),
+                f"{', '.join(obstructed) or 'none'}, expected {', '.join(OBSTRUCTED_LAYERS)}")
+    for layer in OBSTRUCTED_LAYERS:
+        blocked = [shape for shape in obstructions if shape[0] == layer]
+        pins_here = [shape for shape in signal_shapes if shape[0] == layer]
+        hidden = sum(1 for pin in pins_here if any(overlaps(pin, shape) for shape in blocked))
+        outside = sum(1 for _, a, b, c, d in blocked if a < 0 or b < 0 or c > width or d > height)
+        open_area = width * height - union_area(blocked + pins_here)
+        judge.check(f"{label} {layer} obstruction", blocked and not hidden and not outside and open_area == 0,
+                    f"{len(blocked)} shapes, {len(pins_here)} pins, {hidden} pins covered, {outside} shapes off the "
+                    f"die, {open_area / units ** 2:.4f} um2 open")
+
+
+def describe_shapes(shapes, units):
+    return " ".join(f"{layer}({a / units:.3f},{b / units:.3f} {c / units:.3f},{d / units:.3f})"
+                    for layer, a, b, c, d in shapes[:2]) + (" ..." if len(shapes) > 2 else "") if shapes else "none"
+
+
+# Timing of port paths
+
+def read_sdc_context(path):
+    """Clocks with their port, period and uncertainty, and the design-wide derates."""
+    text = read_text(path)
+    text = re.sub(r"\\\n", " ", text)
+    number = r"(-?\d+(?:\.\d+)?)"
+    clocks = {}
+    for found in re.finditer(rf"^create_clock -name (\S+) -period {number}(.*)$", text, re.M):
+        name, period, rest = found.groups()
+        if "-waveform" in rest:
+            raise Unreadable(f"{path}: clock {name} has a waveform, which the check does not read")
+        port = re.search(r"\[get_ports \{?([^}\]]+?)\}?\]", rest)
+        clocks[name] = {"period": float(period), "port": port.group(1) if port else None,
+                        "setup": 0.0, "hold": 0.0}
+    for found in re.finditer(rf"^set_clock_uncertainty -(setup|hold) {number} (.*)$", text, re.M):
+        side, value, targets = found.groups()
+        names = re.findall(r"[\w\[\].]+", targets.replace("get_clocks", " "))
+        for name in names:
+            if name in clocks:
+                clocks[name][side] = float(value)
+    derates = {}
+    for found in re.finditer(rf"^set_timing_derate -(early|late) {number}\s*$", text, re.M):
+        derates[found.group(1)] = float(found.group(2))
+    if not clocks:
+        raise Unreadable(f"{path}: no create_clock")
+    return clocks, derates.get("early", 1.0), derates.get("late", 1.0)
+
+
+def read_paths(path):
+    text = read_text(path)
+    decoder = json.JSONDecoder()
+    checks = []
+    position = 0
+    while True:
+        while position < len(text) and text[position].isspace():
+            position += 1
+        if position >= len(text):
+            break
+        try:
+            document, position = decoder.raw_decode(text, position)
+            checks.extend(document["checks"])
+        except (ValueError, KeyError, TypeError) as error:
+            raise Unreadable(f"{path}: not a sequence of path reports ({error})")
+    return checks
+
+
+def timing_groups(pin, related, kinds):
+    return [group for group in pin.children("timing")
+            if group.simple.get("related_pin") == related and group.simple.get("timing_type") in kinds]
+
+
+def view_slack(check, ports, templates, clocks, derates, units, path):
+    """Slack of one reported path, from the Liberty view and the path's context."""
+    to_ps, to_ff = units
+    side = check["path_type"]
+    clock_name = check.get("target_clock") or check.get("source_clock")
+    if check.get("source_clock") != clock_name or clock_name not in clocks or not clocks[clock_name]["port"]:
+        raise Unreadable(f"{path}: {check['startpoint']} to {check['endpoint']} is not timed within one port clock")
+    clock = clocks[clock_name]
+    edge = check["target_clock_edge"] if check["type"] == "check" else check["source_clock_edge"]
+    if edge not in ("rise", "fall") or check.get("source_clock_edge") != check.get("target_clock_edge"):
+        raise Unreadable(f"{path}: {check['endpoint']} is launched and captured on different edges")
+    edge_name = "rising" if edge == "rise" else "falling"
+    clock_slew = check["source_clock_path"][0]["slew"] * 1e12 if check.get("source_clock_path") else 0.0
+
+    def tables(group, names):
+        found = [Table(child, templates, path) for child in group.groups if child.kind in names]
+        if not found:
+            raise Unreadable(f"{path}: timing group of {check['startpoint']} has no {' or '.join(names)} table")
+        return found
+
+    if check["type"] == "check":
+        port = check["startpoint"]
+        pin, direction = pin_group(ports, port)
+        if direction != "input":
+            raise Unreadable(f"{path}: start point {port} is no input of the view")
+        kind = f"{'setup' if side == 'max' else 'hold'}_{edge_name}"
+        groups = timing_groups(pin, clock["port"], {kind})
+        if len(groups) != 1:
+            raise Unreadable(f"{path}: {port} has {len(groups)} {kind} groups for {clock['port']}")
+        if check.get("target_clock_path"):
+            clock_slew = check["target_clock_path"][0]["slew"] * 1e12
+        point = {"related_pin_transition": clock_slew / to_ps,
+                 "constrained_pin_transition": check["source_path"][0]["slew"] * 1e12 / to_ps}
+        constraint = max(table.lookup(**point) for table in tables(groups[0], ("rise_constraint", "fall_constraint")))
+        constraint *= to_ps
+        arrival = check["source_path"][0]["arrival"] * 1e12
+        if side == "max":
+            return clock["period"] - clock["setup"] - constraint - arrival
+        return arrival - constraint - clock["hold"]
+
+    if check["type"] == "output_delay":
+        port = check["endpoint"]
+        pin, direction = pin_group(ports, port)
+        if direction != "output":
+            raise Unreadable(f"{path}: end point {port} is no output of the view")
+        groups = timing_groups(pin, clock["port"], {f"{edge_name}_edge"})
+        early = [group for group in groups if "sdf_cond" in group.simple]
+        late = [group for group in groups if "sdf_cond" not in group.simple]
+        chosen = (late or early) if side == "max" else (early or late)
+        if len(chosen) != 1:
+            raise Unreadable(f"{path}: {port} has {len(groups)} {edge_name}_edge groups for {clock['port']}")
+        loads = [point["capacitance"] for point in check["source_path"][:-1] if "capacitance" in point]
+        if not loads:
+            raise Unreadable(f"{path}: the path to {port} gives no load")
+        point = {"input_net_transition": clock_slew / to_ps, "total_output_net_capacitance": loads[-1] * 1e15 / to_ff}
+        delays = [table.lookup(**point) * to_ps for table in tables(chosen[0], ("cell_rise", "cell_fall"))]
+        required = check["required_time"] * 1e12
+        if side == "max":
+            return required - max(delays) * derates[1]
+        return min(delays) * derates[0] - required
+
+    raise Unreadable(f"{path}: a {check['type']} path from {check['startpoint']} is not compared")
+
+
+def read_periods(path):
+    """{clock: least period in ps} from the timer's minimum period report."""
+    periods = {}
+    for line in read_text(path).splitlines():
+        line = line.strip()
+        if not line or line.startswith("["):
+            continue
+        found = re.fullmatch(r"(\S+) period_min = (-?\d+(?:\.\d+)?) fmax = \S+", line)
+        if not found:
+            raise Unreadable(f"{path}: line of no known form: {line}")
+        periods[found.group(1)] = float(found.group(2))
+    if not periods:
+        raise Unreadable(f"{path}: no clock period")
+    return periods
+
+
+def view_period(ports, clock, path):
+    pin, _ = pin_group(ports, clock["port"])
+    groups = [group for group in pin.children("timing") if group.simple.get("timing_type") == "minimum_period"] \
+        if pin is not None else []
+    if len(groups) != 1:
+        return None
+    tables = [Table(child, {}, path) for child in groups[0].groups if child.kind in ("rise_constraint", "fall_constraint")]
+    if not tables:
+        raise Unreadable(f"{path}: minimum_period of {clock['port']} has no table")
+    return max(table.lookup() for table in tables)
+
+
+def check_slack(args, judge):
+    say(f"reading {args.lib}")
+    library = parse_liberty(args.lib)
+    cell = liberty_cell(library, args.lib)
+    ports = liberty_ports(library, cell, args.lib)
+    templates = {group.name: group for group in library.children("lu_table_template")}
+    units = liberty_units(library, args.lib)
+    say(f"reading {args.sdc}")
+    clocks, early, late = read_sdc_context(args.sdc)
+    say(f"derates early {early:.3f}, late {late:.3f}; tolerance {args.tolerance:.1f} ps")
+    say(f"reading {args.paths}")
+    checks = read_paths(args.paths)
+    label = Path(args.lib).name
+    compared = {"max": set(), "min": set()}
+    for check in checks:
+        side = check.get("path_type")
+        if side not in compared:
+            raise Unreadable(f"{args.paths}: path of type {side} is not compared")
+        try:
+            block = check["slack"] * 1e12
+            view = view_slack(check, ports, templates, clocks, (early, late), units, args.paths)
+            port = check["startpoint"] if check["type"] == "check" else check["endpoint"]
+        except (KeyError, IndexError, TypeError) as error:
+            raise Unreadable(f"{args.paths}: a path report lacks {error}")
+        compared[side].add(port)
+        difference = view - block
+        judge.check(f"{label} {'setup' if side == 'max' else 'hold'} {port}",
+                    abs(difference) <= args.tolerance,
+                    f"view {view:.1f} ps, block {block:.1f} ps, difference {difference:+.1f} ps "
+                    f"(reconvergence credit {check.get('crpr', 0) * 1e12:.1f} ps)")
+    for port in args.ports if args.ports is not None else REQUIRED_PORTS[args.mode]:
+        judge.check(f"{label} {port} reported", port in compared["max"],
+                    "setup path compared" if port in compared["max"] else f"no setup path in {args.paths}")
+    judge.check(f"{label} paths", bool(compared["max"]),
+                f"{len(compared['max'])} setup and {len(compared['min'])} hold paths compared")
+
+    say(f"reading {args.period}")
+    for name, block in sorted(read_periods(args.period).items()):
+        if name not in clocks or not clocks[name]["port"]:
+            raise Unreadable(f"{args.period}: clock {name} is not defined on a port in {args.sdc}")
+        view = view_period(ports, clocks[name], args.lib)
+        if view is None:
+            judge.check(f"{label} period {name}", False, f"no single minimum_period on pin {clocks[name]['port']}")
+            continue
+        view *= units[0]
+        judge.check(f"{label} period {name}", abs(view - block) <= args.tolerance,
+                    f"view {view:.1f} ps, block {block:.1f} ps, difference {view - block:+.1f} ps")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    lef = commands.add_parser("lef", help="the LEF abstract against the DEF it came from")
+    lef.add_argument("lef")
+    lef.add_argument("def_file", metavar="def")
+    liberty = commands.add_parser("liberty", help="each Liberty view's pins against the netlist's ports")
+    liberty.add_argument("netlist")
+    liberty.add_argument("lib", nargs="+")
+    liberty.add_argument("--module", default="hogfish_cmr")
+    slack = commands.add_parser("slack", help="port path slack from a Liberty view against the block's own")
+    slack.add_argument("lib")
+    slack.add_argument("paths", help="the block's path reports (JSON) at the view's corner and mode")
+    slack.add_argument("sdc", help="the constraints that the view was made from, as written by the timer")
+    slack.add_argument("period", help="the block's minimum period report at the view's corner and mode")
+    slack.add_argument("--mode", choices=sorted(REQUIRED_PORTS), required=True)
+    slack.add_argument("--tolerance", type=float, default=TOLERANCE_PS, help="ps")
+    slack.add_argument("--ports", nargs="*", help="ports that must have a setup path compared, in place of the mode's")
+    args = parser.parse_args()
+
+    judge = Judge()
+    try:
+        {"lef": check_lef, "liberty": check_liberty, "slack": check_slack}[args.command](args, judge)
+    except Unreadable as error:
+        say(f"FAIL {error}")
+        return 1
+    if judge.failures or not judge.passes:
+        say(f"{judge.failures} failed, {judge.passes} passed")
+        return 1
+    say(f"PASS {args.command}: {judge.passes} passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
