@@ -2,6 +2,7 @@
 # Static IR map per rail
 
 import argparse
+import csv
 import json
 import re
 import struct
@@ -101,11 +102,15 @@ def read_supply(ir_folder):
     return float(match.group(1)), log
 
 
-def read_run_name(run):
+def power_check(run):
     path = run / "report.json"
     if not path.is_file():
         raise MapError(f"{path} is missing, so the run behind the drop is unknown")
-    power = json.loads(path.read_text()).get("checks", {}).get("power", {})
+    return path, json.loads(path.read_text()).get("checks", {}).get("power", {})
+
+
+def read_run_name(run):
+    path, power = power_check(run)
     for item in power.get("items", []):
         match = re.search(r" mW on the run (\S+), mode", item.get("text", ""))
         if item.get("name") == "total" and match:
@@ -113,10 +118,26 @@ def read_run_name(run):
     raise MapError(f"{path}: no power check names the run")
 
 
+def read_run_power(run):
+    # Take the unrounded figures where the report has them
+    path, power = power_check(run)
+    figures = power.get("figures", {})
+    span = figures.get("workload_ns", {}).get("value")
+    span = float(span) if isinstance(span, (int, float)) else None
+    figure = figures.get("power_mw", {}).get("value")
+    if isinstance(figure, (int, float)):
+        return float(figure), span
+    for item in power.get("items", []):
+        match = re.match(r"([0-9.]+) mW on the run ", item.get("text", ""))
+        if item.get("name") == "total" and match:
+            return float(match.group(1)), span
+    raise MapError(f"{path}: the power check gives no total power")
+
+
 def read_voltages(path):
     if not path.is_file():
         raise MapError(f"{path} is missing")
-    names, xs, ys, volts = [], [], [], []
+    names, layers, xs, ys, volts = [], [], [], [], []
     with open(path) as handle:
         header = handle.readline().rstrip("\n").split(",")
         if header != HEADER:
@@ -132,12 +153,13 @@ def read_voltages(path):
             if not np.isfinite([x, y, volt]).all():
                 raise MapError(f"{path}:{number}: not a finite number in '{line.strip()}'")
             names.append(fields[0].replace("\\", ""))
+            layers.append(fields[2])
             xs.append(x)
             ys.append(y)
             volts.append(volt)
     if not names:
         raise MapError(f"{path} holds no pin")
-    return names, np.array(xs), np.array(ys), np.array(volts)
+    return names, layers, np.array(xs), np.array(ys), np.array(volts)
 
 
 def read_sources(path):
@@ -198,6 +220,19 @@ def hot_spots(names, xs, ys, drops, count, radius):
         near = (xs - xs[index]) ** 2 + (ys - ys[index]) ** 2 <= radius ** 2
         spots.append((index, int((near & (drops >= 0.9 * drops[index])).sum()), float(drops[near].mean())))
     return spots
+
+
+def write_table(path, names, layers, xs, ys, drops_mv, supply):
+    # Worst node first
+    order = worst_order(names, drops_mv)
+    percent = drops_mv / (supply * 1e3) * 100
+    with open(path, "w", newline="") as stream:
+        table = csv.writer(stream)
+        table.writerow(["x_um", "y_um", "layer", "drop_mv", "drop_pct", "instance"])
+        for index in order:
+            table.writerow([f"{xs[index]:.3f}", f"{ys[index]:.3f}", layers[index] or "unknown",
+                            f"{drops_mv[index]:.4f}", f"{percent[index]:.4f}", names[index]])
+    return len(order)
 
 
 def nice_ceiling(value):
@@ -353,12 +388,15 @@ def main():
     parser.add_argument("--run-name", help="bench run behind the drop, where report.json has no power check")
     parser.add_argument("--spots", type=int, default=5, help="hot spots to list per rail")
     parser.add_argument("--radius", type=float, default=20.0, help="smallest distance between hot spots, um")
+    parser.add_argument("--tables", action="store_true",
+                        help="also write each rail's node drops as CSV and a note on the scaling")
     args = parser.parse_args()
 
     run = Path(args.run)
     ir_folder = run / "ir"
     out = Path(args.out)
     failed = False
+    note = []
     try:
         run_name = args.run_name or read_run_name(run)
         supply, supply_log = read_supply(ir_folder)
@@ -369,9 +407,22 @@ def main():
         print(f"ir_map: the drop is scaled by {args.scale:g}, because the static drop of a linear resistive grid "
               f"is proportional to its load current, and the current to the power at a fixed supply")
         limit_mv = args.limit_pct / 100 * supply * 1e3
+        if args.tables:
+            power_mw, span_ns = read_run_power(run)
+            span = f", averaged over {span_ns:.1f} ns of the run" if span_ns else ""
+            print(f"ir_map: the run's solve was at {power_mw:.3f} mW{span}, so the maps and tables stand for "
+                  f"{args.scale:g} x {power_mw:.3f} = {args.scale * power_mw:.3f} mW")
+            note += [f"Static IR drop at {args.scale:g} times the power of the run {run_name}", "",
+                     f"Solve: {ir_folder}, the sign-off command's static solve of each rail at {power_mw:.3f} mW "
+                     f"(TT, the run {run_name}{span}), supply {supply:.3f} V.",
+                     f"Scaling: every node drop of that solve times {args.scale:g}, which stands for "
+                     f"{args.scale * power_mw:.3f} mW. A static solve of a resistive grid is linear, so each "
+                     f"node's drop scales with the load currents, and the currents with the power at a fixed "
+                     f"supply. The solve's current pattern is kept as it is.",
+                     f"Limit: {args.limit_pct:g} % of the supply, {limit_mv:.1f} mV.", ""]
         for rail in RAILS:
             path = ir_folder / f"{rail}.voltage.csv"
-            names, xs, ys, volts = read_voltages(path)
+            names, layers, xs, ys, volts = read_voltages(path)
             drops_mv = rail_drop(rail, volts, supply, path) * 1e3
             scaled_mv = drops_mv * args.scale
             worst = int(worst_order(names, scaled_mv)[0])
@@ -380,9 +431,10 @@ def main():
             kind = "ground bounce above 0 V" if rail == "VSS" else "droop below the supply"
             print(f"{rail}: {len(names)} pins, {kind}")
             print(f"{rail}: worst at 1x {drops_mv[worst]:.3f} mV ({drops_mv[worst] / (supply * 1e3) * 100:.3f} %)")
-            print(f"{rail}: worst at {args.scale:g}x {scaled_mv[worst]:.3f} mV ({percent:.3f} %, at most "
-                  f"{args.limit_pct:g} % = {limit_mv:.1f} mV) at ({xs[worst]:.3f}, {ys[worst]:.3f}) "
-                  f"{names[worst]}: {verdict}")
+            worst_line = (f"worst at {args.scale:g}x {scaled_mv[worst]:.3f} mV ({percent:.3f} %, at most "
+                          f"{args.limit_pct:g} % = {limit_mv:.1f} mV) at ({xs[worst]:.3f}, {ys[worst]:.3f}) "
+                          f"{names[worst]}: {verdict}")
+            print(f"{rail}: {worst_line}")
             spots = hot_spots(names, xs, ys, scaled_mv, args.spots, args.radius)
             for number, (index, count, mean) in enumerate(spots, start=1):
                 print(f"{rail}: hot spot {number}: {scaled_mv[index]:.3f} mV at ({xs[index]:.3f}, {ys[index]:.3f}) "
@@ -391,7 +443,18 @@ def main():
             picture = out / f"{rail}_ir_{args.scale:g}x.png"
             draw_map(picture, rail, run_name, xs, ys, scaled_mv, limit_mv, args.scale, spots, bumps.get(rail, []))
             print(f"{rail}: map {picture}")
+            if args.tables:
+                table = out / f"{rail}_drop_{args.scale:g}x.csv"
+                rows = write_table(table, names, layers, xs, ys, scaled_mv, supply)
+                print(f"{rail}: table {table}, {rows} nodes, worst first")
+                note += [f"{rail}: {worst_line}",
+                         f"{rail}: map {picture.name}, table {table.name} ({rows} nodes: x um, y um, layer, "
+                         f"drop mV, drop % of the supply, instance; worst first)"]
             failed |= verdict == "FAIL"
+        if args.tables:
+            scaling = out / "scaling.txt"
+            scaling.write_text("\n".join(note) + "\n")
+            print(f"ir_map: note {scaling}")
     except (MapError, OSError, ValueError) as error:
         print(f"ir_map: ERROR {error}")
         return 1

@@ -1,5 +1,6 @@
 # Static IR map per rail
 
+import csv
 import json
 import re
 import shutil
@@ -112,3 +113,45 @@ def test_named_run_stands_in_for_report(tmp_path):
     result = run(run_folder, tmp_path / "maps", "--run-name", "test=workload")
     assert result.returncode == 0
     assert "activity of the run test=workload" in result.stdout
+
+
+def read_table(path):
+    with open(path, newline="") as stream:
+        return list(csv.DictReader(stream))
+
+
+def test_tables_hold_every_node_scaled(tmp_path):
+    run_folder = make_run(tmp_path, "pass")
+    result = run(run_folder, tmp_path / "handoff", "--tables")
+    assert result.returncode == 0
+    assert "stand for 1.25 x 105.600 = 132.000 mW" in result.stdout
+
+    source = read_table(CASES / "pass" / "VSS.voltage.csv")
+    table = read_table(tmp_path / "handoff" / "VSS_drop_1.25x.csv")
+    assert list(table[0]) == ["x_um", "y_um", "layer", "drop_mv", "drop_pct", "instance"]
+    assert len(table) == len(source)
+    assert table[0]["instance"] == "u_core/cell_49"
+    assert (table[0]["x_um"], table[0]["y_um"], table[0]["layer"]) == ("42.000", "34.560", "M1")
+    assert float(table[0]["drop_mv"]) == 17.5
+    assert float(table[0]["drop_pct"]) == 2.5
+    drops = [float(row["drop_mv"]) for row in table]
+    assert drops == sorted(drops, reverse=True)
+    by_name = {row["instance"]: float(row["drop_mv"]) for row in table}
+    for row in source:
+        assert abs(by_name[row["Instance"]] - 1.25 * 1e3 * float(row["Voltage"])) < 1e-3
+
+    note = (tmp_path / "handoff" / "scaling.txt").read_text()
+    assert "at 105.600 mW (TT, the run test=virus)" in note
+    assert "times 1.25, which stands for 132.000 mW" in note
+    assert "VSS: worst at 1.25x 17.500 mV" in note
+
+
+def test_tables_fail_without_the_run_power(tmp_path):
+    run_folder = make_run(tmp_path, "pass")
+    items = [{"name": "total", "status": "pass", "text": "not run"}]
+    report = {"checks": {"power": {"status": "pass", "items": items}}}
+    (run_folder / "report.json").write_text(json.dumps(report))
+    result = run(run_folder, tmp_path / "handoff", "--run-name", "test=virus", "--tables")
+    assert result.returncode == 1
+    assert "the power check gives no total power" in result.stdout
+    assert not (tmp_path / "handoff" / "scaling.txt").exists()
