@@ -16,7 +16,7 @@ LATE_SCRIPTS := flow/scan.tcl flow/corners.tcl flow/cts.tcl flow/global_route.tc
   flow/eco.tcl flow/finish.tcl flow/timing.tcl
 STAGE_LOGS = $(addprefix $(FLOW_DIR)/,1_floorplan.log 2_place.log 3_scan.log 4_cts.log 5_1_groute.log 5_route.log \
   5_2_eco.log final.log)
-FLOW_SCRIPTS = $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl)) $(FLOW_SDC)
+FLOW_SCRIPTS = $(filter-out $(LATE_SCRIPTS) flow/handoff%.tcl,$(wildcard flow/*.tcl)) $(FLOW_SDC)
 
 include tools/tools.mk
 include tools/clock.mk
@@ -163,13 +163,19 @@ ir-map:
 	$(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT) --out build/checks/ir_map --sources signoff/hogfish_cmr.power.toml
 
 # Standard-cell power of the virus run against the workload's, over their
-# traffic windows
+# traffic windows, judged at TT and reported at FF
 power-ratio: views $(FLOW_DIR)/final.gds
 	$(SIGNOFF) run signoff/workload_power.toml --only power -j $(THREADS) -D flow=$(FLOW_DIR) -D run=test=virus \
 	  --out build/checks/power_virus
 	$(SIGNOFF) run signoff/workload_power.toml --only power -j $(THREADS) -D flow=$(FLOW_DIR) \
 	  --out build/checks/power_workload
 	$(PYTHON) scripts/power_ratio.py --virus build/checks/power_virus --workload build/checks/power_workload
+	$(SIGNOFF) run signoff/workload_power.toml --only power -j $(THREADS) -D flow=$(FLOW_DIR) -D run=test=virus \
+	  -D corner=FF --out build/checks/power_virus_ff
+	$(SIGNOFF) run signoff/workload_power.toml --only power -j $(THREADS) -D flow=$(FLOW_DIR) -D corner=FF \
+	  --out build/checks/power_workload_ff
+	$(PYTHON) scripts/power_ratio.py --virus build/checks/power_virus_ff --workload build/checks/power_workload_ff \
+	  --corner FF --figure-only
 
 # Threshold mix of the routed netlist
 check-vt: $(FLOW_DIR)/final.gds
@@ -201,3 +207,61 @@ signoff: views timing
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) build/signoff_lock build/equiv
+
+# Hand-off views of the routed block
+HANDOFF_DIR ?= build/handoff
+# Further hand-off targets, which handoff runs first
+HANDOFF_EXTRA := handoff-ir handoff-activity
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_VIEWS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/hogfish_cmr_$(mode)_$(corner).lib))
+HANDOFF_FILES = $(HANDOFF_DIR)/hogfish_cmr.gds $(HANDOFF_DIR)/hogfish_cmr.lef $(HANDOFF_VIEWS) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/hogfish_cmr_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/hogfish_cmr_$(mode).sdc)
+include tools/handoff.mk
+
+.PHONY: handoff
+handoff: $(FLOW_DIR)/final.gds views $(HANDOFF_FILES) $(HANDOFF_EXTRA)
+	$(PYTHON) scripts/check_handoff.py lef $(HANDOFF_DIR)/hogfish_cmr.lef $(FLOW_DIR)/final.def
+	$(PYTHON) scripts/check_handoff.py liberty $(HANDOFF_DIR)/hogfish_cmr.v $(HANDOFF_VIEWS)
+	@failed=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  $(PYTHON) scripts/check_handoff.py slack --mode $$mode $(HANDOFF_DIR)/hogfish_cmr_$${mode}_$$corner.lib \
+	    $(addprefix $(HANDOFF_DIR)/reports/$${mode}_$${corner}_,paths.json view.sdc period.txt) || failed=1; \
+	done; done; exit $$failed
+
+$(HANDOFF_DIR)/hogfish_cmr.gds: $(FLOW_DIR)/final.gds
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/hogfish_cmr.lef: $(FLOW_DIR)/final.gds flow/handoff.tcl flow/settings.tcl
+	$(run_handoff_abstract)
+
+$(HANDOFF_DIR)/hogfish_cmr_%.spef: $(FLOW_DIR)/final.gds flow/handoff_spef.tcl flow/handoff_corner.tcl
+	$(call run_handoff_spef,$*)
+
+$(HANDOFF_DIR)/hogfish_cmr_func_%.lib: $(HANDOFF_DIR)/hogfish_cmr_%.spef constraints/func.sdc flow/handoff_timing.tcl \
+  flow/handoff_corner.tcl
+	$(call run_handoff_view,func,$*,constraints/func.sdc)
+
+$(HANDOFF_DIR)/hogfish_cmr_shift_%.lib: $(HANDOFF_DIR)/hogfish_cmr_%.spef constraints/shift.sdc flow/handoff_timing.tcl \
+  flow/handoff_corner.tcl
+	$(call run_handoff_view,shift,$*,constraints/shift.sdc)
+
+$(HANDOFF_DIR)/hogfish_cmr_%.sdc: $(HANDOFF_DIR)/hogfish_cmr_ss.spef constraints/%.sdc flow/handoff_sdc.tcl \
+  flow/handoff_corner.tcl
+	$(call run_handoff_sdc,$*,constraints/$*.sdc)
+
+.PHONY: handoff-ir handoff-activity
+
+# IR maps and node tables at 1.25 times the virus power, with the lane rows,
+# from the sign-off command's last whole run
+handoff-ir:
+	$(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT) --out $(HANDOFF_DIR)/ir --sources signoff/hogfish_cmr.power.toml --tables
+	$(PYTHON) scripts/hotspots.py $(SIGNOFF_OUT) --def $(FLOW_DIR)/final.def --csv $(HANDOFF_DIR)/ir/lanes.csv \
+	  --rst $(HANDOFF_DIR)/ir/lanes.rst
+
+# The virus run's activity on the routed netlist over its traffic window, built twice and compared
+handoff-activity:
+	$(PYTHON) scripts/virus_activity.py --netlist $(FLOW_DIR)/final.v --signoff $(SIGNOFF_OUT) \
+	  --window-power build/checks/power_virus --work build/handoff_work/activity --out $(HANDOFF_DIR)/activity --repeat
+
