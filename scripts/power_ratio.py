@@ -130,6 +130,9 @@ def main():
                         help="configuration whose power.macro_mw names the memories")
     parser.add_argument("--root", default=".", help="folder that the includes are relative to")
     parser.add_argument("--min-ratio", type=float, default=1.3)
+    parser.add_argument("--corner", default="TT", help="corner of both runs, for the report")
+    parser.add_argument("--figure-only", action="store_true",
+                        help="report the ratio without judging it; a run that can't be read still fails")
     args = parser.parse_args()
 
     try:
@@ -143,9 +146,13 @@ def main():
         print(f"power_ratio: ERROR {error}")
         return 1
     ratio = virus_mw / workload_mw
+    if args.figure_only:
+        print(f"power_ratio: {args.corner}, standard cells {virus_mw:.3f} mW against {workload_mw:.3f} mW, "
+              f"ratio {ratio:.3f} (figure only, not judged)")
+        return 0
     verdict = "PASS" if ratio >= args.min_ratio else "FAIL"
-    print(f"power_ratio: standard cells {virus_mw:.3f} mW against {workload_mw:.3f} mW, ratio {ratio:.3f} "
-          f"(at least {args.min_ratio:g}): {verdict}")
+    print(f"power_ratio: {args.corner}, standard cells {virus_mw:.3f} mW against {workload_mw:.3f} mW, "
+          f"ratio {ratio:.3f} (at least {args.min_ratio:g}): {verdict}")
     return 0 if verdict == "PASS" else 1
 
 

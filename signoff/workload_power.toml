@@ -9,10 +9,12 @@ kind = "block"
 kit = "asap7"
 cells = 164000
 
-# Run with -D run=test=virus for the virus, and -D flow=... for a saved layout
+# Run with -D run=test=virus for the virus, -D corner=FF for the fast corner, and
+# -D flow=... for a saved layout
 [vars]
 flow = "build/flow"
 run = "test=workload"
+corner = "TT"
 
 [files]
 synth = "build/synth/hogfish_cmr.v"
@@ -28,6 +30,7 @@ sdc = ["constraints/func.sdc"]
 [power]
 mode = "func"
 workload = "$run"
+corner = "$corner"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
 macro_mw.fakeregfile_128x64 = 2.5

@@ -24,7 +24,7 @@ def test_virus_well_above_workload_passes():
     assert "virus: standard cells 23.643 mW" in result.stdout
     assert "workload: standard cells 14.960 mW" in result.stdout
     assert "3 fakeregfile_128x64 at 2.5 mW" in result.stdout
-    assert "ratio 1.580 (at least 1.3): PASS" in result.stdout
+    assert "TT, standard cells 23.643 mW against 14.960 mW, ratio 1.580 (at least 1.3): PASS" in result.stdout
 
 
 def test_busy_workload_fails():
@@ -79,3 +79,15 @@ def test_runs_of_different_layouts_fail(tmp_path):
     print(result.stdout)
     assert result.returncode == 1
     assert "the runs are of different layouts" in result.stdout
+
+
+def test_figure_only_reports_a_low_ratio_without_failing():
+    result = run("virus", "busy_workload", "--figure-only", "--corner", "FF")
+    assert result.returncode == 0
+    assert "FF, standard cells" in result.stdout
+    assert "ratio 1.273 (figure only, not judged)" in result.stdout
+
+
+def test_figure_only_still_fails_on_swapped_runs():
+    result = run("workload", "virus", "--figure-only")
+    assert result.returncode == 1
