@@ -53,7 +53,7 @@ report_cts -out_file $reports/4_cts_tree.rpt
 detailed_placement
 
 # Open the channels
-# The memories' own clock cells must stand beside their pins, and the channel
+# Hold repair puts most of its cells beside the memory pins, and the channel
 # is the only room there, since the next slice's memory is west of it.
 foreach blockage $channel_blocks {
   odb::dbBlockage_destroy $blockage
@@ -61,10 +61,11 @@ foreach blockage $channel_blocks {
 
 # Hang the memories on the register tree
 # A memory's clock pin (25 fF) loads a leaf about as much as the leaf's
-# registers do, so each clock pin gets a buffer of its own beside it, fed from
-# the input of the nearest leaf driver. It stands at the same depth as the
-# registers. One buffer for both pins of a 1R1W memory left the memories
-# 42 ps late.
+# registers do, so each clock pin gets a buffer of its own, fed from the input
+# of the nearest leaf driver and placed beside that driver. It stands at the
+# same depth as the registers. One buffer for both pins of a 1R1W memory left
+# the memories 42 ps late; a buffer in the memory's channel, at the end of a
+# branch of the leaf's input net, left them 15 ps late.
 proc is_register {inst} {
   return [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]
 }
@@ -150,8 +151,9 @@ dict for {name pairs} $macro_pins {
     $pin connect $parent
     lappend pins [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
   }
-  set x [expr {$pin_x / double($dbu) - $macro_halo - [[$db findMaster $macro_clock_buffer] getWidth] / double($dbu)}]
-  set y [expr {$pin_y / double($dbu)}]
+  lassign [$best getAvgXY] ok leaf_x leaf_y
+  set x [expr {$leaf_x / double($dbu)}]
+  set y [expr {$leaf_y / double($dbu)}]
   set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $pins -location [list $x $y] \
     -buffer_name macro_clock -net_name macro_clock]
   lappend macro_buffer_names [get_full_name $buffer]
@@ -160,7 +162,7 @@ dict for {name pairs} $macro_pins {
 }
 puts "cts: $macro_buffers memory clock cells"
 
-# Keep the memory clock cells at their size, since a larger one no longer fits the channel.
+# Keep the memory clock cells at their size, which the skew between memories and registers rests on
 set_dont_touch [get_cells $macro_buffer_names]
 
 # Even out the tree with the memories on it

@@ -130,9 +130,11 @@ set macro_clock_pins {clk rclk wclk}
 # after the registers and the latest pin 381 ps after the edge at SS; the
 # few hundred clock cells leave the SLVT share far under its limit.
 set clock_buffers [lmap size {4f 6f 8 10 12 12f 16f 24} { string cat BUFx $size _ASAP7_75t_SL }]
-# Each memory clock pin's cell stands in its channel, whose rows keep 0.59 um
-# beside a 1R1W memory, so it is the widest buffer that fits there.
-set macro_clock_buffer BUFx6f_ASAP7_75t_SL
+# Each memory clock pin's cell stands beside the leaf driver that feeds it and
+# drives the wire to the pin (up to 43 um). In the memory's channel, where only
+# a BUFx6f fits, the branch to it left the memories 14.9 ps after the registers
+# and the skew over all sinks at 32.5 ps (trials in runs/r09).
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 set hold_margin 4
 set setup_margin_cts 15
 
