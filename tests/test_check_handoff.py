@@ -123,9 +123,18 @@ def test_view_slack_matches_block():
 
 
 def test_tolerance_binds():
-    result = slack("func_ss.lib", "ss", "--tolerance", "0.2")
+    result = slack("func_ss.lib", "ss", "--tolerance", "0.2", "--pessimism", "0.2")
     assert result.returncode == 1
     assert "func_ss.lib setup color_value[0]" in failed(result)
+
+
+def test_pessimism_bound_binds():
+    # color_value[0] reads 0.3 ps slower in the view than in the block
+    result = slack("func_ss.lib", "ss", "--tolerance", "5", "--pessimism", "0.2")
+    assert result.returncode == 1
+    assert "func_ss.lib setup color_value[0]" in failed(result)
+    result = slack("func_ss.lib", "ss", "--tolerance", "0.0", "--pessimism", "5")
+    assert "func_ss.lib setup color_value[0]" not in failed(result)
 
 
 def test_view_of_another_corner_fails():
