@@ -496,3 +496,36 @@ straps under a 16 um pad, the array centered on the die. Static drop is linear
 in current, so the limit of 3% at 1.25 times the virus power is 2.4% at the
 virus power, or 16.8 mV at 0.7 V. It is split as 9 mV in M9 and M8, 3.5 mV in
 M7 to M5 and 4 mV in M4 to M1 and the memory stripes.
+
+Power workloads
+---------------
+
+Two bench runs give the activity for power. The ``workload`` run is the
+sustained traffic that the throughput figure is measured on, and it must never
+be made lighter. It sends one packet in every cycle for 2,000 cycles. Every
+packet carries four valid hits and both meter slots. The sixteen tables are
+spread over the ten lanes, each with its own shift and base, and each table's
+hits fall in 16 rows of its lane, so consecutive packets rarely update the same
+counter. The hits of a packet name tables of four different lanes, but the
+tables that lanes 6 to 9 would need wrap onto tables 0 to 3, so in about one
+packet in four two hits resolve to one lane and one is dropped as a conflict:
+3.74 counter updates a packet on average. Each meter slot names one of 16
+meters of its meter lane, with committed rates of 125 to 375 bytes a tick, peak
+rates of twice that, bursts of 1,500 to 40,000 bytes and one meter in four
+color-aware. Seven lengths in ten lie between 64 and 1,500 bytes and the rest
+are 64 bytes, shorter, or up to 16,383 bytes. The configuration streams are
+idle during the traffic. A deployed stage sustains this load, because the match
+stage presents a packet in every cycle while the pipeline runs at its packet
+rate: at 1.41 GHz that is 1.41 billion packets a second, which a 6.4 Tb/s
+pipeline reaches whenever its packets average 567 bytes or less on the wire.
+
+The ``virus`` run is the upper bound of activity that the interface allows. It
+fills every hit and meter slot with distinct rows and alternating indexes,
+lengths, colors and tags, keeps every lane and both meter lanes mapped with
+complementary rates and bursts, and keeps a counter or table read in progress
+beside the packets in every cycle, with the unnamed request bits toggling. The
+sign-off power and IR checks use it. Its standard-cell power over the traffic
+window must be at least 1.3 times the workload's at TT. The clock tree and the
+register clock pins, which draw the same in both runs, bound the ratio: no
+interface-legal traffic was found that takes it near 1.4. ``make power-ratio``
+judges it at TT and reports it at FF as a figure.
