@@ -1,81 +1,749 @@
 Integration notes
 =================
 
-hogfish-CMR is placed once in each match-action stage. This page tells you
-what the stage around it must provide. The behaviour at the ports is in the
-interface page; the floorplan and budgets are in the plan.
+hogfish-CMR is a hardened block, ``hogfish_cmr``, that the chip places 160
+times. All instances are the same layout, and the figures on this page are for
+one instance. The behaviour at the ports is given in the interface page, and
+the pipeline, floorplan and budgets in the plan page.
+
+Measured figures name their run. Run r08 is ``make signoff`` on a clean clone
+of commit ``50afce7`` (run record r08, the sign-off figures and the README
+table). The figures will move with each new layout, so they are kept in the
+tables below.
 
 Clocks
 ------
+
+The three clocks are asynchronous to each other, so the chip needs no phase
+relation between them.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Frequency
      - Pin
-     - Notes
+     - ``func``
+     - ``shift``
    * - ``clk``
-     - 1.41 GHz (709 ps)
-     - south edge, middle
-     - 200 MHz during scan shift
+     - south edge, M5, x = 101.964 um
+     - 709 ps (1.41 GHz)
+     - 5 ns (200 MHz)
    * - ``tb_clk``
-     - 250 MHz at most
-     - north edge
-     - asynchronous; every rising edge is one tick of ``now``
+     - north edge, M5, x = 143.772 um
+     - 4 ns or slower (250 MHz at most)
+     - held low
    * - ``tck``
-     - 50 MHz at most
-     - south edge
-     - asynchronous
+     - south edge, M5, x = 34.812 um
+     - 20 ns or slower (50 MHz at most)
+     - 20 ns or slower
 
-The block's port budgets count from the mean clock arrival at its port
-registers. The packet bus must arrive within 461 ps of the clock edge at the
-block (the match stage sends its result unregistered), the configuration
-streams within 284 ps, and the colors are valid 319 ps after it.
+Pin positions are those of r08. The constraints carry 21 ps of setup and 8 ps
+of hold uncertainty on each clock.
+
+Port budgets count from the mean arrival of the clock at the block's port
+registers, so the block's insertion delay is part of your clock plan. Balance
+the chip's tree so that the edge reaches the ``clk`` pin earlier than the
+chip's registers by the mean arrival below. The port budgets then count from
+the chip's clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (r08)
+     - SS
+     - TT
+     - FF
+     - Source
+   * - ``clk``, mean arrival at the 293 port registers
+     - 215.4 ps
+     - 161.7 ps
+     - 132.6 ps
+     - sign-off clock check
+   * - ``tck``, mean arrival at the 8 port registers
+     - 69.7 ps
+     - 50.2 ps
+     - 39.7 ps
+     - sign-off clock check
+   * - ``clk``, latest arrival at any register or memory
+     - 238.3 ps
+     - not measured
+     - 143.2 ps
+     - ``make check-clock``
+   * - ``clk``, skew over all 9,359 sinks
+     - 28.9 ps
+     - not measured
+     - 18.2 ps
+     - ``make check-clock``
+
+Crossings
+---------
+
+All crossings are inside the block. Each port is timed against one clock or is
+asynchronous (see `Port timing`_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+   * - tick toggle of the time base
+     - ``tb_clk``
+     - ``clk``
+     - two-register synchronizer
+   * - memory-test start level
+     - ``tck``
+     - ``clk``
+     - two-register synchronizer
+   * - memory-test done level
+     - ``clk``
+     - ``tck``
+     - two-register synchronizer
+   * - memory failure flags
+     - ``clk``
+     - ``tck``
+     - static once done is set, sampled in ``tck`` only after done has passed
+       its synchronizer
+   * - ``rst_n``, ``tb_rst_n``, ``tap_trst_n``
+     - port
+     - its domain
+     - asserted asynchronously, released through a two-register reset
+       synchronizer in its domain (``func``)
+   * - ``tap_trst_n``
+     - port
+     - ``tck``
+     - in ``shift`` the synchronizer is bypassed and the port drives the test
+       access port's registers directly
+
+The constraints bound each synchronized signal to one period of ``clk``
+(709 ps in ``func``, 5 ns in ``shift``), and each reset from its pin to one
+period of its clock. They drop the hold check of both.
+
+Resets
+------
+
+Each clock domain has an active-low reset. A reset of one domain leaves
+the other two running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - 4 cycles of ``clk``, with ``clk`` running
+     - clears the core and starts the memory clear
+   * - ``tb_rst_n``
+     - 4 cycles of ``tb_clk``, with ``tb_clk`` running
+     - stops the tick toggle, so ``now`` stops counting
+   * - ``tap_trst_n``
+     - 1 cycle of ``tck``, with or without ``tck`` running
+     - returns the test access port to Test-Logic-Reset with ``IDCODE``
+       selected, and stops a memory test
+
+The core reset ends in three steps after ``rst_n`` rises:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` edge after ``rst_n`` rises
+     - Event
+   * - 2
+     - the synchronizer releases
+   * - 3 to 130
+     - the memory clear writes zero at rows 0 to 127 of every memory
+   * - 130
+     - the core leaves reset, and ``cfg_in_ready`` is high in the cycle
+       after this edge
+
+While the core reset is in force, ``cfg_in_ready``, ``cfg_out_valid`` and
+``color_valid`` are low, packets are ignored and ``now`` is zero. The ports go
+low at the assertion of ``rst_n`` and also at power-up before ``clk`` runs. A
+packet or request word present in the first cycle after the core leaves reset
+is taken. A reset longer than the minimum only writes row 0 again.
 
 Bring-up
---------
+~~~~~~~~
 
-1. Hold ``rst_n`` low for at least 160 cycles of a running ``clk``, and
-   ``tb_rst_n`` for at least 4 cycles of a running ``tb_clk``. Tie
-   ``scan_mode`` and ``scan_en`` low.
-2. Release the resets. ``cfg_in_ready`` rises in the first cycle after the
-   core's synchronizer releases.
-3. Write the tables and the meter profiles that you use. Until then, tables are
-   disabled and every meter marks packets red (zero-length packets green).
-4. Send traffic. Colors return nine cycles after each packet.
+1. Tie ``scan_mode`` and ``scan_en`` low.
+2. Assert all three resets at power-up. Assert ``tap_trst_n`` even when you do
+   not use the test access port, because from its power-up state the port
+   can hold a memory-test start that runs as soon as the core leaves reset.
+3. Start ``clk`` and ``tb_clk`` and hold ``rst_n`` and ``tb_rst_n`` for their
+   minimum lengths. The three resets can be released in any order.
+4. Wait for ``cfg_in_ready``. Write the tables and the meter profiles that you
+   use. Until then, tables are disabled and every meter marks packets red
+   (packets of zero bytes green).
+5. Send traffic. Colors return nine cycles after each packet.
 
-Memory test
+Port timing
 -----------
 
-Run the memory test only without traffic. Through the test access port, write
-``MBIST_CTRL`` with ``start`` = 1, poll ``MBIST_STATUS`` until done, read the
-failure flags, and write ``start`` = 0. A full test takes 1,282 cycles of
-``clk`` and leaves every memory at zero. After an abort, apply a core reset.
+An input budget is the latest arrival at the pin. An output budget is the time
+that the chip may spend from the pin to the register that captures it. Both
+count from the mean clock arrival at the port registers (see `Clocks`_). The
+minimum delay is 0 ps at all ports, so an input must not change before the
+clock reaches the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Clock
+     - ``func``
+     - ``shift``
+   * - ``pkt_*``
+     - in
+     - ``clk``
+     - 461 ps (65%)
+     - 2,000 ps (40%)
+   * - ``cfg_in_valid``, ``cfg_in_data``, ``cfg_in_last``, ``cfg_out_ready``
+     - in
+     - ``clk``
+     - 284 ps (40%)
+     - 2,000 ps (40%)
+   * - ``cfg_in_ready``, ``cfg_out_valid``, ``cfg_out_data``,
+       ``cfg_out_last``
+     - out
+     - ``clk``
+     - 284 ps (40%)
+     - 2,000 ps (40%)
+   * - ``color_*``
+     - out
+     - ``clk``
+     - 320 ps (45%)
+     - 2,000 ps (40%)
+   * - ``scan_in``
+     - in
+     - ``clk``
+     - 284 ps (40%), hold checked only
+     - 2,000 ps (40%)
+   * - ``scan_out``
+     - out
+     - ``clk``
+     - 284 ps (40%)
+     - 2,000 ps (40%)
+   * - ``tap_tms``, ``tap_tdi``
+     - in
+     - ``tck``
+     - 5,000 ps (25%)
+     - 5,000 ps (25%)
+   * - ``tap_tdo``
+     - out
+     - ``tck``
+     - 5,000 ps (25%)
+     - 5,000 ps (25%)
+   * - ``rst_n``
+     - in
+     - asynchronous
+     - 709 ps from the pin
+     - held high
+   * - ``tb_rst_n``
+     - in
+     - asynchronous
+     - 4,000 ps from the pin
+     - held high
+   * - ``tap_trst_n``
+     - in
+     - asynchronous
+     - 20,000 ps from the pin
+     - 20,000 ps from the pin
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - static
+     - held low
+     - held high
+
+The budgets assume that a ``BUFx2_ASAP7_75t_R`` drives each input, clocks
+included, and that each output drives 5 fF. Inside the block each signal port
+meets a buffer or a register first (sign-off electrical check, r08). Put your
+first gate near each output pin, or time the port again with your real load in
+the block's Liberty view.
+
+The block meets these budgets in r08 with the margins below (sign-off slack
+check, all modes and corners). The packet bus has the least margin, and its
+input path is the worst setup path of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (r08)
+     - Worst slack
+     - Path
+     - Mode, corner
+   * - setup from an input
+     - +23.3 ps
+     - ``pkt_hit_table[6]`` into its S0 register
+     - ``func``, SS
+   * - setup to an output
+     - +86.6 ps
+     - ``color_tag[6]``
+     - ``func``, SS
+   * - hold from an input
+     - +7.2 ps
+     - ``pkt_meter_index[13]`` into its S0 register
+     - ``func``, FF
+   * - hold to an output
+     - +59.9 ps
+     - ``scan_out[3]``
+     - ``func``, FF
+   * - setup from an input
+     - +2,342.8 ps
+     - ``scan_in[14]``
+     - ``shift``, SS
+
+Outline and pins
+----------------
+
+The outline was fixed at RTL freeze. The origin is the south-west corner of
+the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 203.904
+     - 127.440
+     - 25,985.5
+   * - Core, 2.16 um inside the die on each side
+     - 199.584
+     - 123.120
+     - 24,572.8
+
+Signal pins stand on the die edge, at least 0.48 um apart and at least 2.16 um
+from a corner. The flow fixes ``clk`` and ``rst_n`` at the middle of the
+south edge. The pin placer sets the others along their edge, so they can move
+between layouts. Take the exact positions from the LEF abstract of each
+layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Span in r08 (um)
+   * - West
+     - M4
+     - ``pkt_*``, ``cfg_in_*``, ``cfg_in_ready``
+     - 194
+     - y = 12.732 to 105.372
+   * - East
+     - M4
+     - ``cfg_out_*``, ``cfg_out_ready``, ``color_*``
+     - 82
+     - y = 36.732 to 90.972
+   * - North
+     - M5
+     - ``tb_clk``, ``tb_rst_n``
+     - 2
+     - x = 143.772 to 144.252
+   * - South
+     - M5
+     - ``clk``, ``rst_n``, ``tck``, ``tap_*``, ``scan_*``
+     - 41
+     - x = 2.172 to 102.444
+
+On the south edge in r08, ``scan_in`` spans x = 2.172 to 9.372 um, the test
+access port and ``scan_mode`` x = 32.412 to 34.812 um, ``scan_en`` and
+``scan_out`` x = 60.252 to 67.932 um, and ``clk`` and ``rst_n`` stand at
+x = 101.964 and 102.444 um.
+
+Layers and keep-outs
+--------------------
+
+The block uses all metal layers from M1 to M9, so the chip can place no cell
+and route no wire inside the die outline on those layers. Route your wires to
+the pins from outside the die edge on M4 (west and east) and M5 (north and
+south), and keep room for them there. The flow sets no keep-out
+outside the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use in the block
+     - Signal wire in r08 (um)
+   * - M1
+     - standard-cell rails
+     - 0
+   * - M2
+     - rails and signals
+     - 62,481
+   * - M3, M4
+     - signals, memory pins on M4
+     - 101,758 and 109,869
+   * - M5 to M7
+     - signals and power straps
+     - 101,625, 69,025 and 33,763
+   * - M8
+     - VDD and VSS straps, east to west, about 90% covered
+     - 0
+   * - M9
+     - VDD and VSS straps, north to south, about 90% covered, which are the
+       block's supply pins
+     - 0
+
+Wire lengths come from the sign-off routing check of r08, which also found no
+net above M7 and no supply net above M9.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS, on M9 straps. Connect it from the
-bump array over the block: VDD and VSS bumps alternating at 50 um pitch in a
-checkerboard, centered on the block, 16 um pads. The static drop limit of the
-block level is 3% at 1.25 times the power of the virus workload; the drop in
-the levels above adds to it, so share the budget when you plan the chip's grid.
+The block has one supply pair, VDD and VSS, at 0.7 V. Its supply pins are the
+M9 straps, 0.432 um wide and 0.048 um apart with VDD and VSS alternating, so
+each net has a strap every 0.96 um (208 straps a net in r08).
 
-Views
------
+Bumps
+~~~~~
 
-``make`` builds every view from the committed files into ``build/``. The
-abstract, Liberty and SPEF views and the hand-off set are not built yet; the
-routed DEF, GDS and netlist are (``build/flow/final.*``). Figures that rest on
-the memories' timing are estimates, because the memories have only a typical
-Liberty view.
+The block was analyzed with a bump array at 50 um pitch, 16 um pads, VDD and
+VSS in a checkerboard, centered on the die. Only bumps whose pad lies wholly on
+the die are kept, which gives 12. Each bump feeds the M9 straps of its net
+under its pad, at points 0.96 um apart over the pad's height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bump center y (um)
+     - x = 26.952
+     - x = 76.952
+     - x = 126.952
+     - x = 176.952
+   * - 113.72
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 63.72
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 13.72
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+The block's drop figures hold when a bump of the right net stands over each of
+these positions. If the chip's bump grid falls elsewhere over an instance, run
+the drop analysis again with the chip's feed points.
+
+Power drawn
+~~~~~~~~~~~
+
+All figures are at TT in ``func`` with the extracted r08 layout. The power
+ratio check (``make power-ratio``) counts each bench run over its traffic
+window only. The sign-off power check counts the whole virus run, set-up
+cycles included, and its figure is the one that the drop analysis scales.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (r08)
+     - Workload
+     - Virus
+     - Source
+   * - Standard cells, traffic window
+     - 44.15 mW
+     - 57.45 mW
+     - ``make power-ratio``
+   * - Memories, traffic window
+     - 70.10 mW
+     - 70.61 mW
+     - ``make power-ratio``
+   * - Total, traffic window
+     - 114.25 mW
+     - 128.06 mW
+     - ``make power-ratio``
+   * - Leakage, traffic window
+     - 3.68 mW
+     - 3.68 mW
+     - ``make power-ratio``
+   * - Total, whole run
+     - not measured
+     - 122.3 mW
+     - sign-off power check
+
+The virus draws 1.301 times the standard-cell power of the workload (r08,
+``make power-ratio``). Of the memory power, 66.0 mW is the specification's
+analysis figure (2.5 mW for each of the 24 ``fakeregfile_128x64``, 1.5 mW for
+each of the 4 ``fakeram7_128x64``), and the rest comes from their Liberty
+views. Note that the virus draws more over its traffic window (128.06 mW) than
+the 122.3 mW on which the drop analysis is based.
+
+Supply drop
+~~~~~~~~~~~
+
+The requirement is a static drop of 3% of VDD (21.0 mV) from the bump to any
+cell at 1.25 times the virus power. The block measures its part, from the
+M9 feed points under the pads to the cells, with an ideal supply at those
+points. The rest of the 3% is left to the chip's bumps and its grid above M9.
+The chip's part was not analyzed with the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the 3% (r08, 1.25 times 122.3 mW)
+     - VDD
+     - VSS
+     - Source
+   * - Block, M9 feed points to the cells
+     - 1.37% (9.6 mV)
+     - 1.78% (12.5 mV)
+     - ``make ir-map``
+   * - Left to the chip, bump and grid above M9
+     - 1.63% (11.4 mV)
+     - 1.22% (8.5 mV)
+     - 3% less the block's part
+   * - Worst point in the block
+     - ``clkbuf_leaf_118_clk`` at (176.742, 99.630)
+     - ``g_meter[1].u_meter_lane/macro_clock4669`` at (182.196, 34.020)
+     - ``make ir-map``
+
+The block's checks allow it the whole 3% (2.4% at the virus power), so the
+chip's part above is what r08 leaves over, and a later layout can take more of
+it. At the virus power itself, the sign-off drop check measured 1.10% on VDD
+and 1.42% on VSS in r08.
 
 Scan
 ----
 
-Sixteen chains, ``scan_in[i]`` to ``scan_out[i]``, of 581 or 582 registers,
-run in ``shift`` mode with ``scan_mode`` and ``scan_en`` high and ``clk`` at
-200 MHz. The scan flops have only an inverting output, so a chain of odd
-length returns the pattern inverted. The reset synchronizers and the test
-access port are not scanned.
+The block has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Shift them
+with the pins set as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - In shift
+   * - ``scan_mode``
+     - high: the synchronizers are bypassed and ``clk`` clocks the time base
+   * - ``scan_en``
+     - high: the scan registers load their scan inputs and the lane clock
+       gates are open
+   * - ``clk``
+     - 200 MHz at most
+   * - ``rst_n``, ``tb_rst_n``
+     - high, because ``scan_mode`` routes them straight to the registers
+   * - ``tb_clk``
+     - low
+
+The scan registers have only an inverting output, and each one drives the
+scan input of the next. A chain therefore inverts once for each register, and
+``scan_out`` returns the pattern of ``scan_in`` delayed by the chain length and
+inverted when the length is odd. The test access port, the reset
+synchronizers, the memory-test done synchronizer (on ``tck``) and the memory
+clear's row counter and flag (reset asynchronously) are not in any chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains (r08)
+     - Registers each
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 9
+     - 582
+     - not inverted
+   * - 10 to 15
+     - 581
+     - inverted
+
+In r08, 9,306 registers were chained, and ``make check-scan`` shifted a
+pattern through all 16 chains of the routed netlist with no mismatch. The flow
+writes the order of each chain to ``build/flow/scan_chains.txt``. After a
+comment line, each chain has a line ``chain N scan_in[N] scan_out[N] LENGTH``
+followed by its register instance names, one a line, from ``scan_in`` to
+``scan_out``.
+
+The constraints time shift (``scan_mode`` and ``scan_en`` high) and functional
+use (both low). A capture cycle with ``scan_mode`` high and ``scan_en`` low is
+timed in neither mode.
+
+Test access port and memory test
+--------------------------------
+
+The test access port follows IEEE 1149.1, with a 4-bit instruction register
+that captures ``0001``. ``tap_tdo`` changes on the falling edge of ``tck``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+   * - ``IDCODE``
+     - 0001
+     - 32 bits, ``32'h10C3_A001``
+   * - ``MBIST_CTRL``
+     - 0100
+     - 1 bit, ``start``, updated at Update-DR
+   * - ``MBIST_STATUS``
+     - 0101
+     - 32 bits, captured at Capture-DR
+   * - ``BYPASS``
+     - 1111 and any other code
+     - 1 bit
+
+The layout carries ``IDCODE`` = ``32'h10C3_A001`` with a manufacturer field of
+zero, so all 160 instances return the same code. A different code needs a new
+build of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MBIST_STATUS`` bit
+     - Meaning
+   * - 0
+     - done
+   * - 1
+     - any failure
+   * - ``2 + k``, k = 0 to 19
+     - memory k, bank ``k mod 2`` of counter lane ``k / 2``
+   * - ``22 + 4m`` to ``25 + 4m``, m = 0 or 1
+     - meter lane m, in order token state, ``last``, rates, bursts
+   * - 30, 31
+     - zero
+
+Run the memory test only without traffic. It tests all 28 memories in
+parallel with March C-.
+
+1. Let the configuration streams go idle and stop sending packets. While the
+   test runs, packets are ignored and ``cfg_in_ready`` is low.
+2. Load ``MBIST_CTRL`` and shift in ``start`` = 1.
+3. Load ``MBIST_STATUS`` and read it until done is set.
+4. Read the any-failure bit and the failure flags.
+5. Load ``MBIST_CTRL`` and shift in ``start`` = 0, which clears done.
+6. Write the meter profiles again before traffic. A completed test leaves
+   every memory at zero, and the profiles, counters and meter state are held
+   in memories.
+
+In r08 the bench's ``mbist`` run saw the test hold ``cfg_in_ready`` low for
+1,282 cycles of ``clk``. Writing ``start`` = 0 before done, or asserting
+``tap_trst_n``, stops the test. After such an abort, apply a core reset before
+traffic.
+
+Estimates
+---------
+
+The kit's memories (``fakeram7_128x64``, ``fakeregfile_128x64``) have a
+typical timing view only, and their power is the specification's analysis
+figure. The following figures are therefore estimates:
+
+* The timing of the paths to and from the memory pins. The constraints
+  derate the memories by 10% early and late in place of slow and fast views,
+  and the block's Liberty views at SS and FF inherit those arcs.
+* The memory power, and with it the block's total power and the drop
+  figures.
+
+Glitch power is left out of all power figures, because the activity comes
+from bench runs without cell delays.
+
+The block's GDS holds no layout inside the memory cells, because the kit has
+none for them.
+
+Views
+-----
+
+``make handoff`` builds the views of the routed block into ``build/handoff/``
+(``HANDOFF_DIR``) and checks each against the layout it came from. Nothing
+there is committed, and the same command rebuilds it from a clean checkout once
+``make signoff`` has run, because the IR maps and the activity note read the
+sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``hogfish_cmr.gds``
+     - the routed layout, merged with the layouts of the cells; the 28
+       memories are empty cells
+   * - ``hogfish_cmr.lef``
+     - the abstract: signal pins on M4 (west, east) and M5 (north, south), M1
+       to M7 obstructed over the whole die except the pin shapes, and the VDD
+       and VSS straps of M8 and M9 as pin shapes, with no obstruction on those
+       two layers
+   * - ``hogfish_cmr_MODE_CORNER.lib``
+     - the timing view of ``func`` or ``shift`` at ``ss``, ``tt`` or ``ff``,
+       one cell ``hogfish_cmr``
+   * - ``hogfish_cmr_CORNER.spef``
+     - the extracted parasitics
+   * - ``hogfish_cmr.v``
+     - the routed netlist without taps and fillers (the layout has no decap
+       cells)
+   * - ``hogfish_cmr_physical.v``
+     - the routed netlist with taps, fillers and the supply connections
+   * - ``hogfish_cmr_MODE.sdc``
+     - the mode's constraints as read on the routed block at SS, with the port
+       budgets, drivers and loads, and the register nearest the mean clock
+       arrival named as each budget's reference pin (prefix it with the
+       instance name at the top)
+   * - ``ir/``
+     - the static drop of VDD and VSS at 1.25 times the virus power, as a
+       picture and as a table of node drops, and each lane row's worst drop
+   * - ``activity/``
+     - the virus run's activity on the routed netlist over the power check's
+       traffic window (VCD and SAIF), with a note of the run, the window, the
+       clock and the power it gives at TT
+
+Each timing view is made with only its own corner loaded, from the routed
+block, its SPEF and the mode's SDC without the ``set_driving_cell`` line, so
+every arc starts from an ideal edge at the port. Time the views with propagated
+clocks and with the block's 5% early and late derates. With an ideal clock the
+timer takes the view's clock insertion (about 176 ps at SS) off the capture
+edge, and input setup then looks that much worse. The kit has one set of
+extraction rules, so the three SPEF files hold the same parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What is compared
+     - Passes when
+   * - abstract
+     - the LEF against the routed DEF: name and size against the die, each
+       pin's name, direction, layer, shapes and edge, the supply shapes against
+       the DEF's M8 and M9 straps, and the M1 to M7 obstructions
+     - all are equal, no signal pin is obstructed and no area of M1 to M7 is
+       open
+   * - pins
+     - each timing view against the routed netlist's ports
+     - names, directions and bus widths are equal
+   * - port timing
+     - setup and hold slack of every ``pkt_*``, ``cfg_*`` and ``color_*`` port
+       (with ``scan_in`` and ``scan_out`` in ``shift``) from the view against
+       the routed block's own at the same corner and mode, and the least
+       period of each clock
+     - a view's slack is at most 3 ps above the block's and at most 10 ps
+       below it; periods agree within 3 ps
+
+A view that reads a port faster than the block would hide a miss at the top,
+so optimism is held to 3 ps, about twice the rounding of the path reports. A
+slower view only costs you margin. In r09 the views read ``cfg_out_ready``'s
+setup slack up to 6.6 ps below the block's at SS (3.4 ps at TT), through a
+twelve-stage path from the ideal port edge; every other port path lay within
+0.7 ps.
+
+The views have these limits:
+
+- Exceptions that name ``-to`` or ``-through`` points are left out. In
+  ``func``, ``scan_in`` then carries a setup check against ``clk`` that the
+  block does not time, and ``rst_n`` and ``tb_rst_n`` carry their one-period
+  bound as a setup check against their clock.
+- ``scan_en`` and ``scan_mode`` are held by case analysis in both modes, so no
+  view times them.
+- Input hold at FF is thin from an ideal edge at the port. A stage that drives
+  the packet bus through less delay than a ``BUFx2_ASAP7_75t_R`` leaves those
+  inputs almost no hold margin at FF.
+- The ``tb_clk`` and ``tck`` port paths are not compared, only the least
+  periods of those clocks.

@@ -1,0 +1,460 @@
+IR hot spots
+============
+
+hogfish-CMR is fed from a 4 x 3 bump array at 50 um pitch, VDD and VSS in a
+checkerboard, through straps on M5 to M9 (doc/plan.rst, Power grid). The
+specification allows 3% of the 0.7 V supply, 21.0 mV, at 1.25 times the virus
+power. The sign-off command solves each rail at the virus power, and a static
+solve is linear in the load currents, so every drop on this page is that
+solve's node drop times 1.25. Positions are in um from the die's lower left
+corner, at the supply pin that the solver reports for the cell or memory.
+
+This page lists each hot spot that a run found on either rail, the change
+that cleared it, and the drop in each counter lane row of the final layout.
+Changes to the analysis model are kept apart from changes to the layout,
+because only the second kind changed the silicon.
+
+Solves
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Layout
+     - Grid and memory power
+     - Virus power (TT)
+   * - r05 run 1
+     - bd63dfb, sign-off command (``runs/signoff/r04_whole_run.txt``)
+     - feed points on each pad's center line, one M5 strap a rail over each
+       memory, M6 at 5.4 um and M7 at 10.8 um, memories at the kit views'
+       internal power
+     - 301.4 mW
+   * - r05 re-solve A
+     - run 1's placement, grid rebuilt in OpenROAD with run 1's instance
+       power, layer resistances and solver
+     - as run 1, with feed points over each whole pad
+     - 301.4 mW
+   * - r05 re-solve B
+     - as A
+     - A, with M5 straps at 1.08 um over the memories, joined to M6
+     - 301.4 mW
+   * - r05 re-solve C
+     - as A
+     - B, with M6 and M7 straps at 2.7 um, which is the grid of ce5a65f
+     - 301.4 mW
+   * - r05 after the pass
+     - d0281d4, ``make signoff`` (``runs/signoff/make_signoff_last.txt``)
+     - grid of ce5a65f, memories at the specification's power
+     - 105.6 mW
+   * - r07
+     - 0c12169, ``make signoff`` (``runs/signoff/make_signoff_r07.txt``)
+     - as above
+     - 120.0 mW
+   * - r08
+     - 50afce7, ``make signoff`` (``runs/signoff/make_signoff_r08.txt``)
+     - as above
+     - 122.3 mW
+
+The re-solves reproduce run 1's worst nodes exactly (41.93 mV on VDD and
+38.34 mV on VSS at the virus power). Run 3 (layout of 1eefa2a, same grid) had
+the same worst nodes at 41.92 and 38.34 mV. The VDD solves of A, B and C and
+the VSS solves of B and C were made for r05. The VSS solves of run 1's grid and
+of A were made for this page with the same script and instance power, and the
+first of them reproduces run 1's VSS figure.
+
+A later whole sign-off run of the r08 layout (``--release``) gave node
+voltages equal to r08's byte for byte, so r08's maps stand for it too.
+
+Memory hot spots of r05
+-----------------------
+
+Two memories were the worst nodes of r05's first runs. The meter lane 0 state
+memory (``g_meter[0].u_meter_lane/u_state.u_ram``, node (197.554, 108.624))
+stands in the north-east corner, 49.4 um from the nearest VDD bump, farther
+than any other memory, and dropped 52.4 mV on VDD. The lane 8 bank 0 memory
+(``g_lane[8].u_counter_lane.g_bank[0].u_ram.u_ram``, node (128.758, 18.720))
+stands at the south edge, 45.0 um from the nearest VSS bump, again the
+farthest of all memories, and dropped 47.9 mV on VSS. Of the 41.9 mV of the
+VDD spot at the virus power, 32 mV were lost in M9 and M8 and about 10 mV
+between M7 and the memory pins, because one M5 strap of each rail fed each
+memory through single cuts (``runs/r05_signoff.rst``).
+
+The tables give the drop at both nodes at 1.25 times the power of the solve
+named, the worst node of the die, and the timing of the layout that the
+solve belongs to. Setup is at SS and hold at FF, over all modes, from the
+sign-off command unless the row says otherwise.
+
+Model corrections
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Solves
+     - Meter lane 0 state memory, VDD (mV)
+     - Lane 8 bank 0 memory, VSS (mV)
+     - Die worst, VDD and VSS (mV)
+     - Setup and hold of the layout
+   * - Bump fed over its whole pad
+     - run 1 to A
+     - 52.42 to 42.56
+     - 47.93 to 38.04
+     - 52.42 and 47.93 to 42.56 and 38.04, at the same two memories
+     - unchanged, +14.3 ps and +8.1 ps (run 1)
+   * - Memory power from the specification
+     - C to r05 after the pass
+     - 23.76 to 7.05
+     - 19.46 to 5.79
+     - 24.41 and 20.30 to 9.08 (``g_meter[1].u_meter_lane/macro_clock4905``)
+       and 11.37 (``port_buffer70``)
+     - +5.4 ps and +0.7 ps (d0281d4)
+
+Feeding the whole pad lowered both hot spots by the same 7.9 mV at the virus
+power. It changes where the solver injects the current, not the metal. The
+memory power correction took the virus run from 301.4 to 105.6 mW. The two
+solves of that row are of different layouts, because the grid was routed in
+ce5a65f and the repairs of d0281d4 followed. The memories are fixed and the
+grid is the same in both, so the step is mostly the power change, but not
+only. No solve of the grid of ce5a65f with the kit views' memory power on a
+routed layout was kept.
+
+Layout changes
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Solves
+     - Meter lane 0 state memory, VDD (mV)
+     - Lane 8 bank 0 memory, VSS (mV)
+     - Die worst, VDD and VSS (mV)
+   * - M5 straps at 1.08 um across each memory's M4 supply pins, joined to M6
+     - A to B
+     - 42.56 to 32.92
+     - 38.04 to 27.39
+     - 42.56 and 38.04 to 33.60 (``g_meter[0].u_meter_lane/hold6515``, meter
+       lane 0 channel at (192.591, 123.390)) and 27.74 (lane 7 bank 0 memory)
+   * - M6 and M7 straps at 2.7 um, from 5.4 and 10.8 um
+     - B to C
+     - 32.92 to 23.76
+     - 27.39 to 19.46
+     - 33.60 and 27.74 to 24.41 (``hold6515``) and 20.30 (``macro_clock4557``
+       at the north edge)
+
+Both changes went into the flow together in ce5a65f, on top of the layout of
+run 3 (1eefa2a), so the timing is known for the pair only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - SS setup (ps)
+     - FF hold (ps)
+     - Source
+   * - before, run 3 (1eefa2a)
+     - +8.7
+     - +4.0
+     - sign-off, ``runs/r05_signoff.rst``
+   * - after, ce5a65f
+     - +22.6
+     - +1.8
+     - the flow's routed timing, commit ce5a65f
+   * - after, ce5a65f
+     - +27.3
+     - +0.8
+     - sign-off, r05 runs 4 and 5
+
+A wider M6 strap was tried in re-solves (0.544 um, with M6 and M7 at 2.7 um).
+VDD fell further, but pdngen then narrowed the M5 straps that it adds in the
+counter channels to 24 nm, which took no vias, and VSS rose to 7.7% at the
+virus power. M6 stays at 0.288 um (``flow/settings.tcl``).
+
+Worst points of the final layout
+--------------------------------
+
+In r08 the worst node of each rail is a clock cell, and both are under the
+limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Node
+     - Cell there
+     - r07 (mV)
+     - r08 (mV)
+   * - VDD
+     - (176.742, 99.630)
+     - ``clkbuf_leaf_118_clk``, a BUFx24 SLVT register clock leaf at
+       (175.932, 99.630) that clocks meter lane 0 registers. In r07 a BUFx8 RVT
+       leaf (``clkbuf_leaf_156_clk``) stood at (176.040, 99.090).
+     - 7.63 (worst within 2 um)
+     - 9.61 (1.37%)
+   * - VSS
+     - (182.196, 34.020)
+     - ``macro_clock4669`` and ``macro_clock4670`` (meter lane 1), the
+       BUFx6f SLVT clock cells of the ``rclk`` and ``wclk`` pins of
+       ``g_meter[1].u_meter_lane/u_last.u_ram``, in two rows that share the
+       VSS rail at y = 34.020. In r07 one BUFx6f RVT (``macro_clock4647``)
+       drove both pins from the upper place.
+     - 11.02
+     - 12.47 (1.78%)
+   * - VDD
+     - (182.196, 34.290)
+     - the same memory clock cells
+     - 10.13 (r07's worst VDD node)
+     - 8.40 at ``macro_clock4670``
+
+The clock tree of r08 (commit 50afce7, ``runs/r08_clock_tree.rst``) caused
+both changes. It uses SLVT buffers and gives each memory clock pin a cell of
+its own. The leaf at the VDD node now draws 41.9 uW at TT against 16.1 uW for
+the RVT leaf of r07, and the two memory clock cells draw 22.8 uW each against
+38.7 uW for the single cell of r07 (``power/instances.tsv`` of each run). The
+two cells draw 45.6 uW from one VSS rail, where the drop rose by 1.45 mV, and
+split it over two VDD rails, where it fell by 1.73 mV. The tree
+raised setup slack from +14.3 to +23.3 ps and hold slack from +5.7 to +7.2 ps
+(sign-off, r07 to r08).
+
+The largest r08 drop is 59% of the limit, so no strap, via or cell move was
+made for these points.
+
+Lane rows
+---------
+
+A lane row is the part of a counter slice between the lane's two memories.
+The slice is 10.368 um wide (the memory and its pin-side channel), and the row
+runs from the top of the bank 0 memory to the bottom of the bank 1 memory,
+579.8 um2 in all. The floorplan puts the counter lanes' read-modify-write
+logic and the band's clock buffers into these rows. Clock buffers are the cells named
+``clkbuf_*`` by the tree builder and ``*macro_clock*`` by the flow, counted
+by placement origin. The registers keep their unit's name in the netlist, so
+they show which unit fills a row.
+
+The tables below are pasted from ``lanes.rst``, which ``make handoff-ir``
+writes from the last whole sign-off run and ``build/flow/final.def``. They
+hold the r08 layout.
+
+.. Rows written by scripts/hotspots.py from r08 (50afce7)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Row x, y (um)
+     - VDD worst at 1.25x, mV (%)
+     - VDD worst node
+     - VSS worst at 1.25x, mV (%)
+     - VSS worst node
+     - Clock buffers
+     - Per 100 um2
+     - Lane registers in the row
+     - Most registers from
+   * - 0
+     - 39.6 to 50.0, 35.8 to 91.7
+     - 6.66 (0.95)
+     - ``clkbuf_leaf_43_clk``
+     - 5.47 (0.78)
+     - ``_29654_``
+     - 25
+     - 4.31
+     - 0 of 279
+     - g_lane[2] 103, g_lane[5] 93, g_lane[3] 91
+   * - 1
+     - 50.0 to 60.4, 35.8 to 91.7
+     - 7.02 (1.00)
+     - ``clkbuf_leaf_0_clk``
+     - 6.08 (0.87)
+     - ``clkbuf_leaf_0_clk``
+     - 30
+     - 5.17
+     - 0 of 279
+     - g_lane[2] 104, g_lane[4] 81, g_lane[5] 76
+   * - 2
+     - 60.4 to 70.7, 35.8 to 91.7
+     - 6.64 (0.95)
+     - ``clkbuf_leaf_9__06112_``
+     - 6.44 (0.92)
+     - ``clkbuf_leaf_48_clk``
+     - 26
+     - 4.48
+     - 20 of 279
+     - g_lane[4] 86, g_lane[3] 74, g_lane[8] 74
+   * - 3
+     - 70.7 to 81.1, 35.8 to 91.7
+     - 6.02 (0.86)
+     - ``clkbuf_2_1__f__06111_``
+     - 6.77 (0.97)
+     - ``clkbuf_2_0__f__06108_``
+     - 19
+     - 3.28
+     - 8 of 279
+     - g_lane[7] 116, g_lane[4] 82, g_lane[6] 82
+   * - 4
+     - 81.1 to 91.5, 35.8 to 91.7
+     - 7.27 (1.04)
+     - ``g_meter[0].u_meter_lane/_14816_``
+     - 6.88 (0.98)
+     - ``clkbuf_leaf_59_clk``
+     - 20
+     - 3.45
+     - 9 of 279
+     - g_lane[9] 92, g_lane[5] 77, g_lane[7] 61
+   * - 5
+     - 91.5 to 101.8, 35.8 to 91.7
+     - 8.13 (1.16)
+     - ``clkbuf_4_4__f_clk``
+     - 7.46 (1.07)
+     - ``clkbuf_leaf_61_clk``
+     - 21
+     - 3.62
+     - 2 of 279
+     - g_meter[0] 113, g_lane[6] 76, g_lane[9] 51
+   * - 6
+     - 101.8 to 112.2, 35.8 to 91.7
+     - 8.60 (1.23)
+     - ``clkbuf_leaf_64_clk``
+     - 6.88 (0.98)
+     - ``clkbuf_4_5__f_clk``
+     - 14
+     - 2.41
+     - 10 of 279
+     - g_meter[1] 131, g_meter[0] 122, g_lane[7] 83
+   * - 7
+     - 112.2 to 122.6, 35.8 to 91.7
+     - 8.35 (1.19)
+     - ``g_meter[1].u_meter_lane/u_committed.elapsed_copy[2][18]$_DFF_P_``
+     - 7.30 (1.04)
+     - ``clkbuf_leaf_65_clk``
+     - 9
+     - 1.55
+     - 1 of 279
+     - g_meter[1] 141, g_meter[0] 131, g_lane[8] 73
+   * - 8
+     - 122.6 to 132.9, 35.8 to 91.7
+     - 8.92 (1.27)
+     - ``clkbuf_leaf_73_clk``
+     - 7.93 (1.13)
+     - ``clkbuf_leaf_67_clk``
+     - 13
+     - 2.24
+     - 10 of 279
+     - g_meter[0] 147, g_meter[1] 132, g_lane[9] 59
+   * - 9
+     - 132.9 to 143.3, 35.8 to 91.7
+     - 8.41 (1.20)
+     - ``clkbuf_leaf_79_clk``
+     - 7.32 (1.05)
+     - ``clkbuf_leaf_90_clk``
+     - 9
+     - 1.55
+     - 23 of 279
+     - g_meter[0] 145, g_meter[1] 127, u_config_request 59
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Its registers, x from 5% to 95% (um)
+     - VDD worst at its registers, mV (%)
+     - VSS worst at its registers, mV (%)
+   * - 0
+     - 22.4 to 36.0
+     - 6.34 (0.91)
+     - 5.91 (0.84)
+   * - 1
+     - 32.5 to 42.1
+     - 6.26 (0.89)
+     - 8.98 (1.28)
+   * - 2
+     - 36.1 to 61.0
+     - 6.35 (0.91)
+     - 5.20 (0.74)
+   * - 3
+     - 38.7 to 70.2
+     - 6.95 (0.99)
+     - 5.68 (0.81)
+   * - 4
+     - 46.3 to 80.4
+     - 6.03 (0.86)
+     - 5.21 (0.74)
+   * - 5
+     - 38.9 to 88.9
+     - 6.31 (0.90)
+     - 5.75 (0.82)
+   * - 6
+     - 63.2 to 100.7
+     - 5.95 (0.85)
+     - 6.77 (0.97)
+   * - 7
+     - 66.8 to 109.9
+     - 5.53 (0.79)
+     - 9.30 (1.33)
+   * - 8
+     - 58.5 to 121.4
+     - 6.64 (0.95)
+     - 6.16 (0.88)
+   * - 9
+     - 72.9 to 135.2
+     - 5.22 (0.75)
+     - 6.30 (0.90)
+
+Every lane row stays under 9 mV on VDD and 8 mV on VSS, less than half the
+limit, and in every row a clock buffer is the worst node on at least one
+rail. The rows with the most clock buffers (lanes 0 to 2, 4.3 to 5.2
+per 100 um2) are not the rows with the highest drop (lanes 5 to 9), so the
+drop there follows the grid more than the local clock density.
+
+Note that the rows do not hold their own lane's logic. The median of each
+counter lane's registers stands 1.2 to 5.1 slices west of its own row, and the
+meter lanes' registers lead the rows of lanes 5 to 9. The
+second table therefore gives the worst node among each lane's own registers,
+wherever they stand. The two highest (lanes 1 and 7, both on VSS) are
+registers at y = 34.020 beside ``macro_clock4622`` near (40.7, 34.0), the
+third VSS hot spot of the r08 map.
+
+Rebuilding
+----------
+
+The final layout will change, so rebuild this page's last two sections from
+the scripts rather than by hand:
+
+1. Run ``make signoff`` (or at least its whole sign-off run), then
+   ``make handoff-ir``. It writes the maps, the node tables and the scaling
+   note into ``build/handoff/ir``, with ``lanes.csv`` and ``lanes.rst``.
+2. Replace the two lane tables above with those of ``lanes.rst``, and update
+   the sentences below them.
+3. Read the worst node of each rail from ``scaling.txt``. To see the drop at a
+   cell or place of an earlier hot spot, probe the same solve, for example::
+
+      python3 scripts/hotspots.py build/signoff/hogfish_cmr \
+        --at 'g_meter[1].u_meter_lane/macro_clock4669' --near 176.742,99.63
+
+   ``--at`` takes an instance name with ``*`` and ``?`` as wildcards, and
+   ``--near`` a place with a radius (``--radius``, 5 um by default). Every
+   figure is scaled by ``--scale`` (1.25 by default).
+
+Notes
+-----
+
+* The sign-off power check averages the virus run over the whole run
+  (1,403.8 ns in r08), so the solve is at 122.3 mW. Over the traffic window
+  that the power ratio uses, the same run draws 128.1 mW at TT, 4.7% more
+  (``make power-ratio``, r08). The 1.25 times figures here stand for
+  152.9 mW, not for 1.25 times the window's power. Scaled by the ratio of the
+  two totals, r08's worst nodes would read 10.06 mV on VDD and 13.05 mV on
+  VSS, which assumes the window's current pattern matches the whole run's and
+  was not solved.
+* ``runs/r05_signoff.rst`` gives run 3 the IR figures of run 2 (6.01% and
+  5.50% at 301.8 mW). Run 3's report excerpt, ``r06_whole_run.txt``, reads
+  5.99% and 5.48% at 301.75 mW, and run 1's, ``r04_whole_run.txt``, 5.99% and
+  5.48% at 301.43 mW. The r05 re-solves were built on run 1's placement, not
+  run 3's.
+* No solve of ce5a65f's own routed layout was kept, so r05's final worst
+  nodes (``hold5585`` at 7.05 mV and ``macro_clock4881`` at 9.07 mV at the
+  virus power) can't be probed. The "r05 after the pass" solve of d0281d4
+  stands in for them.
+* Memory power and timing are estimates, because the memory views are typical
+  only and their power is the specification's figure.
