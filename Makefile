@@ -140,13 +140,14 @@ test: lock bench
 # Continuous integration: unit tests, sign-off's source checks, coverage and
 # mutants, the flow at full size through detailed routing and its repair, the
 # early check on the placed DEF, the floorplan check, the stage logs'
-# constraint check, the route check against signoff/pending, and the
-# equivalence of the routed netlist with the RTL
+# constraint check, the route check against signoff/pending, the goals on the
+# routed layout (the outline's area is measured there, the throughput by the
+# bench), and the equivalence of the routed netlist with the RTL
 ci:
 	$(PYTHON) -m pytest -q model tests tools
 	$(SIGNOFF) validate $(CONFIG)
 	$(MAKE) views
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants,goals --out build/signoff_ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	$(MAKE) check-gating
 	$(MAKE) place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/2_place.def
@@ -154,6 +155,7 @@ ci:
 	$(MAKE) finish
 	$(PYTHON) tools/check_logs.py $(STAGE_LOGS)
 	$(PYTHON) scripts/check_route.py $(FLOW_DIR)/reports/5_2_eco_summary.txt --pending signoff/pending
+	$(SIGNOFF) run $(CONFIG) --only bench,placement,goals --out build/signoff_ci_goals
 	$(MAKE) equivalence
 
 # Own static IR map at 1.25 times the virus power, by rail, from the sign-off
