@@ -204,8 +204,11 @@ signoff: views timing
 	for check in $(LATE_CHECKS); do \
 	  echo "== make $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
-	echo "make signoff: every check passed"
+	verdict=$$($(PYTHON) -c "import json; print(json.load(open('$(SIGNOFF_OUT)/report.json'))['verdict'])" \
+	  2>/dev/null || echo "unread"); \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed; sign-off verdict $$verdict"; exit 1; fi; \
+	if [ "$$verdict" = "PASS" ]; then echo "make signoff: every check passed, SIGNOFF PASS"; \
+	else echo "make signoff: every own check passed; sign-off verdict $$verdict (what is open stands in signoff/pending)"; fi
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) build/signoff_lock build/equiv
