@@ -109,3 +109,18 @@ reached that stage.
      - 0
      - 25,986
      - 59,750
+   * - `r09 <r09_release.rst>`_
+     - 135e118 (clean clone, ``make signoff`` and ``--release``; layout of e8cc5a1)
+     - 10
+     - GDS and whole sign-off; SIGNOFF OPEN on the mutant bar, a tool row
+     - +27.7
+     - 0
+     - +3.6 (sign-off, all modes and corners)
+     - 0
+     - 0
+     - 25,986
+     - 58,258
+
+The release bars were also run early on the r08 layout
+(`r08_release.rst <r08_release.rst>`_). Excerpts of the sign-off output of
+each whole run are in ``signoff/``.
