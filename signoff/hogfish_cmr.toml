@@ -132,3 +132,8 @@ says = "must be clocked at every edge"
 patch = "tests/faults/lane_mapped_address_bit.patch"
 command = "make check-gating"
 says = "must be clocked at every edge"
+
+[[fault]]
+patch = "tests/faults/lane_mapped_enable_address.patch"
+command = "make check-gating"
+says = "must be clocked at every edge"
