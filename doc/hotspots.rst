@@ -55,6 +55,11 @@ Solves
      - 50afce7, ``make signoff`` (``runs/signoff/make_signoff_r08.txt``)
      - as above
      - 122.3 mW
+   * - r09
+     - e8cc5a1, ``make signoff`` on commit 135e118
+       (``runs/signoff/make_signoff_r09.txt``)
+     - as above
+     - 122.19 mW
 
 The re-solves reproduce run 1's worst nodes exactly (41.93 mV on VDD and
 38.34 mV on VSS at the virus power). Run 3 (layout of 1eefa2a, same grid) had
@@ -64,7 +69,10 @@ of A were made for this page with the same script and instance power, and the
 first of them reproduces run 1's VSS figure.
 
 A later whole sign-off run of the r08 layout (``--release``) gave node
-voltages equal to r08's byte for byte, so r08's maps stand for it too.
+voltages equal to r08's byte for byte, so r08's maps stand for it too. The same
+holds for r09: the ``--release`` run on its layout
+(``runs/signoff/release_r09.txt``) wrote ``VDD.voltage.csv`` and
+``VSS.voltage.csv`` equal to those of r09.
 
 Memory hot spots of r05
 -----------------------
@@ -175,6 +183,78 @@ virus power. M6 stays at 0.288 um (``flow/settings.tcl``).
 Worst points of the final layout
 --------------------------------
 
+The final layout is r09 (``runs/r09_release.rst``). Two changes made it from
+r08, in the same outline (now fixed in the settings, commit 4d8dad1) and with
+the same grid. The memory clear now runs in the 128 cycles after the core
+reset's release (commit 258a8f1), an RTL change that gave a new netlist, placed
+and routed afresh. Each memory clock cell now stands as a BUFx12f beside a leaf
+driver of the same clock net, where r08 had a BUFx6f in the memory's channel
+(commit e8cc5a1). Because the placement is new, each r09 worst node is compared
+with the worst r08 node within 2 um of it, and each r08 worst node with the
+worst r09 node within 2 um.
+
+In r09 the worst node of each rail is again a clock cell, and both are under
+the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Node
+     - Cell there
+     - r08 (mV)
+     - r09 (mV)
+   * - VDD
+     - (173.286, 100.170)
+     - ``clkbuf_leaf_106_clk``, a BUFx12f SLVT register clock leaf at
+       (172.800, 99.900) that clocks 48 meter lane 0 registers. Beside it
+       stand ``macro_clock4554`` and ``macro_clock4555``, the BUFx12f SLVT
+       cells of the ``rclk`` and ``wclk`` pins of
+       ``g_meter[0].u_meter_lane/u_last.u_ram``.
+     - 7.89 (worst within 2 um)
+     - 11.17 (1.60%)
+   * - VSS
+     - (35.640, 99.360)
+     - ``macro_clock4515``, the BUFx12f SLVT cell of the ``rclk`` pin of the
+       lane 0 bank 1 memory. It stands with ``macro_clock4516`` (the same
+       memory's ``wclk``), ``macro_clock4519`` and ``macro_clock4520`` (lane
+       1 bank 1) and the leaf ``clkbuf_leaf_5__06116_`` in two rows that
+       share the VSS rail at y = 99.360.
+     - 4.71 (worst within 2 um)
+     - 9.78 (1.40%)
+   * - VDD
+     - (176.742, 99.630)
+     - r08's worst VDD node, ``clkbuf_leaf_118_clk`` in r08
+     - 9.61
+     - 9.23 (worst within 2 um)
+   * - VSS
+     - (182.196, 34.020)
+     - r08's worst VSS node, the clock cells of
+       ``g_meter[1].u_meter_lane/u_last.u_ram`` in r08. In r09 that memory's
+       cells (``macro_clock4560`` and ``macro_clock4561``) stand at
+       (180.198, 38.070) and (178.848, 31.320), and read 7.84 mV on VSS at
+       worst.
+     - 12.47
+     - 4.59 (worst within 2 um)
+
+Both new worst points lie where the moved memory clock cells now stand beside
+a leaf driver. The 52 memory clock cells of r09 are BUFx12f cells that draw
+26.4 to 32.0 uW each at TT, against 22.8 uW for each of the two BUFx6f cells
+at r08's VSS spot. At the r09 VDD node the leaf and the two meter lane 0 cells
+draw 92.6 uW within 1 um, where the r08 leaf alone drew 41.9 uW. At the r09
+VSS node the four memory clock cells draw 116.4 uW and the leaf beside them
+15.1 uW, against 45.6 uW for the two cells of r08's spot
+(``power/instances.tsv`` of each run). The memory clear change gave a new
+placement of every cell, so its share in the change of drop can't be told
+apart from that of the clock cell move. Sign-off setup slack rose from +23.3
+to +27.7 ps and hold slack fell from +7.2 to +3.6 ps (r08 to r09).
+
+The largest r09 drop is 53% of the limit, so no strap, via or cell move was
+made for these points.
+
+r07 to r08
+~~~~~~~~~~
+
 In r08 the worst node of each rail is a clock cell, and both are under the
 limit.
 
@@ -235,9 +315,9 @@ they show which unit fills a row.
 
 The tables below are pasted from ``lanes.rst``, which ``make handoff-ir``
 writes from the last whole sign-off run and ``build/flow/final.def``. They
-hold the r08 layout.
+hold the r09 layout.
 
-.. Rows written by scripts/hotspots.py from r08 (50afce7)
+.. Rows written by scripts/hotspots.py from r09 (layout of e8cc5a1)
 
 .. list-table::
    :header-rows: 1
@@ -254,104 +334,104 @@ hold the r08 layout.
      - Most registers from
    * - 0
      - 39.6 to 50.0, 35.8 to 91.7
-     - 6.66 (0.95)
-     - ``clkbuf_leaf_43_clk``
-     - 5.47 (0.78)
-     - ``_29654_``
-     - 25
-     - 4.31
+     - 7.99 (1.14)
+     - ``macro_clock4518``
+     - 7.29 (1.04)
+     - ``FILLER_148_880``
+     - 28
+     - 4.83
      - 0 of 279
-     - g_lane[2] 103, g_lane[5] 93, g_lane[3] 91
+     - g_lane[2] 121, g_lane[3] 115, u_crossbar 69
    * - 1
      - 50.0 to 60.4, 35.8 to 91.7
-     - 7.02 (1.00)
-     - ``clkbuf_leaf_0_clk``
-     - 6.08 (0.87)
-     - ``clkbuf_leaf_0_clk``
-     - 30
-     - 5.17
-     - 0 of 279
-     - g_lane[2] 104, g_lane[4] 81, g_lane[5] 76
+     - 7.13 (1.02)
+     - ``FILLER_140_1077``
+     - 7.38 (1.05)
+     - ``clkbuf_2_2__f__06115_``
+     - 23
+     - 3.97
+     - 8 of 279
+     - g_lane[2] 100, g_lane[4] 87, g_lane[3] 72
    * - 2
      - 60.4 to 70.7, 35.8 to 91.7
-     - 6.64 (0.95)
-     - ``clkbuf_leaf_9__06112_``
-     - 6.44 (0.92)
-     - ``clkbuf_leaf_48_clk``
-     - 26
-     - 4.48
-     - 20 of 279
-     - g_lane[4] 86, g_lane[3] 74, g_lane[8] 74
+     - 7.33 (1.05)
+     - ``macro_clock4523``
+     - 8.26 (1.18)
+     - ``macro_clock4521``
+     - 28
+     - 4.83
+     - 30 of 279
+     - g_lane[4] 97, g_lane[3] 67, g_lane[6] 66
    * - 3
      - 70.7 to 81.1, 35.8 to 91.7
-     - 6.02 (0.86)
-     - ``clkbuf_2_1__f__06111_``
-     - 6.77 (0.97)
-     - ``clkbuf_2_0__f__06108_``
-     - 19
-     - 3.28
-     - 8 of 279
-     - g_lane[7] 116, g_lane[4] 82, g_lane[6] 82
+     - 9.07 (1.30)
+     - ``_37103_``
+     - 6.57 (0.94)
+     - ``_32377_``
+     - 28
+     - 4.83
+     - 14 of 279
+     - g_lane[8] 97, g_lane[7] 78, g_lane[4] 71
    * - 4
      - 81.1 to 91.5, 35.8 to 91.7
-     - 7.27 (1.04)
-     - ``g_meter[0].u_meter_lane/_14816_``
-     - 6.88 (0.98)
-     - ``clkbuf_leaf_59_clk``
-     - 20
-     - 3.45
-     - 9 of 279
-     - g_lane[9] 92, g_lane[5] 77, g_lane[7] 61
+     - 8.54 (1.22)
+     - ``_50554_``
+     - 7.12 (1.02)
+     - ``macro_clock4533``
+     - 25
+     - 4.31
+     - 17 of 279
+     - g_lane[9] 76, g_lane[7] 72, g_lane[5] 68
    * - 5
      - 91.5 to 101.8, 35.8 to 91.7
-     - 8.13 (1.16)
-     - ``clkbuf_4_4__f_clk``
-     - 7.46 (1.07)
-     - ``clkbuf_leaf_61_clk``
-     - 21
-     - 3.62
-     - 2 of 279
-     - g_meter[0] 113, g_lane[6] 76, g_lane[9] 51
+     - 8.43 (1.20)
+     - ``macro_clock4538``
+     - 7.49 (1.07)
+     - ``clkbuf_leaf_8__06111_``
+     - 20
+     - 3.45
+     - 14 of 279
+     - g_lane[9] 97, g_lane[6] 86, g_meter[0] 81
    * - 6
      - 101.8 to 112.2, 35.8 to 91.7
-     - 8.60 (1.23)
-     - ``clkbuf_leaf_64_clk``
-     - 6.88 (0.98)
-     - ``clkbuf_4_5__f_clk``
-     - 14
-     - 2.41
-     - 10 of 279
-     - g_meter[1] 131, g_meter[0] 122, g_lane[7] 83
+     - 8.43 (1.20)
+     - ``_34079_``
+     - 7.42 (1.06)
+     - ``clkbuf_leaf_48_clk``
+     - 16
+     - 2.76
+     - 4 of 279
+     - g_meter[0] 129, g_meter[1] 113, g_lane[7] 82
    * - 7
      - 112.2 to 122.6, 35.8 to 91.7
-     - 8.35 (1.19)
-     - ``g_meter[1].u_meter_lane/u_committed.elapsed_copy[2][18]$_DFF_P_``
-     - 7.30 (1.04)
-     - ``clkbuf_leaf_65_clk``
-     - 9
-     - 1.55
-     - 1 of 279
-     - g_meter[1] 141, g_meter[0] 131, g_lane[8] 73
+     - 8.23 (1.18)
+     - ``clkbuf_leaf_55_clk``
+     - 7.40 (1.06)
+     - ``_51341_``
+     - 15
+     - 2.59
+     - 0 of 279
+     - g_meter[1] 136, g_meter[0] 134, g_lane[8] 80
    * - 8
      - 122.6 to 132.9, 35.8 to 91.7
-     - 8.92 (1.27)
-     - ``clkbuf_leaf_73_clk``
-     - 7.93 (1.13)
-     - ``clkbuf_leaf_67_clk``
-     - 13
-     - 2.24
-     - 10 of 279
-     - g_meter[0] 147, g_meter[1] 132, g_lane[9] 59
+     - 8.08 (1.15)
+     - ``clkbuf_4_6__f_clk``
+     - 7.66 (1.09)
+     - ``_29234_``
+     - 16
+     - 2.76
+     - 3 of 279
+     - g_meter[0] 156, g_meter[1] 136, g_lane[9] 63
    * - 9
      - 132.9 to 143.3, 35.8 to 91.7
-     - 8.41 (1.20)
-     - ``clkbuf_leaf_79_clk``
-     - 7.32 (1.05)
-     - ``clkbuf_leaf_90_clk``
-     - 9
-     - 1.55
-     - 23 of 279
-     - g_meter[0] 145, g_meter[1] 127, u_config_request 59
+     - 7.72 (1.10)
+     - ``clkbuf_2_1_0_clk``
+     - 7.67 (1.10)
+     - ``_51560_``
+     - 8
+     - 1.38
+     - 21 of 279
+     - g_meter[0] 143, g_meter[1] 134, u_config_request 36
 
 .. list-table::
    :header-rows: 1
@@ -361,59 +441,67 @@ hold the r08 layout.
      - VDD worst at its registers, mV (%)
      - VSS worst at its registers, mV (%)
    * - 0
-     - 22.4 to 36.0
-     - 6.34 (0.91)
-     - 5.91 (0.84)
+     - 22.3 to 36.4
+     - 7.09 (1.01)
+     - 8.55 (1.22)
    * - 1
-     - 32.5 to 42.1
-     - 6.26 (0.89)
-     - 8.98 (1.28)
+     - 35.0 to 47.0
+     - 7.92 (1.13)
+     - 9.19 (1.31)
    * - 2
-     - 36.1 to 61.0
-     - 6.35 (0.91)
-     - 5.20 (0.74)
+     - 39.3 to 63.3
+     - 7.23 (1.03)
+     - 8.18 (1.17)
    * - 3
-     - 38.7 to 70.2
+     - 40.4 to 70.6
      - 6.95 (0.99)
-     - 5.68 (0.81)
+     - 6.06 (0.87)
    * - 4
-     - 46.3 to 80.4
-     - 6.03 (0.86)
-     - 5.21 (0.74)
+     - 52.4 to 81.3
+     - 7.80 (1.11)
+     - 5.77 (0.82)
    * - 5
-     - 38.9 to 88.9
-     - 6.31 (0.90)
-     - 5.75 (0.82)
+     - 42.9 to 91.4
+     - 7.32 (1.05)
+     - 6.48 (0.93)
    * - 6
-     - 63.2 to 100.7
-     - 5.95 (0.85)
-     - 6.77 (0.97)
+     - 65.9 to 99.9
+     - 7.49 (1.07)
+     - 7.12 (1.02)
    * - 7
-     - 66.8 to 109.9
-     - 5.53 (0.79)
-     - 9.30 (1.33)
+     - 68.0 to 109.2
+     - 6.73 (0.96)
+     - 6.17 (0.88)
    * - 8
-     - 58.5 to 121.4
-     - 6.64 (0.95)
-     - 6.16 (0.88)
+     - 67.2 to 120.4
+     - 6.41 (0.92)
+     - 7.13 (1.02)
    * - 9
-     - 72.9 to 135.2
-     - 5.22 (0.75)
-     - 6.30 (0.90)
+     - 74.0 to 134.8
+     - 6.34 (0.91)
+     - 6.82 (0.97)
 
-Every lane row stays under 9 mV on VDD and 8 mV on VSS, less than half the
-limit, and in every row a clock buffer is the worst node on at least one
-rail. The rows with the most clock buffers (lanes 0 to 2, 4.3 to 5.2
-per 100 um2) are not the rows with the highest drop (lanes 5 to 9), so the
-drop there follows the grid more than the local clock density.
+Every lane row stays under 9.1 mV on VDD and 8.3 mV on VSS, less than half the
+limit. In nine rows a clock buffer is the worst node on at least one rail. In
+lane 3 both worst nodes are logic cells, and its VDD figure (9.07 mV at
+``_37103_``, an AO331x1 near the row's north-east corner) is the third VDD hot
+spot of the r09 map. A filler is the worst node on one rail in lanes 0 and 1.
+A filler draws no current, so its figure is the rail's drop at that place.
+
+The three rows with the most clock buffers (lanes 0, 2 and 3, 4.83 per
+100 um2) hold the highest VDD drop (lane 3) and the highest VSS drop (lane 2),
+but lane 0 at the same density reads 7.99 and 7.29 mV, and lane 9, with the
+fewest (1.38 per 100 um2), reads 7.72 and 7.67 mV. The rows differ by at most
+1.9 mV on VDD and 1.7 mV on VSS, so the drop there follows the grid more than
+the local clock density.
 
 Note that the rows do not hold their own lane's logic. The median of each
-counter lane's registers stands 1.2 to 5.1 slices west of its own row, and the
-meter lanes' registers lead the rows of lanes 5 to 9. The
+counter lane's registers stands 1.1 to 4.7 slices west of the center of its
+own row, and the meter lanes' registers lead the rows of lanes 6 to 9. The
 second table therefore gives the worst node among each lane's own registers,
-wherever they stand. The two highest (lanes 1 and 7, both on VSS) are
-registers at y = 34.020 beside ``macro_clock4622`` near (40.7, 34.0), the
-third VSS hot spot of the r08 map.
+wherever they stand. The two highest (lanes 1 and 0, both on VSS, 9.19 and
+8.55 mV) are ``a_data[1][51]`` registers at y = 99.360 beside
+``macro_clock4515``, the worst VSS node of the r09 map.
 
 Rebuilding
 ----------
@@ -430,7 +518,7 @@ the scripts rather than by hand:
    cell or place of an earlier hot spot, probe the same solve, for example::
 
       python3 scripts/hotspots.py build/signoff/hogfish_cmr \
-        --at 'g_meter[1].u_meter_lane/macro_clock4669' --near 176.742,99.63
+        --at 'g_meter[1].u_meter_lane/macro_clock456?' --near 182.196,34.02
 
    ``--at`` takes an instance name with ``*`` and ``?`` as wildcards, and
    ``--near`` a place with a radius (``--radius``, 5 um by default). Every
@@ -440,11 +528,11 @@ Notes
 -----
 
 * The sign-off power check averages the virus run over the whole run
-  (1,403.8 ns in r08), so the solve is at 122.3 mW. Over the traffic window
-  that the power ratio uses, the same run draws 128.1 mW at TT, 4.7% more
-  (``make power-ratio``, r08). The 1.25 times figures here stand for
-  152.9 mW, not for 1.25 times the window's power. Scaled by the ratio of the
-  two totals, r08's worst nodes would read 10.06 mV on VDD and 13.05 mV on
+  (1,390.3 ns in r09), so the solve is at 122.19 mW. Over the traffic window
+  that the power ratio uses, the same run draws 127.56 mW at TT, 4.4% more
+  (``make power-ratio``, r09). The 1.25 times figures here stand for
+  152.74 mW, not for 1.25 times the window's power. Scaled by the ratio of the
+  two totals, r09's worst nodes would read 11.66 mV on VDD and 10.21 mV on
   VSS, which assumes the window's current pattern matches the whole run's and
   was not solved.
 * ``runs/r05_signoff.rst`` gives run 3 the IR figures of run 2 (6.01% and

@@ -6,10 +6,13 @@ times. All instances are the same layout, and the figures on this page are for
 one instance. The behaviour at the ports is given in the interface page, and
 the pipeline, floorplan and budgets in the plan page.
 
-Measured figures name their run. Run r08 is ``make signoff`` on a clean clone
-of commit ``50afce7`` (run record r08, the sign-off figures and the README
-table). The figures will move with each new layout, so they are kept in the
-tables below.
+Measured figures name their run. Run r09 is ``make signoff`` on a clean clone
+of commit ``135e118``, whose layout is the flow of commit ``e8cc5a1`` (run
+record r09 and the report excerpts in ``runs/signoff/``). The sign-off command
+gave ``SIGNOFF OPEN`` on r09 with 29 checks passed. The one open check is the
+mutant check of the testbench (25 of 30 mutants caught where 26 are needed),
+which does not depend on the layout. The figures will move with each new
+layout, so they are kept in the tables below.
 
 Clocks
 ------
@@ -33,11 +36,11 @@ relation between them.
      - 4 ns or slower (250 MHz at most)
      - held low
    * - ``tck``
-     - south edge, M5, x = 34.812 um
+     - south edge, M5, x = 33.852 um
      - 20 ns or slower (50 MHz at most)
      - 20 ns or slower
 
-Pin positions are those of r08. The constraints carry 21 ps of setup and 8 ps
+Pin positions are those of r09. The constraints carry 21 ps of setup and 8 ps
 of hold uncertainty on each clock.
 
 Port budgets count from the mean arrival of the clock at the block's port
@@ -49,30 +52,30 @@ the chip's clock edge.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (r08)
+   * - Figure (r09)
      - SS
      - TT
      - FF
      - Source
    * - ``clk``, mean arrival at the 293 port registers
-     - 215.4 ps
-     - 161.7 ps
-     - 132.6 ps
+     - 208.2 ps
+     - 155.2 ps
+     - 126.9 ps
      - sign-off clock check
    * - ``tck``, mean arrival at the 8 port registers
-     - 69.7 ps
-     - 50.2 ps
-     - 39.7 ps
+     - 72.1 ps
+     - 51.9 ps
+     - 41.2 ps
      - sign-off clock check
    * - ``clk``, latest arrival at any register or memory
-     - 238.3 ps
+     - 227.7 ps
      - not measured
-     - 143.2 ps
+     - 138.7 ps
      - ``make check-clock``
-   * - ``clk``, skew over all 9,359 sinks
-     - 28.9 ps
+   * - ``clk``, skew over all 9,360 sinks
+     - 25.6 ps
      - not measured
-     - 18.2 ps
+     - 23.0 ps
      - ``make check-clock``
 
 Crossings
@@ -259,41 +262,92 @@ clock reaches the port registers.
 
 The budgets assume that a ``BUFx2_ASAP7_75t_R`` drives each input, clocks
 included, and that each output drives 5 fF. Inside the block each signal port
-meets a buffer or a register first (sign-off electrical check, r08). Put your
+meets a buffer or a register first (sign-off electrical check, r09). Put your
 first gate near each output pin, or time the port again with your real load in
 the block's Liberty view.
 
-The block meets these budgets in r08 with the margins below (sign-off slack
-check, all modes and corners). The packet bus has the least margin, and its
-input path is the worst setup path of the block.
+The block meets these budgets in r09 with the margins below (sign-off slack
+check, all modes and corners). The packet bus has the least input margin, for
+setup and for hold. The worst setup path of the block (+27.7 ps) is internal,
+from a lane 4 counter register to the write data of its bank 0 memory, so in
+r09 no port path sets the block's setup figure. The sign-off slack check names
+only the worst path of each kind, so the first row comes from the sign-off
+timing table of ``func`` at SS
+(``build/signoff/hogfish_cmr/timing/func/SS/sta.tsv``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Check (r08)
+   * - Check (r09)
      - Worst slack
      - Path
      - Mode, corner
    * - setup from an input
-     - +23.3 ps
-     - ``pkt_hit_table[6]`` into its S0 register
+     - +45.8 ps
+     - ``pkt_hit_index[5]`` into its S0 register
      - ``func``, SS
    * - setup to an output
-     - +86.6 ps
-     - ``color_tag[6]``
+     - +79.7 ps
+     - ``color_valid``, from the core reset synchronizer
      - ``func``, SS
    * - hold from an input
-     - +7.2 ps
-     - ``pkt_meter_index[13]`` into its S0 register
-     - ``func``, FF
+     - +3.6 ps
+     - ``pkt_hit_index[9]`` into its S0 register
+     - ``func`` and ``shift``, FF
    * - hold to an output
-     - +59.9 ps
-     - ``scan_out[3]``
-     - ``func``, FF
+     - +58.9 ps
+     - ``scan_out[0]``
+     - ``func`` and ``shift``, FF
    * - setup from an input
-     - +2,342.8 ps
-     - ``scan_in[14]``
+     - +2,345.5 ps
+     - ``scan_in[12]``
      - ``shift``, SS
+
+Input hold at FF
+~~~~~~~~~~~~~~~~
+
+The input hold margin of the packet bus rests on the driver that the budgets
+assume. Sign-off drives every input through a ``BUFx2_ASAP7_75t_R`` and reads
+the figures above. The hand-off timing sessions of ``make handoff`` read the
+same SDC without ``set_driving_cell``, as the views must be written, so each
+input switches with an ideal edge at its pin. On the r09 layout the FF sessions
+of both modes read a hold WNS of -1.4 ps there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input, into its S0 register (r09, FF)
+     - Sign-off, ``BUFx2_ASAP7_75t_R`` driver
+     - Hand-off session, ideal edge
+   * - ``pkt_hit_index[53]``
+     - +4.9 ps
+     - -1.4 ps
+   * - ``pkt_hit_table[9]``
+     - +4.1 ps
+     - -1.4 ps
+   * - ``pkt_hit_index[9]``
+     - +3.6 ps
+     - -1.1 ps
+   * - ``pkt_hit_index[8]``
+     - +5.3 ps
+     - -1.1 ps
+
+Each of these inputs reaches its register through two ``BUFx4_ASAP7_75t_R``
+hold buffers (``hold9280`` and ``hold9281`` for ``pkt_hit_index[53]``). Each
+session counts from its own reference pin, the register nearest its mean clock
+arrival. From there the data of ``pkt_hit_index[53]`` takes 32.7 ps to the
+register in the hand-off session and 40.2 ps at sign-off, where the driver and
+the slower edge at the pin add 7.5 ps. The required time is 34.1 ps against
+35.4 ps, so the slack falls from +4.9 to -1.4 ps. The hand-off port timing
+check passes, because it compares the view with the routed block read in the
+same way (both -1.4 ps), and it does not judge the slack itself.
+
+For the chip, this means that the hold margin of the packet bus at FF holds
+only while each input is driven as the budgets assume. A stage that drives
+``pkt_*`` with a faster edge or less delay than a ``BUFx2_ASAP7_75t_R``
+reduces the margin, and with an ideal edge it is negative by 1.4 ps. Time the
+packet bus for hold at FF with your real drivers and the block's Liberty view,
+and add delay on the chip's side of any input that falls short.
 
 Outline and pins
 ----------------
@@ -330,12 +384,12 @@ layout.
      - Layer
      - Ports
      - Pins
-     - Span in r08 (um)
+     - Span in r09 (um)
    * - West
      - M4
      - ``pkt_*``, ``cfg_in_*``, ``cfg_in_ready``
      - 194
-     - y = 12.732 to 105.372
+     - y = 11.772 to 104.412
    * - East
      - M4
      - ``cfg_out_*``, ``cfg_out_ready``, ``color_*``
@@ -352,10 +406,12 @@ layout.
      - 41
      - x = 2.172 to 102.444
 
-On the south edge in r08, ``scan_in`` spans x = 2.172 to 9.372 um, the test
-access port and ``scan_mode`` x = 32.412 to 34.812 um, ``scan_en`` and
-``scan_out`` x = 60.252 to 67.932 um, and ``clk`` and ``rst_n`` stand at
-x = 101.964 and 102.444 um.
+On the south edge in r09, ``scan_in`` spans x = 2.172 to 9.372 um and the
+test access port (``tap_tdi``, ``tck``, ``tap_tms``, ``tap_tdo``,
+``tap_trst_n``) x = 33.372 to 35.292 um. ``scan_out`` spans x = 60.732 to
+67.932 um, ``scan_en`` stands at x = 70.332 um and ``scan_mode`` at
+x = 91.932 um, and ``clk`` and ``rst_n`` stand at x = 101.964 and
+102.444 um.
 
 Layers and keep-outs
 --------------------
@@ -371,19 +427,19 @@ outside the die.
 
    * - Layer
      - Use in the block
-     - Signal wire in r08 (um)
+     - Signal wire in r09 (um)
    * - M1
      - standard-cell rails
      - 0
    * - M2
      - rails and signals
-     - 62,481
+     - 60,655
    * - M3, M4
      - signals, memory pins on M4
-     - 101,758 and 109,869
+     - 98,920 and 107,294
    * - M5 to M7
      - signals and power straps
-     - 101,625, 69,025 and 33,763
+     - 102,222, 68,137 and 34,015
    * - M8
      - VDD and VSS straps, east to west, about 90% covered
      - 0
@@ -392,7 +448,7 @@ outside the die.
        block's supply pins
      - 0
 
-Wire lengths come from the sign-off routing check of r08, which also found no
+Wire lengths come from the sign-off routing check of r09, which also found no
 net above M7 and no supply net above M9.
 
 Power
@@ -400,7 +456,7 @@ Power
 
 The block has one supply pair, VDD and VSS, at 0.7 V. Its supply pins are the
 M9 straps, 0.432 um wide and 0.048 um apart with VDD and VSS alternating, so
-each net has a strap every 0.96 um (208 straps a net in r08).
+each net has a strap every 0.96 um (208 straps a net in r09).
 
 Bumps
 ~~~~~
@@ -441,7 +497,7 @@ the drop analysis again with the chip's feed points.
 Power drawn
 ~~~~~~~~~~~
 
-All figures are at TT in ``func`` with the extracted r08 layout. The power
+All figures are at TT in ``func`` with the extracted r09 layout. The power
 ratio check (``make power-ratio``) counts each bench run over its traffic
 window only. The sign-off power check counts the whole virus run, set-up
 cycles included, and its figure is the one that the drop analysis scales.
@@ -449,37 +505,41 @@ cycles included, and its figure is the one that the drop analysis scales.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (r08)
+   * - Figure (r09)
      - Workload
      - Virus
      - Source
    * - Standard cells, traffic window
-     - 44.15 mW
-     - 57.45 mW
+     - 42.84 mW
+     - 56.96 mW
      - ``make power-ratio``
    * - Memories, traffic window
-     - 70.10 mW
-     - 70.61 mW
+     - 70.11 mW
+     - 70.60 mW
      - ``make power-ratio``
    * - Total, traffic window
-     - 114.25 mW
-     - 128.06 mW
+     - 112.95 mW
+     - 127.56 mW
      - ``make power-ratio``
    * - Leakage, traffic window
-     - 3.68 mW
-     - 3.68 mW
+     - 3.69 mW
+     - 3.69 mW
      - ``make power-ratio``
    * - Total, whole run
      - not measured
-     - 122.3 mW
+     - 122.19 mW
      - sign-off power check
 
-The virus draws 1.301 times the standard-cell power of the workload (r08,
-``make power-ratio``). Of the memory power, 66.0 mW is the specification's
-analysis figure (2.5 mW for each of the 24 ``fakeregfile_128x64``, 1.5 mW for
-each of the 4 ``fakeram7_128x64``), and the rest comes from their Liberty
-views. Note that the virus draws more over its traffic window (128.06 mW) than
-the 122.3 mW on which the drop analysis is based.
+The traffic windows are 280.0 to 1,705.1 ns of the workload run and 194.9 to
+1,196.0 ns of the virus run. The whole virus run that the sign-off power check
+averages is 1,390.3 ns. The virus draws 1.329 times the standard-cell power of
+the workload (r09, ``make power-ratio``), and 1.333 times at FF, where the
+check only reports the figure. Of the memory power, 66.0 mW is the
+specification's analysis figure (2.5 mW for each of the 24
+``fakeregfile_128x64``, 1.5 mW for each of the 4 ``fakeram7_128x64``), and the
+rest comes from their Liberty views. Note that the virus draws more over its
+traffic window (127.56 mW) than the 122.19 mW on which the drop analysis is
+based.
 
 Supply drop
 ~~~~~~~~~~~
@@ -493,27 +553,28 @@ The chip's part was not analyzed with the block.
 .. list-table::
    :header-rows: 1
 
-   * - Part of the 3% (r08, 1.25 times 122.3 mW)
+   * - Part of the 3% (r09, 1.25 times 122.19 mW)
      - VDD
      - VSS
      - Source
    * - Block, M9 feed points to the cells
-     - 1.37% (9.6 mV)
-     - 1.78% (12.5 mV)
+     - 1.60% (11.2 mV)
+     - 1.40% (9.8 mV)
      - ``make ir-map``
    * - Left to the chip, bump and grid above M9
-     - 1.63% (11.4 mV)
-     - 1.22% (8.5 mV)
+     - 1.40% (9.8 mV)
+     - 1.60% (11.2 mV)
      - 3% less the block's part
    * - Worst point in the block
-     - ``clkbuf_leaf_118_clk`` at (176.742, 99.630)
-     - ``g_meter[1].u_meter_lane/macro_clock4669`` at (182.196, 34.020)
+     - ``clkbuf_leaf_106_clk`` at (173.286, 100.170)
+     - ``macro_clock4515`` at (35.640, 99.360)
      - ``make ir-map``
 
 The block's checks allow it the whole 3% (2.4% at the virus power), so the
-chip's part above is what r08 leaves over, and a later layout can take more of
-it. At the virus power itself, the sign-off drop check measured 1.10% on VDD
-and 1.42% on VSS in r08.
+chip's part above is what r09 leaves over, and a later layout can take more of
+it. At the virus power itself, the sign-off drop check measured 1.28% on VDD
+and 1.12% on VSS in r09. The block's worst points are listed on the IR hot
+spot page.
 
 Scan
 ----
@@ -548,17 +609,17 @@ clear's row counter and flag (reset asynchronously) are not in any chain.
 .. list-table::
    :header-rows: 1
 
-   * - Chains (r08)
+   * - Chains (r09)
      - Registers each
      - ``scan_out`` against ``scan_in``
-   * - 0 to 9
+   * - 0 to 2
      - 582
      - not inverted
-   * - 10 to 15
+   * - 3 to 15
      - 581
      - inverted
 
-In r08, 9,306 registers were chained, and ``make check-scan`` shifted a
+In r09, 9,299 registers were chained, and ``make check-scan`` shifted a
 pattern through all 16 chains of the routed netlist with no mismatch. The flow
 writes the order of each chain to ``build/flow/scan_chains.txt``. After a
 comment line, each chain has a line ``chain N scan_in[N] scan_out[N] LENGTH``
@@ -627,7 +688,7 @@ parallel with March C-.
    every memory at zero, and the profiles, counters and meter state are held
    in memories.
 
-In r08 the bench's ``mbist`` run saw the test hold ``cfg_in_ready`` low for
+In r09 the bench's ``mbist`` run saw the test hold ``cfg_in_ready`` low for
 1,282 cycles of ``clk``. Writing ``start`` = 0 before done, or asserting
 ``tap_trst_n``, stops the test. After such an abort, apply a core reset before
 traffic.
@@ -700,8 +761,9 @@ Each timing view is made with only its own corner loaded, from the routed
 block, its SPEF and the mode's SDC without the ``set_driving_cell`` line, so
 every arc starts from an ideal edge at the port. Time the views with propagated
 clocks and with the block's 5% early and late derates. With an ideal clock the
-timer takes the view's clock insertion (about 176 ps at SS) off the capture
-edge, and input setup then looks that much worse. The kit has one set of
+timer takes the view's clock insertion (165 to 202 ps at SS in r09, the
+view's clock tree paths from a sharp edge) off the capture edge, and input
+setup then looks that much worse. The kit has one set of
 extraction rules, so the three SPEF files hold the same parasitics.
 
 .. list-table::
@@ -731,8 +793,8 @@ A view that reads a port faster than the block would hide a miss at the top,
 so optimism is held to 3 ps, about twice the rounding of the path reports. A
 slower view only costs you margin. In r09 the views read ``cfg_out_ready``'s
 setup slack up to 6.6 ps below the block's at SS (3.4 ps at TT), through a
-twelve-stage path from the ideal port edge; every other port path lay within
-0.7 ps.
+twelve-stage path from the ideal port edge; every other port path lay between
+1.3 ps below and 0.7 ps above the block's.
 
 The views have these limits:
 
@@ -742,8 +804,9 @@ The views have these limits:
   bound as a setup check against their clock.
 - ``scan_en`` and ``scan_mode`` are held by case analysis in both modes, so no
   view times them.
-- Input hold at FF is thin from an ideal edge at the port. A stage that drives
-  the packet bus through less delay than a ``BUFx2_ASAP7_75t_R`` leaves those
-  inputs almost no hold margin at FF.
+- Input hold at FF is thin from an ideal edge at the port. In r09 the FF views
+  read -1.4 ps at ``pkt_hit_index[53]`` and ``pkt_hit_table[9]``, against
+  +4.9 and +4.1 ps at sign-off with the ``BUFx2_ASAP7_75t_R`` driver (see
+  `Input hold at FF`_).
 - The ``tb_clk`` and ``tck`` port paths are not compared, only the least
   periods of those clocks.
