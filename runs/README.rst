@@ -120,6 +120,17 @@ reached that stage.
      - 0
      - 25,986
      - 58,258
+   * - `r10 <r10_release.rst>`_
+     - 99b5cb0 (clean clone, ``make signoff``, ``--release`` and ``make handoff``)
+     - 10
+     - release 1.0; the DEF of r09, byte for byte; SIGNOFF OPEN on the mutant bar
+     - +27.7
+     - 0
+     - +3.6 (sign-off, all modes and corners)
+     - 0
+     - 0
+     - 25,986
+     - 58,258
 
 The release bars were also run early on the r08 layout
 (`r08_release.rst <r08_release.rst>`_). Excerpts of the sign-off output of

@@ -10,45 +10,64 @@ profiles, counter read and clear) travels in-band on 64-bit valid/ready
 streams. It is one flat block, `hogfish_cmr`, in ASAP7 at 709 ps (1.41 GHz) at
 the slow corner, with `LANES` = 10 and 28 memory macros.
 
-![Routed layout, run r08](runs/layout_small.png)
+![Routed layout, runs r09 and r10](runs/layout_small.png)
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports,
 messages, resets, where requests meet) and [doc/plan.rst](doc/plan.rst)
-(pipeline, memories, clocks, floorplan, sizes and budgets). The design review
-table is [doc/design_review.rst](doc/design_review.rst), and the run records
-are in [runs/](runs/README.rst).
+(pipeline, memories, clocks, floorplan, sizes and budgets). The chip team's
+guide is [doc/integration.rst](doc/integration.rst), the IR hot-spot record is
+[doc/hotspots.rst](doc/hotspots.rst), the design review table is
+[doc/design_review.rst](doc/design_review.rst), and the run records are in
+[runs/](runs/README.rst).
 
-## Status
+## Release 1.0
 
-The block is **signed off**. `make signoff` passes: on a clean clone of
-commit `50afce7` (run r08,
-[runs/r08_clock_tree.rst](runs/r08_clock_tree.rst)) it rebuilt the block to
-GDS, the sign-off command gave `SIGNOFF PASS hogfish_cmr: 29 passed` on the
-routed layout in both modes, and every own check passed (`make signoff: every
-check passed`, 1,751 s on eight threads). [signoff/pending](signoff/pending)
-is empty. RTL is frozen (below).
+Release 1.0 is commit `99b5cb0` and the layout that it builds (run r10,
+[runs/r10_release.rst](runs/r10_release.rst)). The RTL, constraints and flow
+are those of run r09 ([runs/r09_release.rst](runs/r09_release.rst)), and the
+routed DEF is r09's byte for byte. The block is **not signed off**, because
+one item of the sign-off command stays open:
 
-Figures below come from run r08 (layout of `50afce7`; report excerpts in
-[runs/signoff/](runs/signoff/), figures in [runs/signoff.csv](runs/signoff.csv))
-unless the row says otherwise.
+- `make signoff` on a clean clone of `99b5cb0` rebuilt the block to GDS and
+  passed every own check in 37 min 59 s. The sign-off command gave
+  `SIGNOFF OPEN hogfish_cmr: 29 passed; open: mutants`
+  ([runs/signoff/make_signoff_r10.txt](runs/signoff/make_signoff_r10.txt)).
+- `signoff run --release` on the same routed layout passed 30 checks and
+  failed the mutant bar, because a release admits no open item (15 min 18 s,
+  [runs/signoff/release_r10.txt](runs/signoff/release_r10.txt)).
+- `make handoff` built and checked every hand-off view in 2 min 38 s.
+
+The mutant bar asks for 26 of 30 drawn mutants to be caught, and the
+top-level bench catches 25. Four of the five survivors change no output, and
+the check's proofs stop after 20 s of CPU at this size, so it neither proves
+them nor sets them aside. The fifth changes a refill only after a meter has
+been idle for 2^19 ticks, which no run can reach in the time that the check
+allows. That item stands in [signoff/pending](signoff/pending) as a `tool:`
+row, and the own lane clock gating check (`make check-gating`) catches the
+two gating survivors as planted faults.
+
+Figures below come from run r10 on commit `99b5cb0`, which gave every figure
+of r09 again (report excerpts in [runs/signoff/](runs/signoff/), figures in
+[runs/signoff.csv](runs/signoff.csv)).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 709 ps | setup slack +23.3 ps over all modes and corners, extracted | r08, sign-off |
-| Hold | met at every corner | +7.2 ps worst over all modes and corners | r08, sign-off |
-| Throughput | 1 packet a cycle | 1.000 packets a cycle | bench `workload` |
-| Outline | 1.6:1, 63% starting utilization | 1.600, 62.36% | `make check-floorplan` |
-| Placed cells | about 82,000 (estimate) | 59,750 at `LANES` = 10, the top of the range | r08, sign-off |
-| Memories | 2 x `LANES` + 8 | 28 | r08 |
-| SLVT share | at most 25% | 5.3% of the routed cells | `make check-vt` |
-| Signal layers | M1 to M7 | M2 to M7; M8 and M9 power only | r08, sign-off routing check |
-| Static IR drop | 2.4% at the virus power | 1.10% VDD, 1.42% VSS at 122.3 mW | r08, sign-off |
-| IR at 1.25 x virus power, own map | 3% per rail | 1.37% VDD, 1.78% VSS | `make ir-map`, r08 |
-| Virus vs workload cell power | at least 1.3 | 1.301 (57.45 mW against 44.15 mW over the traffic windows, TT) | `make power-ratio`, r08 |
-| Coverage | 90% of lines and branches | 99.7% and 99.4%, no exclusion | r08, sign-off |
-| Scan | 16 balanced chains | 16 chains of 581 and 582; the shift simulation passes 16 of 16 | `make check-scan` |
-| Four-state start | no control output unknown after reset | none unknown | `make four-state` |
-| Clock skew and insertion (limits of doc/plan.rst) | 30 ps skew, memories within 15 ps, 300 ps latest | 28.9 ps, +13.6 ps, 238.3 ps at SS | `make check-clock`, r08 |
+| Core clock at SS | 709 ps | setup slack +27.7 ps over all modes and corners, extracted | r10, sign-off |
+| Hold | met at every corner | +3.6 ps worst (FF, input `pkt_hit_index[9]`) | r10, sign-off |
+| Throughput | 1 packet a cycle | 1.000 packets a cycle | r10, bench `workload` |
+| Outline | fixed at freeze, 203.904 x 127.440 um | 25,985.5 um2, 62.21% starting utilization | r10, sign-off goals and `make check-floorplan` |
+| Placed cells | about 82,000 (estimate) | 58,258 at `LANES` = 10, the top of the range | r10, sign-off placement |
+| Memories | 2 x `LANES` + 8 | 28 | r10 |
+| SLVT share | at most 25% | 7.7% of the routed cells | r10, `make check-vt` |
+| Signal layers | M1 to M7 | M7 and below; M8 and M9 power only | r10, sign-off routing check |
+| Static IR drop at the virus power | 2.4% | 1.28% VDD, 1.12% VSS at 122.2 mW | r10, sign-off |
+| IR at 1.25 x virus power, own map | 3% per rail | 1.60% VDD, 1.40% VSS | r10, `make ir-map` |
+| Virus vs workload cell power | at least 1.3 | 1.329 at TT (56.957 mW against 42.843 mW over the traffic windows), a margin of 2.2%; 1.333 at FF | r10, `make power-ratio` |
+| Coverage | 90% of lines and branches | 99.7% and 99.4% by the top-level bench alone, no exclusion | r10, sign-off |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 25 of 30 (open, see above), 18 of 20 | r10, sign-off |
+| Scan | 16 balanced chains | 16 chains of 581 and 582; the shift simulation passes 16 of 16 | r10, `make check-scan` |
+| Four-state start | the bench passes from an unknown start | every run passes | r10, `make four-state` |
+| Clock skew and insertion (limits of doc/plan.rst) | 30 ps skew, memories within 15 ps, 300 ps latest | 25.6 ps, +9.0 ps, 227.7 ps at SS | r10, `make check-clock` |
 
 `LANES` is 10 because every lane count falls short of the planned 82,000
 placed cells and ten comes nearest; doc/plan.rst gives the derivation.
@@ -58,58 +77,90 @@ copies of the kit's memory views without their placeholder internal power
 (`make views`). Figures that rest on the memories are estimates, because their
 views are typical only.
 
+### Hand-off views
+
+`make handoff` builds, from the routed layout, into `build/handoff/`:
+
+| View | Files |
+|---|---|
+| Layout | `hogfish_cmr.gds` |
+| Abstract | `hogfish_cmr.lef` (pins on their layers and edges, obstructions on M1 to M7, the M8 and M9 power) |
+| Timing | `hogfish_cmr_{func,shift}_{ss,tt,ff}.lib`, one router session a corner, from an SDC without driving cells |
+| Netlists | `hogfish_cmr.v`, and `hogfish_cmr_physical.v` with the physical-only cells |
+| Parasitics | `hogfish_cmr_{ss,tt,ff}.spef` |
+| Constraints | `hogfish_cmr_func.sdc` and `hogfish_cmr_shift.sdc`, with the port budgets |
+| IR | `ir/VDD_ir_1.25x.png`, `ir/VSS_ir_1.25x.png`, node tables, and the worst drop of each lane row |
+| Activity | `activity/`, the virus run's activity over the power check's traffic window, with a note of its power at TT |
+
+Each view is checked against the layout: the abstract's pins and size against
+the DEF, each Liberty view's pins against the netlist, and the setup and hold
+slack of the port paths against the block's own timing at the same corner
+(within 3 ps of optimism and 10 ps of pessimism). The target needs a finished
+`make signoff` in the same checkout. On r10 it passed in 2 min 38 s.
+
 ### RTL freeze
 
-The RTL was frozen with commit `afe0408`; it has not changed since commit
-`2207bf6`. The freeze run is r07 (`make signoff` on commit `0c12169`, whose
-RTL the freeze keeps); r08 has the same outline. The starting utilization of
-63% and the 1.6:1 aspect give this outline (62.36% measured at the
-floorplan):
+The RTL was frozen with commit `afe0408`. It changed once after freeze, in
+commit `258a8f1`: the memory clear now runs in the 128 cycles after the
+synchronizer releases the core reset, from row 0, because the twelve bench
+runs failed in a four-state start while the row counter had no reset. The
+outline of the freeze run stands in the settings and in the locked limits:
 
 | Outline | Width (um) | Height (um) | Area (um2) |
 |---|---|---|---|
 | Die | 203.904 | 127.440 | 25,985.5 |
 | Core | 199.584 | 123.120 | 24,572.8 |
 
-After freeze, an RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+An RTL change needs a reason from a report, a review or a failing test, named
+in its commit.
 
 ### Closed
 
-- Specification, review table (first and second review), integration notes,
-  and a reference model with 42 tests; Murphi models of the configuration
+- Specification, review table, integration notes and IR hot-spot record, and
+  a reference model with 42 tests; Murphi models of the configuration
   protocol and the counter lane (`make model`, outside CI).
-- RTL of every unit. Testbench of 12 runs plus a meter lane bench and the
-  `saturation` and `four_state` runs; mutants 26 of 30 (18 of 20 in control
-  logic); coverage 99.7% of lines and 99.4% of branches. The two points left
-  cannot be reached (tb/README.rst).
-- Constraints for `func` and `shift`; floorplan, power grid, placement, scan
-  stitching, clock tree, routing, a routed ECO stage and GDS at full size.
-- The sign-off command passes every check on the routed layout (r07, r08).
+- RTL of every unit. A testbench of twelve runs, plus a meter lane bench, the
+  `saturation` run and the lane clock gating bench; coverage 99.7% of lines
+  and 99.4% of branches by the twelve runs alone.
+- Constraints for `func` and `shift`; floorplan with a fixed outline, power
+  grid to M9 with bumps, placement, scan stitching, clock tree with the memory
+  clock cells beside their leaf drivers, routing, a routed ECO stage and GDS at
+  full size.
+- Every check of the sign-off command but the mutant bar, in the whole run
+  and at the release bars.
 - Own checks: shift simulation of every chain, four-state start, outline,
   threshold mix, clock skew and insertion at every register and memory clock
-  pin, IR map at 1.25 times the virus power, virus against workload power,
-  stage-log constraint check, route summary, equivalence of the routed netlist
-  with the RTL.
-- CI runs the flow at full size through detailed routing and the ECO, and the
-  equivalence check, in about ten minutes on a clean clone.
+  pin, lane clock gating, IR map at 1.25 times the virus power, virus against
+  workload power at TT and FF, stage-log constraint check, route summary,
+  equivalence of the routed netlist with the RTL, and the hand-off view
+  checks.
+- Hand-off views, IR maps and tables, virus activity, all built by `make`.
+- CI runs the unit tests, the function checks, the gating bench, the flow at
+  full size through detailed routing and the ECO, the goals on the routed
+  layout and the equivalence check, in about 14 minutes on a clean clone.
 
 ### Open, and why
 
-No check is open. Weaknesses, listed for the record:
+- The mutant bar (above). It keeps the block from SIGNOFF PASS and from
+  passing the release bars.
 
-- The virus/workload power ratio passes by 0.1% (1.301), measured at the
-  typical corner without glitch power; a later layout can tip it.
-- The twelve bench runs still fail in a four-state simulation on memory data
-  after the first reset, because the memory-clear row counter has no reset and
-  a four-state simulator cannot step an unknown count. Silicon clears every
-  row from any start; after a second reset the data is known, and no control
-  output is ever unknown (`make four-state`).
-- The clock check's skew and insertion limits are the project's own (doc/plan.rst,
-  Clock tree); skew over all sinks at SS is 28.9 ps against 30 ps.
-- The SDC sets no clock-path slew limit, so the own clock-slew measurement
-  that such a limit would call for is not made; sign-off's clock check holds
-  clock-pin slew (35 ps).
+Weaknesses, listed for the record:
+
+- Hold is +3.6 ps at FF on the input `pkt_hit_index[9]`, with the BUFx2 driver
+  that the specification assumes on every port. In the hand-off views' own
+  sessions, which switch the ports ideally, the packet bus reads -1.4 ps at
+  the same corner (`pkt_hit_index[53]`, `pkt_hit_table[9]`). A sharper driver
+  at the chip therefore eats that margin (doc/integration.rst, Input hold at
+  FF). The hand-off check compares each view with the block read the same way,
+  so it does not judge this slack itself.
+- The virus/workload ratio passes by 2.2% at TT. It is measured without glitch
+  power, and the workload is one packet a cycle with one conflict in four.
+- The IR figures at 1.25 times the virus power scale the whole run's power;
+  over the traffic window alone the virus draws 4.4% more (127.56 mW against
+  122.19 mW at TT).
+- The scan capture cycle (`scan_mode` high, `scan_en` low) is not timed.
+- The clock check's skew and insertion limits are the project's own
+  (doc/plan.rst, Clock tree).
 
 ## Use
 
@@ -120,12 +171,13 @@ described in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: unit tests, sign-off's lock, design, bench, coverage, mutant and goal checks, synthesis and the flow at full size through detailed routing and the ECO stage, the early sign-off check on the placed DEF, the floorplan, stage-log and route checks, and the equivalence of the routed netlist with the RTL |
-| `make signoff` | the flow to GDS, every own check, the whole sign-off command, then the IR map and the power ratio; fails at the end if any failed (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv) |
+| `make ci` | the test command: unit tests, sign-off's lock, design, bench, coverage and mutant checks, the gating bench, synthesis and the flow at full size through detailed routing and the ECO stage, the early sign-off check on the placed DEF, the floorplan, stage-log and route checks, the goals on the routed layout, and the equivalence of the routed netlist with the RTL |
+| `make signoff` | the flow to GDS, every own check, the whole sign-off command, then the IR map and the power ratio; fails at the end if any failed, and names the sign-off verdict (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv) |
+| `make handoff` | the hand-off views, IR maps and virus activity into `build/handoff/`, each view checked against the layout |
 | `make bench` | every testbench run in Verilator (`tb/run_bench.sh simulator` for the team's simulator) |
 | `make model` | the Murphi models |
 | `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make groute`, `make route`, `make eco`, `make finish` | the flow stages, into `build/` |
-| `make timing`, `make check-scan`, `make check-clock` | extracted timing in both modes, the shift simulation through every chain, and the clock check |
+| `make timing`, `make check-scan`, `make check-clock`, `make check-gating` | extracted timing in both modes, the shift simulation through every chain, the clock check and the lane clock gating check |
 | `make four-state`, `make equivalence`, `make check-vt`, `make check-logs`, `make check-route` | the own checks that `make signoff` runs |
 | `make ir-map`, `make power-ratio` | the IR map at 1.25 times the virus power from the last sign-off run, and the virus/workload power ratio |
 | `make early`, `make check-floorplan` | the early sign-off check and the floorplan check on the placed DEF |
