@@ -14,6 +14,14 @@ read_db $env(IN_DB)
 set ::clock_tree_built 1
 read_sdc $env(SDC)
 set_propagated_clock [all_clocks]
+
+# Pad the input hold of the clk ports
+# Sign-off times each corner alone, and at FF its port reference register
+# reads the packet bus's hold about 4 ps below this session's. A driver sharper
+# than the specified BUFx2 costs about 5 ps more, so the repair below sees
+# every clk input 12 ps early.
+set port_hold_pad 12
+set_input_delay {*}[at_mean_arrival clk] -min -$port_hold_pad [get_ports {pkt_* cfg_in_* cfg_out_ready}]
 source $platform/setRC.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
 set_dont_use [concat $dont_use_cells $slvt_pattern]
