@@ -123,7 +123,7 @@ reached that stage.
    * - `r10 <r10_release.rst>`_
      - 99b5cb0 (clean clone, ``make signoff``, ``--release`` and ``make handoff``)
      - 10
-     - release 1.0; the DEF of r09, byte for byte; SIGNOFF OPEN on the mutant bar
+     - the DEF of r09, byte for byte; SIGNOFF OPEN on the mutant bar
      - +27.7
      - 0
      - +3.6 (sign-off, all modes and corners)
@@ -131,6 +131,17 @@ reached that stage.
      - 0
      - 25,986
      - 58,258
+   * - `r11 <r11_release.rst>`_
+     - 70e2720 (clean clone, ``make signoff``, ``--release`` and ``make handoff``)
+     - 10
+     - release 1.0; input hold padded in the routed ECO; SIGNOFF OPEN on the mutant bar
+     - +24.9
+     - 0
+     - +8.8 (sign-off, all modes and corners)
+     - 0
+     - 0
+     - 25,986
+     - 58,416
 
 The release bars were also run early on the r08 layout
 (`r08_release.rst <r08_release.rst>`_). Excerpts of the sign-off output of

@@ -1,5 +1,5 @@
-r10: release 1.0 on a clean clone of 99b5cb0
-============================================
+r10: the release runs again, on a clean clone of 99b5cb0
+========================================================
 
 Run r10 repeats the release runs of r09 on commit ``99b5cb0``. Since r09 the
 commits changed no RTL, constraint or flow script. They added the lane clock
@@ -55,5 +55,6 @@ Still open
 
 The mutant bar, 25 of 30 against 26, is the only open item of both runs. It
 stands in ``signoff/pending`` as a ``tool:`` row (runs/r09_release.rst gives
-the survivors). The block is therefore not signed off, and release 1.0 is
-recorded with that item open.
+the survivors). The block is therefore not signed off. r10 was first named
+release 1.0. Run r11 took its place, after the routed ECO padded the input
+hold that r10 left at +3.6 ps (runs/r11_release.rst).

@@ -2,16 +2,16 @@ name,figure,value
 hogfish_cmr,bench_packets_per_cycle,1
 hogfish_cmr,bench_traffic_end_ns,1196
 hogfish_cmr,bench_traffic_start_ns,194.9
-hogfish_cmr,cell_area_um2,8462.45
+hogfish_cmr,cell_area_um2,8475.75
 hogfish_cmr,core_area_um2,24572.8
 hogfish_cmr,die_area_um2,25985.5
 hogfish_cmr,excepted_endpoints,199
 hogfish_cmr,exceptions,28
-hogfish_cmr,hold_slack_ns,0.00362
+hogfish_cmr,hold_slack_ns,0.008806
 hogfish_cmr,max_delays_ns,29.709
 hogfish_cmr,period_ns,0.709
-hogfish_cmr,power_mw,122.189
-hogfish_cmr,setup_slack_ns,0.027676
+hogfish_cmr,power_mw,122.327
+hogfish_cmr,setup_slack_ns,0.024853
 hogfish_cmr,synth_cells,51039
 hogfish_cmr,timed_endpoints,41908
-hogfish_cmr,wire_length_um,471243
+hogfish_cmr,wire_length_um,471412
