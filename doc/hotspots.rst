@@ -60,6 +60,11 @@ Solves
        (``runs/signoff/make_signoff_r09.txt``)
      - as above
      - 122.19 mW
+   * - r11
+     - r09 with the hold buffers of the routed ECO of 70e2720, ``make signoff``
+       on that commit (``runs/r11_release.rst``)
+     - as above
+     - 122.33 mW
 
 The re-solves reproduce run 1's worst nodes exactly (41.93 mV on VDD and
 38.34 mV on VSS at the virus power). Run 3 (layout of 1eefa2a, same grid) had
@@ -70,9 +75,10 @@ first of them reproduces run 1's VSS figure.
 
 A later whole sign-off run of the r08 layout (``--release``) gave node
 voltages equal to r08's byte for byte, so r08's maps stand for it too. The same
-holds for r09: the ``--release`` run on its layout
-(``runs/signoff/release_r09.txt``) wrote ``VDD.voltage.csv`` and
-``VSS.voltage.csv`` equal to those of r09.
+holds for r09 and r11: the ``--release`` run on each layout
+(``runs/signoff/release_r09.txt``, and ``runs/r11_release.rst`` for r11)
+wrote ``VDD.voltage.csv`` and ``VSS.voltage.csv`` equal to those of the
+``make signoff`` run on the same layout.
 
 Memory hot spots of r05
 -----------------------
@@ -183,15 +189,76 @@ virus power. M6 stays at 0.288 um (``flow/settings.tcl``).
 Worst points of the final layout
 --------------------------------
 
-The final layout is r09 (``runs/r09_release.rst``). Two changes made it from
-r08, in the same outline (now fixed in the settings, commit 4d8dad1) and with
-the same grid. The memory clear now runs in the 128 cycles after the core
-reset's release (commit 258a8f1), an RTL change that gave a new netlist, placed
-and routed afresh. Each memory clock cell now stands as a BUFx12f beside a leaf
-driver of the same clock net, where r08 had a BUFx6f in the memory's channel
-(commit e8cc5a1). Because the placement is new, each r09 worst node is compared
-with the worst r08 node within 2 um of it, and each r08 worst node with the
-worst r09 node within 2 um.
+The final layout is r11. It is the layout of r09 with one change in the routed
+ECO stage (commit 70e2720), which repairs the hold of every ``clk`` input as if
+its minimum input delay were 12 ps earlier. The ECO added 158 hold buffers,
+all BUFx2 but one BUFx4, and upsized 60 hold buffers of r09 from BUFx2 to
+BUFx4. Of the new buffers, 128 delay the ``pkt_*`` and ``cfg_in_*`` inputs on
+their way to the input registers and 30 delay scan shift paths inside the
+block. Of the 158, 120 stand within 10 um of the west edge, beside the input
+pins. No other cell moved and the grid is the same, so each r11 node is
+compared with the r09 node at the same place.
+
+The worst node of each rail is the same cell as in r09. The last two rows are
+the nodes whose drop rose the most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Node
+     - Cell there
+     - r09 (mV)
+     - r11 (mV)
+   * - VDD
+     - (173.286, 100.170)
+     - ``clkbuf_leaf_106_clk``, the meter lane 0 clock leaf described under
+       r08 to r09
+     - 11.17 (1.60%)
+     - 11.17 (1.60%)
+   * - VSS
+     - (35.640, 99.360)
+     - ``macro_clock4515``, the cell of the ``rclk`` pin of the lane 0 bank 1
+       memory
+     - 9.78 (1.40%)
+     - 9.79 (1.40%)
+   * - VDD
+     - (6.237, 84.510)
+     - the register ``u_config_request.skid_data[1][53]`` beside the leaf
+       ``clkbuf_leaf_11_clk``, with 20 new hold buffers within 5 um
+     - 6.06
+     - 6.65
+   * - VSS
+     - (2.538, 56.160)
+     - fillers at the west end of a row, beside the new hold buffers
+       ``hold12374``, ``hold12379`` and ``hold12381`` on the same VSS rail
+     - 2.88
+     - 3.39
+
+The new buffers draw 109.8 uW at TT over the whole virus run, at most 1.3 uW
+each, and the 60 upsized buffers draw 73.4 uW against 46.0 uW in r09
+(``power/instances.tsv`` of each run). The virus power rose from 122.19 to
+122.33 mW. Every node whose drop rose by more than 0.2 mV lies within 9.4 um of
+the west edge. The largest rise is about 0.6 mV on VDD and 0.5 mV on VSS, and
+both nodes stay below a third of the limit. Elsewhere the drop moved by at most
+0.25 mV either way. Sign-off setup slack fell from +27.7 to +24.9 ps, now on an
+input path, and hold slack rose from +3.6 to +8.8 ps (r09 to r11).
+
+The largest r11 drop is 53% of the limit, so no strap, via or cell move was
+made for these points.
+
+r08 to r09
+~~~~~~~~~~
+
+Two changes made r09 (``runs/r09_release.rst``) from r08, in the same outline
+(now fixed in the settings, commit 4d8dad1) and with the same grid. The memory
+clear now runs in the 128 cycles after the core reset's release (commit
+258a8f1), an RTL change that gave a new netlist, placed and routed afresh. Each
+memory clock cell now stands as a BUFx12f beside a leaf driver of the same
+clock net, where r08 had a BUFx6f in the memory's channel (commit e8cc5a1).
+Because the placement is new, each r09 worst node is compared with the worst
+r08 node within 2 um of it, and each r08 worst node with the worst r09 node
+within 2 um.
 
 In r09 the worst node of each rail is again a clock cell, and both are under
 the limit.
@@ -315,9 +382,10 @@ they show which unit fills a row.
 
 The tables below are pasted from ``lanes.rst``, which ``make handoff-ir``
 writes from the last whole sign-off run and ``build/flow/final.def``. They
-hold the r09 layout.
+hold the r11 layout. No cell moved from r09, and 21 of the 158 new hold
+buffers stand in the rows, so every figure is within 0.02 mV of r09's.
 
-.. Rows written by scripts/hotspots.py from r09 (layout of e8cc5a1)
+.. Rows written by scripts/hotspots.py from r11 (layout of 70e2720)
 
 .. list-table::
    :header-rows: 1
@@ -334,9 +402,9 @@ hold the r09 layout.
      - Most registers from
    * - 0
      - 39.6 to 50.0, 35.8 to 91.7
-     - 7.99 (1.14)
+     - 8.00 (1.14)
      - ``macro_clock4518``
-     - 7.29 (1.04)
+     - 7.30 (1.04)
      - ``FILLER_148_880``
      - 28
      - 4.83
@@ -354,7 +422,7 @@ hold the r09 layout.
      - g_lane[2] 100, g_lane[4] 87, g_lane[3] 72
    * - 2
      - 60.4 to 70.7, 35.8 to 91.7
-     - 7.33 (1.05)
+     - 7.34 (1.05)
      - ``macro_clock4523``
      - 8.26 (1.18)
      - ``macro_clock4521``
@@ -442,23 +510,23 @@ hold the r09 layout.
      - VSS worst at its registers, mV (%)
    * - 0
      - 22.3 to 36.4
-     - 7.09 (1.01)
-     - 8.55 (1.22)
+     - 7.10 (1.01)
+     - 8.56 (1.22)
    * - 1
      - 35.0 to 47.0
-     - 7.92 (1.13)
-     - 9.19 (1.31)
+     - 7.94 (1.13)
+     - 9.21 (1.31)
    * - 2
      - 39.3 to 63.3
      - 7.23 (1.03)
      - 8.18 (1.17)
    * - 3
      - 40.4 to 70.6
-     - 6.95 (0.99)
-     - 6.06 (0.87)
+     - 6.97 (1.00)
+     - 6.07 (0.87)
    * - 4
      - 52.4 to 81.3
-     - 7.80 (1.11)
+     - 7.81 (1.12)
      - 5.77 (0.82)
    * - 5
      - 42.9 to 91.4
@@ -466,7 +534,7 @@ hold the r09 layout.
      - 6.48 (0.93)
    * - 6
      - 65.9 to 99.9
-     - 7.49 (1.07)
+     - 7.50 (1.07)
      - 7.12 (1.02)
    * - 7
      - 68.0 to 109.2
@@ -485,12 +553,12 @@ Every lane row stays under 9.1 mV on VDD and 8.3 mV on VSS, less than half the
 limit. In nine rows a clock buffer is the worst node on at least one rail. In
 lane 3 both worst nodes are logic cells, and its VDD figure (9.07 mV at
 ``_37103_``, an AO331x1 near the row's north-east corner) is the third VDD hot
-spot of the r09 map. A filler is the worst node on one rail in lanes 0 and 1.
+spot of the r11 map. A filler is the worst node on one rail in lanes 0 and 1.
 A filler draws no current, so its figure is the rail's drop at that place.
 
 The three rows with the most clock buffers (lanes 0, 2 and 3, 4.83 per
 100 um2) hold the highest VDD drop (lane 3) and the highest VSS drop (lane 2),
-but lane 0 at the same density reads 7.99 and 7.29 mV, and lane 9, with the
+but lane 0 at the same density reads 8.00 and 7.30 mV, and lane 9, with the
 fewest (1.38 per 100 um2), reads 7.72 and 7.67 mV. The rows differ by at most
 1.9 mV on VDD and 1.7 mV on VSS, so the drop there follows the grid more than
 the local clock density.
@@ -499,9 +567,9 @@ Note that the rows do not hold their own lane's logic. The median of each
 counter lane's registers stands 1.1 to 4.7 slices west of the center of its
 own row, and the meter lanes' registers lead the rows of lanes 6 to 9. The
 second table therefore gives the worst node among each lane's own registers,
-wherever they stand. The two highest (lanes 1 and 0, both on VSS, 9.19 and
-8.55 mV) are ``a_data[1][51]`` registers at y = 99.360 beside
-``macro_clock4515``, the worst VSS node of the r09 map.
+wherever they stand. The two highest (lanes 1 and 0, both on VSS, 9.21 and
+8.56 mV) are ``a_data[1][51]`` registers at y = 99.360 beside
+``macro_clock4515``, the worst VSS node of the r11 map.
 
 Rebuilding
 ----------
@@ -528,11 +596,11 @@ Notes
 -----
 
 * The sign-off power check averages the virus run over the whole run
-  (1,390.3 ns in r09), so the solve is at 122.19 mW. Over the traffic window
-  that the power ratio uses, the same run draws 127.56 mW at TT, 4.4% more
-  (``make power-ratio``, r09). The 1.25 times figures here stand for
-  152.74 mW, not for 1.25 times the window's power. Scaled by the ratio of the
-  two totals, r09's worst nodes would read 11.66 mV on VDD and 10.21 mV on
+  (1,390.3 ns in r11), so the solve is at 122.33 mW. Over the traffic window
+  that the power ratio uses, the same run draws 127.71 mW at TT, 4.4% more
+  (``make power-ratio``, r11). The 1.25 times figures here stand for
+  152.91 mW, not for 1.25 times the window's power. Scaled by the ratio of the
+  two totals, r11's worst nodes would read 11.66 mV on VDD and 10.22 mV on
   VSS, which assumes the window's current pattern matches the whole run's and
   was not solved.
 * ``runs/r05_signoff.rst`` gives run 3 the IR figures of run 2 (6.01% and

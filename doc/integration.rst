@@ -6,10 +6,13 @@ times. All instances are the same layout, and the figures on this page are for
 one instance. The behaviour at the ports is given in the interface page, and
 the pipeline, floorplan and budgets in the plan page.
 
-Measured figures name their run. Run r09 is ``make signoff`` on a clean clone
-of commit ``135e118``, whose layout is the flow of commit ``e8cc5a1`` (run
-record r09 and the report excerpts in ``runs/signoff/``). The sign-off command
-gave ``SIGNOFF OPEN`` on r09 with 29 checks passed. The one open check is the
+Measured figures name their run. Run r11 is ``make signoff`` on a clean clone
+of commit ``70e2720`` (run record r11). Its layout is that of run r09 (flow of
+commit ``e8cc5a1``) with one change in the routed ECO stage, which repairs the
+hold of every ``clk`` input as if its minimum input delay were 12 ps earlier.
+The ECO added 158 hold buffers, 128 of them between the west input pins and
+their registers. The sign-off command gave
+``SIGNOFF OPEN`` on r11 with 29 checks passed. The one open check is the
 mutant check of the testbench (25 of 30 mutants caught where 26 are needed),
 which does not depend on the layout. The figures will move with each new
 layout, so they are kept in the tables below.
@@ -40,8 +43,8 @@ relation between them.
      - 20 ns or slower (50 MHz at most)
      - 20 ns or slower
 
-Pin positions are those of r09. The constraints carry 21 ps of setup and 8 ps
-of hold uncertainty on each clock.
+Pin positions are those of r11, the same as in r09. The constraints carry
+21 ps of setup and 8 ps of hold uncertainty on each clock.
 
 Port budgets count from the mean arrival of the clock at the block's port
 registers, so the block's insertion delay is part of your clock plan. Balance
@@ -52,7 +55,7 @@ the chip's clock edge.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (r09)
+   * - Figure (r11)
      - SS
      - TT
      - FF
@@ -262,92 +265,126 @@ clock reaches the port registers.
 
 The budgets assume that a ``BUFx2_ASAP7_75t_R`` drives each input, clocks
 included, and that each output drives 5 fF. Inside the block each signal port
-meets a buffer or a register first (sign-off electrical check, r09). Put your
+meets a buffer or a register first (sign-off electrical check, r11). Put your
 first gate near each output pin, or time the port again with your real load in
 the block's Liberty view.
 
-The block meets these budgets in r09 with the margins below (sign-off slack
+The block meets these budgets in r11 with the margins below (sign-off slack
 check, all modes and corners). The packet bus has the least input margin, for
-setup and for hold. The worst setup path of the block (+27.7 ps) is internal,
-from a lane 4 counter register to the write data of its bank 0 memory, so in
-r09 no port path sets the block's setup figure. The sign-off slack check names
-only the worst path of each kind, so the first row comes from the sign-off
-timing table of ``func`` at SS
-(``build/signoff/hogfish_cmr/timing/func/SS/sta.tsv``).
+setup and for hold, and in r11 it sets the block's setup figure. The worst
+setup path of the block (+24.9 ps) runs from ``pkt_hit_index[37]`` into its S0
+register. The worst internal setup path, from a lane 4 counter register to the
+write data of its bank 0 memory, has +27.7 ps. The hold buffers that the
+routed ECO adds on the ``clk`` inputs moved the packet bus's setup slack from
++45.8 to +24.9 ps against r09, and its hold slack at FF from +3.6 to +9.9 ps.
+The block's worst hold, +8.8 ps at FF, is an internal path of meter lane 1.
+The sign-off slack check names only the worst path of each kind, so the input
+hold row comes from the sign-off timing table of ``func`` at FF
+(``build/signoff/hogfish_cmr/timing/func/FF/sta.tsv``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Check (r09)
+   * - Check (r11)
      - Worst slack
      - Path
      - Mode, corner
    * - setup from an input
-     - +45.8 ps
-     - ``pkt_hit_index[5]`` into its S0 register
+     - +24.9 ps
+     - ``pkt_hit_index[37]`` into its S0 register
      - ``func``, SS
    * - setup to an output
-     - +79.7 ps
+     - +79.6 ps
      - ``color_valid``, from the core reset synchronizer
      - ``func``, SS
    * - hold from an input
-     - +3.6 ps
-     - ``pkt_hit_index[9]`` into its S0 register
-     - ``func`` and ``shift``, FF
+     - +9.9 ps
+     - ``pkt_hit_index[54]`` into its S0 register
+     - ``func``, FF (+10.0 ps in ``shift``)
    * - hold to an output
-     - +58.9 ps
+     - +59.1 ps
      - ``scan_out[0]``
-     - ``func`` and ``shift``, FF
+     - ``shift``, FF (+59.2 ps in ``func``)
    * - setup from an input
-     - +2,345.5 ps
+     - +2,345.4 ps
      - ``scan_in[12]``
      - ``shift``, SS
 
 Input hold at FF
 ~~~~~~~~~~~~~~~~
 
-The input hold margin of the packet bus rests on the driver that the budgets
-assume. Sign-off drives every input through a ``BUFx2_ASAP7_75t_R`` and reads
-the figures above. The hand-off timing sessions of ``make handoff`` read the
-same SDC without ``set_driving_cell``, as the views must be written, so each
-input switches with an ideal edge at its pin. On the r09 layout the FF sessions
-of both modes read a hold WNS of -1.4 ps there:
+The input hold margin of the packet bus depends on the driver at each pin.
+Sign-off drives every input through a ``BUFx2_ASAP7_75t_R`` and reads the
+figures above. The hand-off timing sessions of ``make handoff`` read the same
+SDC without ``set_driving_cell``, as the views must be written, so each input
+switches with an ideal edge at its pin. On the r11 layout the FF sessions read
+a hold WNS of +6.6 ps in ``func`` and +6.8 ps in ``shift``, both at
+``pkt_hit_table[5]``. The table gives the worst inputs of r09 and r11 in
+``func`` at FF, with the ``BUFx2_ASAP7_75t_R`` driver at sign-off and an ideal
+edge in the hand-off session.
 
 .. list-table::
    :header-rows: 1
 
-   * - Input, into its S0 register (r09, FF)
-     - Sign-off, ``BUFx2_ASAP7_75t_R`` driver
-     - Hand-off session, ideal edge
+   * - Input, into its S0 register
+     - r09, sign-off
+     - r09, hand-off
+     - r11, sign-off
+     - r11, hand-off
+   * - ``pkt_hit_table[5]``
+     - +8.0 ps
+     - +1.9 ps
+     - +12.3 ps
+     - +6.6 ps
+   * - ``pkt_hit_index[54]``
+     - +10.3 ps
+     - +8.8 ps
+     - +9.9 ps
+     - +8.8 ps
    * - ``pkt_hit_index[53]``
      - +4.9 ps
      - -1.4 ps
+     - +16.0 ps
+     - +10.2 ps
    * - ``pkt_hit_table[9]``
      - +4.1 ps
      - -1.4 ps
+     - +16.3 ps
+     - +11.6 ps
    * - ``pkt_hit_index[9]``
      - +3.6 ps
      - -1.1 ps
-   * - ``pkt_hit_index[8]``
-     - +5.3 ps
-     - -1.1 ps
+     - +19.9 ps
+     - +15.6 ps
 
-Each of these inputs reaches its register through two ``BUFx4_ASAP7_75t_R``
-hold buffers (``hold9280`` and ``hold9281`` for ``pkt_hit_index[53]``). Each
-session counts from its own reference pin, the register nearest its mean clock
-arrival. From there the data of ``pkt_hit_index[53]`` takes 32.7 ps to the
-register in the hand-off session and 40.2 ps at sign-off, where the driver and
-the slower edge at the pin add 7.5 ps. The required time is 34.1 ps against
-35.4 ps, so the slack falls from +4.9 to -1.4 ps. The hand-off port timing
-check passes, because it compares the view with the routed block read in the
-same way (both -1.4 ps), and it does not judge the slack itself.
+The figures moved because the flow changed, not the constraints. From commit
+``70e2720`` the routed ECO repairs the hold of every ``clk`` input
+(``pkt_*``, ``cfg_in_*``, ``cfg_out_ready``) as if its minimum input delay
+were 12 ps earlier. It added a third hold buffer to ``pkt_hit_index[53]``
+(``hold12367``) and to ``pkt_hit_table[9]``, upsized the last hold buffer of
+``pkt_hit_table[5]`` to ``BUFx4_ASAP7_75t_R``, and left ``pkt_hit_index[54]``
+as it was.
 
-For the chip, this means that the hold margin of the packet bus at FF holds
-only while each input is driven as the budgets assume. A stage that drives
-``pkt_*`` with a faster edge or less delay than a ``BUFx2_ASAP7_75t_R``
-reduces the margin, and with an ideal edge it is negative by 1.4 ps. Time the
-packet bus for hold at FF with your real drivers and the block's Liberty view,
-and add delay on the chip's side of any input that falls short.
+The gap between sign-off and the hand-off session depends on the input net.
+Each session counts from its own reference pin, the register nearest its mean
+clock arrival, and the driver of sign-off slows with the load on the net.
+``pkt_hit_index[54]`` drives 1.0 fF to its first hold buffer, 5 um from the
+pin. Its data takes 43.3 ps from the reference pin in the hand-off session and
+46.1 ps at sign-off, where the driver adds 1.4 ps at the pin and its slower
+edge 1.5 ps in the first buffer. The required time is 34.5 ps against
+36.2 ps, so the slack falls by 1.1 ps. ``pkt_hit_table[5]`` drives 3.3 fF to
+its first hold buffer, 25 um from the pin, and loses 5.7 ps. The hand-off port
+timing check passes, because it compares the view with the routed block read
+in the same way, and it does not judge the slack itself.
+
+For the chip, this means that every ``clk`` input of r11 has positive hold
+slack at FF both with the specified driver and with an ideal edge, after the
+8 ps of hold uncertainty in the constraints. With the specified ``BUFx2_ASAP7_75t_R`` the packet bus keeps
++9.9 ps, and with an ideal edge, which is what the block's Liberty views
+assume, +6.6 ps. Both figures hold only while no input changes before the
+clock reaches the port registers (see `Port timing`_). Time the packet bus for
+hold at FF with your real drivers, your clock tree and the block's Liberty
+view, and add delay on the chip's side of any input that falls short.
 
 Outline and pins
 ----------------
@@ -384,7 +421,7 @@ layout.
      - Layer
      - Ports
      - Pins
-     - Span in r09 (um)
+     - Span in r11 (um)
    * - West
      - M4
      - ``pkt_*``, ``cfg_in_*``, ``cfg_in_ready``
@@ -406,7 +443,7 @@ layout.
      - 41
      - x = 2.172 to 102.444
 
-On the south edge in r09, ``scan_in`` spans x = 2.172 to 9.372 um and the
+On the south edge in r11, ``scan_in`` spans x = 2.172 to 9.372 um and the
 test access port (``tap_tdi``, ``tck``, ``tap_tms``, ``tap_tdo``,
 ``tap_trst_n``) x = 33.372 to 35.292 um. ``scan_out`` spans x = 60.732 to
 67.932 um, ``scan_en`` stands at x = 70.332 um and ``scan_mode`` at
@@ -427,19 +464,19 @@ outside the die.
 
    * - Layer
      - Use in the block
-     - Signal wire in r09 (um)
+     - Signal wire in r11 (um)
    * - M1
      - standard-cell rails
      - 0
    * - M2
      - rails and signals
-     - 60,655
+     - 60,744
    * - M3, M4
      - signals, memory pins on M4
-     - 98,920 and 107,294
+     - 98,995 and 107,295
    * - M5 to M7
      - signals and power straps
-     - 102,222, 68,137 and 34,015
+     - 102,222, 68,141 and 34,015
    * - M8
      - VDD and VSS straps, east to west, about 90% covered
      - 0
@@ -448,7 +485,7 @@ outside the die.
        block's supply pins
      - 0
 
-Wire lengths come from the sign-off routing check of r09, which also found no
+Wire lengths come from the sign-off routing check of r11, which also found no
 net above M7 and no supply net above M9.
 
 Power
@@ -456,7 +493,7 @@ Power
 
 The block has one supply pair, VDD and VSS, at 0.7 V. Its supply pins are the
 M9 straps, 0.432 um wide and 0.048 um apart with VDD and VSS alternating, so
-each net has a strap every 0.96 um (208 straps a net in r09).
+each net has a strap every 0.96 um (208 straps a net in r11).
 
 Bumps
 ~~~~~
@@ -497,7 +534,7 @@ the drop analysis again with the chip's feed points.
 Power drawn
 ~~~~~~~~~~~
 
-All figures are at TT in ``func`` with the extracted r09 layout. The power
+All figures are at TT in ``func`` with the extracted r11 layout. The power
 ratio check (``make power-ratio``) counts each bench run over its traffic
 window only. The sign-off power check counts the whole virus run, set-up
 cycles included, and its figure is the one that the drop analysis scales.
@@ -505,21 +542,21 @@ cycles included, and its figure is the one that the drop analysis scales.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (r09)
+   * - Figure (r11)
      - Workload
      - Virus
      - Source
    * - Standard cells, traffic window
-     - 42.84 mW
-     - 56.96 mW
+     - 42.91 mW
+     - 57.11 mW
      - ``make power-ratio``
    * - Memories, traffic window
      - 70.11 mW
      - 70.60 mW
      - ``make power-ratio``
    * - Total, traffic window
-     - 112.95 mW
-     - 127.56 mW
+     - 113.02 mW
+     - 127.71 mW
      - ``make power-ratio``
    * - Leakage, traffic window
      - 3.69 mW
@@ -527,18 +564,18 @@ cycles included, and its figure is the one that the drop analysis scales.
      - ``make power-ratio``
    * - Total, whole run
      - not measured
-     - 122.19 mW
+     - 122.33 mW
      - sign-off power check
 
 The traffic windows are 280.0 to 1,705.1 ns of the workload run and 194.9 to
 1,196.0 ns of the virus run. The whole virus run that the sign-off power check
-averages is 1,390.3 ns. The virus draws 1.329 times the standard-cell power of
-the workload (r09, ``make power-ratio``), and 1.333 times at FF, where the
+averages is 1,390.3 ns. The virus draws 1.331 times the standard-cell power of
+the workload (r11, ``make power-ratio``), and 1.334 times at FF, where the
 check only reports the figure. Of the memory power, 66.0 mW is the
 specification's analysis figure (2.5 mW for each of the 24
 ``fakeregfile_128x64``, 1.5 mW for each of the 4 ``fakeram7_128x64``), and the
 rest comes from their Liberty views. Note that the virus draws more over its
-traffic window (127.56 mW) than the 122.19 mW on which the drop analysis is
+traffic window (127.71 mW) than the 122.33 mW on which the drop analysis is
 based.
 
 Supply drop
@@ -553,7 +590,7 @@ The chip's part was not analyzed with the block.
 .. list-table::
    :header-rows: 1
 
-   * - Part of the 3% (r09, 1.25 times 122.19 mW)
+   * - Part of the 3% (r11, 1.25 times 122.33 mW)
      - VDD
      - VSS
      - Source
@@ -571,9 +608,9 @@ The chip's part was not analyzed with the block.
      - ``make ir-map``
 
 The block's checks allow it the whole 3% (2.4% at the virus power), so the
-chip's part above is what r09 leaves over, and a later layout can take more of
+chip's part above is what r11 leaves over, and a later layout can take more of
 it. At the virus power itself, the sign-off drop check measured 1.28% on VDD
-and 1.12% on VSS in r09. The block's worst points are listed on the IR hot
+and 1.12% on VSS in r11. The block's worst points are listed on the IR hot
 spot page.
 
 Scan
@@ -609,7 +646,7 @@ clear's row counter and flag (reset asynchronously) are not in any chain.
 .. list-table::
    :header-rows: 1
 
-   * - Chains (r09)
+   * - Chains (r11)
      - Registers each
      - ``scan_out`` against ``scan_in``
    * - 0 to 2
@@ -619,7 +656,7 @@ clear's row counter and flag (reset asynchronously) are not in any chain.
      - 581
      - inverted
 
-In r09, 9,299 registers were chained, and ``make check-scan`` shifted a
+In r11, 9,299 registers were chained, and ``make check-scan`` shifted a
 pattern through all 16 chains of the routed netlist with no mismatch. The flow
 writes the order of each chain to ``build/flow/scan_chains.txt``. After a
 comment line, each chain has a line ``chain N scan_in[N] scan_out[N] LENGTH``
@@ -688,7 +725,7 @@ parallel with March C-.
    every memory at zero, and the profiles, counters and meter state are held
    in memories.
 
-In r09 the bench's ``mbist`` run saw the test hold ``cfg_in_ready`` low for
+In r11 the bench's ``mbist`` run saw the test hold ``cfg_in_ready`` low for
 1,282 cycles of ``clk``. Writing ``start`` = 0 before done, or asserting
 ``tap_trst_n``, stops the test. After such an abort, apply a core reset before
 traffic.
@@ -761,7 +798,7 @@ Each timing view is made with only its own corner loaded, from the routed
 block, its SPEF and the mode's SDC without the ``set_driving_cell`` line, so
 every arc starts from an ideal edge at the port. Time the views with propagated
 clocks and with the block's 5% early and late derates. With an ideal clock the
-timer takes the view's clock insertion (165 to 202 ps at SS in r09, the
+timer takes the view's clock insertion (165 to 202 ps at SS in r11, the
 view's clock tree paths from a sharp edge) off the capture edge, and input
 setup then looks that much worse. The kit has one set of
 extraction rules, so the three SPEF files hold the same parasitics.
@@ -791,10 +828,10 @@ extraction rules, so the three SPEF files hold the same parasitics.
 
 A view that reads a port faster than the block would hide a miss at the top,
 so optimism is held to 3 ps, about twice the rounding of the path reports. A
-slower view only costs you margin. In r09 the views read ``cfg_out_ready``'s
-setup slack up to 6.6 ps below the block's at SS (3.4 ps at TT), through a
-twelve-stage path from the ideal port edge; every other port path lay between
-1.3 ps below and 0.7 ps above the block's.
+slower view only costs you margin. In r11 the views read ``cfg_out_ready``'s
+setup slack up to 6.4 ps below the block's at SS (3.4 ps at TT), through a
+twelve-stage path from the ideal port edge. Every other port path lay between
+1.4 ps below and 0.9 ps above the block's.
 
 The views have these limits:
 
@@ -804,9 +841,9 @@ The views have these limits:
   bound as a setup check against their clock.
 - ``scan_en`` and ``scan_mode`` are held by case analysis in both modes, so no
   view times them.
-- Input hold at FF is thin from an ideal edge at the port. In r09 the FF views
-  read -1.4 ps at ``pkt_hit_index[53]`` and ``pkt_hit_table[9]``, against
-  +4.9 and +4.1 ps at sign-off with the ``BUFx2_ASAP7_75t_R`` driver (see
-  `Input hold at FF`_).
+- Input hold at FF is smaller from an ideal edge at the port than with the
+  specified driver. In r11 the FF view of ``func`` reads +6.6 ps at
+  ``pkt_hit_table[5]``, against +12.3 ps at sign-off with the
+  ``BUFx2_ASAP7_75t_R`` driver (see `Input hold at FF`_).
 - The ``tb_clk`` and ``tck`` port paths are not compared, only the least
   periods of those clocks.

@@ -10,7 +10,7 @@ profiles, counter read and clear) travels in-band on 64-bit valid/ready
 streams. It is one flat block, `hogfish_cmr`, in ASAP7 at 709 ps (1.41 GHz) at
 the slow corner, with `LANES` = 10 and 28 memory macros.
 
-![Routed layout, runs r09 and r10](runs/layout_small.png)
+![Routed layout, run r11](runs/layout_small.png)
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports,
 messages, resets, where requests meet) and [doc/plan.rst](doc/plan.rst)
@@ -22,20 +22,20 @@ guide is [doc/integration.rst](doc/integration.rst), the IR hot-spot record is
 
 ## Release 1.0
 
-Release 1.0 is commit `99b5cb0` and the layout that it builds (run r10,
-[runs/r10_release.rst](runs/r10_release.rst)). The RTL, constraints and flow
-are those of run r09 ([runs/r09_release.rst](runs/r09_release.rst)), and the
-routed DEF is r09's byte for byte. The block is **not signed off**, because
-one item of the sign-off command stays open:
+Release 1.0 is commit `70e2720` and the layout that it builds (run r11,
+[runs/r11_release.rst](runs/r11_release.rst)). It differs from runs r09 and
+r10 only in the routed ECO stage, which pads the input hold of the `clk`
+ports. The block is **not signed off**, because one item of the sign-off
+command stays open:
 
-- `make signoff` on a clean clone of `99b5cb0` rebuilt the block to GDS and
-  passed every own check in 37 min 59 s. The sign-off command gave
+- `make signoff` on a clean clone of `70e2720` rebuilt the block to GDS and
+  passed every own check in 37 min 17 s. The sign-off command gave
   `SIGNOFF OPEN hogfish_cmr: 29 passed; open: mutants`
-  ([runs/signoff/make_signoff_r10.txt](runs/signoff/make_signoff_r10.txt)).
+  ([runs/signoff/make_signoff_r11.txt](runs/signoff/make_signoff_r11.txt)).
 - `signoff run --release` on the same routed layout passed 30 checks and
-  failed the mutant bar, because a release admits no open item (15 min 18 s,
-  [runs/signoff/release_r10.txt](runs/signoff/release_r10.txt)).
-- `make handoff` built and checked every hand-off view in 2 min 38 s.
+  failed the mutant bar, because a release admits no open item (16 min 14 s,
+  [runs/signoff/release_r11.txt](runs/signoff/release_r11.txt)).
+- `make handoff` built and checked every hand-off view in 2 min 36 s.
 
 The mutant bar asks for 26 of 30 drawn mutants to be caught, and the
 top-level bench catches 25. Four of the five survivors change no output, and
@@ -46,28 +46,27 @@ allows. That item stands in [signoff/pending](signoff/pending) as a `tool:`
 row, and the own lane clock gating check (`make check-gating`) catches the
 two gating survivors as planted faults.
 
-Figures below come from run r10 on commit `99b5cb0`, which gave every figure
-of r09 again (report excerpts in [runs/signoff/](runs/signoff/), figures in
-[runs/signoff.csv](runs/signoff.csv)).
+Figures below come from run r11 on commit `70e2720` (report excerpts in
+[runs/signoff/](runs/signoff/), figures in [runs/signoff.csv](runs/signoff.csv)).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 709 ps | setup slack +27.7 ps over all modes and corners, extracted | r10, sign-off |
-| Hold | met at every corner | +3.6 ps worst (FF, input `pkt_hit_index[9]`) | r10, sign-off |
-| Throughput | 1 packet a cycle | 1.000 packets a cycle | r10, bench `workload` |
-| Outline | fixed at freeze, 203.904 x 127.440 um | 25,985.5 um2, 62.21% starting utilization | r10, sign-off goals and `make check-floorplan` |
-| Placed cells | about 82,000 (estimate) | 58,258 at `LANES` = 10, the top of the range | r10, sign-off placement |
-| Memories | 2 x `LANES` + 8 | 28 | r10 |
-| SLVT share | at most 25% | 7.7% of the routed cells | r10, `make check-vt` |
-| Signal layers | M1 to M7 | M7 and below; M8 and M9 power only | r10, sign-off routing check |
-| Static IR drop at the virus power | 2.4% | 1.28% VDD, 1.12% VSS at 122.2 mW | r10, sign-off |
-| IR at 1.25 x virus power, own map | 3% per rail | 1.60% VDD, 1.40% VSS | r10, `make ir-map` |
-| Virus vs workload cell power | at least 1.3 | 1.329 at TT (56.957 mW against 42.843 mW over the traffic windows), a margin of 2.2%; 1.333 at FF | r10, `make power-ratio` |
-| Coverage | 90% of lines and branches | 99.7% and 99.4% by the top-level bench alone, no exclusion | r10, sign-off |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 25 of 30 (open, see above), 18 of 20 | r10, sign-off |
-| Scan | 16 balanced chains | 16 chains of 581 and 582; the shift simulation passes 16 of 16 | r10, `make check-scan` |
-| Four-state start | the bench passes from an unknown start | every run passes | r10, `make four-state` |
-| Clock skew and insertion (limits of doc/plan.rst) | 30 ps skew, memories within 15 ps, 300 ps latest | 25.6 ps, +9.0 ps, 227.7 ps at SS | r10, `make check-clock` |
+| Core clock at SS | 709 ps | setup slack +24.9 ps over all modes and corners, extracted (input `pkt_hit_index[37]`) | r11, sign-off |
+| Hold | met at every corner | +8.8 ps worst (FF, an internal path); +6.6 ps at FF with ideal port drivers | r11, sign-off and `make handoff` |
+| Throughput | 1 packet a cycle | 1.000 packets a cycle | r11, bench `workload` |
+| Outline | fixed at freeze, 203.904 x 127.440 um | 25,985.5 um2, 62.21% starting utilization | r11, sign-off goals and `make check-floorplan` |
+| Placed cells | about 82,000 (estimate) | 58,416 at `LANES` = 10, the top of the range | r11, sign-off placement |
+| Memories | 2 x `LANES` + 8 | 28 | r11 |
+| SLVT share | at most 25% | 7.7% of the routed cells | r11, `make check-vt` |
+| Signal layers | M1 to M7 | M7 and below; M8 and M9 power only | r11, sign-off routing check |
+| Static IR drop at the virus power | 2.4% | 1.28% VDD, 1.12% VSS at 122.3 mW | r11, sign-off |
+| IR at 1.25 x virus power, own map | 3% per rail | 1.60% VDD, 1.40% VSS | r11, `make ir-map` |
+| Virus vs workload cell power | at least 1.3 | 1.331 at TT (57.106 mW against 42.914 mW over the traffic windows), a margin of 2.4%; 1.334 at FF | r11, `make power-ratio` |
+| Coverage | 90% of lines and branches | 99.7% and 99.4% by the top-level bench alone, no exclusion | r11, sign-off |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 25 of 30 (open, see above), 18 of 20 | r11, sign-off |
+| Scan | 16 balanced chains | 16 chains of 581 and 582; the shift simulation passes 16 of 16 | r11, `make check-scan` |
+| Four-state start | the bench passes from an unknown start | every run passes | r11, `make four-state` |
+| Clock skew and insertion (limits of doc/plan.rst) | 30 ps skew, memories within 15 ps, 300 ps latest | 25.6 ps, +9.0 ps, 227.7 ps at SS | r11, `make check-clock` |
 
 `LANES` is 10 because every lane count falls short of the planned 82,000
 placed cells and ten comes nearest; doc/plan.rst gives the derivation.
@@ -96,7 +95,7 @@ Each view is checked against the layout: the abstract's pins and size against
 the DEF, each Liberty view's pins against the netlist, and the setup and hold
 slack of the port paths against the block's own timing at the same corner
 (within 3 ps of optimism and 10 ps of pessimism). The target needs a finished
-`make signoff` in the same checkout. On r10 it passed in 2 min 38 s.
+`make signoff` in the same checkout. On r11 it passed in 2 min 36 s.
 
 ### RTL freeze
 
@@ -146,18 +145,16 @@ in its commit.
 
 Weaknesses, listed for the record:
 
-- Hold is +3.6 ps at FF on the input `pkt_hit_index[9]`, with the BUFx2 driver
-  that the specification assumes on every port. In the hand-off views' own
-  sessions, which switch the ports ideally, the packet bus reads -1.4 ps at
-  the same corner (`pkt_hit_index[53]`, `pkt_hit_table[9]`). A sharper driver
-  at the chip therefore eats that margin (doc/integration.rst, Input hold at
-  FF). The hand-off check compares each view with the block read the same way,
-  so it does not judge this slack itself.
-- The virus/workload ratio passes by 2.2% at TT. It is measured without glitch
+- The hold margin at the packet bus inputs comes from the routed ECO, which
+  repairs them as if they arrived 12 ps early, because the flow's two-corner
+  timing reads them 4.4 ps better than sign-off does. The hand-off check
+  compares each view with the block read the same way, so it does not judge
+  the slack itself (doc/integration.rst).
+- The virus/workload ratio passes by 2.4% at TT. It is measured without glitch
   power, and the workload is one packet a cycle with one conflict in four.
 - The IR figures at 1.25 times the virus power scale the whole run's power;
-  over the traffic window alone the virus draws 4.4% more (127.56 mW against
-  122.19 mW at TT).
+  over the traffic window alone the virus draws 4.4% more (127.71 mW against
+  122.33 mW at TT).
 - The scan capture cycle (`scan_mode` high, `scan_en` low) is not timed.
 - The clock check's skew and insertion limits are the project's own
   (doc/plan.rst, Clock tree).
