@@ -460,6 +460,13 @@ figures that rest on the memories are estimates.
      - M7: one select, parallel add and compares, one mux; M8: select,
        decide, subtract onto the write pins
 
+Hold at the ``clk`` inputs is repaired with 12 ps more than the flow's margin
+of 4 ps. Sign-off times the port budgets from the register nearest the mean
+clock arrival at one corner, and at FF it reads the packet bus 4.4 ps below the
+flow's two-corner session. A driver sharper than the specified BUFx2 takes
+about 5 ps more. The routed ECO stage therefore repairs those inputs as if they
+arrived 12 ps early (run r11: +9.9 ps at sign-off, +6.6 ps with ideal drive).
+
 Clock tree
 ~~~~~~~~~~
 
