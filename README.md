@@ -136,7 +136,7 @@ in its commit.
 - Hand-off views, IR maps and tables, virus activity, all built by `make`.
 - CI runs the unit tests, the function checks, the gating bench, the flow at
   full size through detailed routing and the ECO, the goals on the routed
-  layout and the equivalence check, in about 14 minutes on a clean clone.
+  layout and the equivalence check, in about 11 minutes on a clean clone.
 
 ### Open, and why
 
