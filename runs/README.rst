@@ -145,7 +145,18 @@ reached that stage.
    * - `r12 <r12_release.rst>`_
      - 922ff8a (clean clone, ``make signoff``, ``--release`` and ``make handoff``)
      - 10
-     - release 1.0; the DEF of r11, byte for byte; memory faults in the bench, capture mode, IR at the traffic power; SIGNOFF PASS
+     - named release 1.0 at first, but its record was committed after it (see r13); the DEF of r11, byte for byte; memory faults in the bench, capture mode, IR at the traffic power; SIGNOFF PASS
+     - +24.9
+     - 0
+     - +8.8 (sign-off, all modes and corners)
+     - 0
+     - 0
+     - 25,986
+     - 58,416
+   * - `r13 <r13_release.rst>`_
+     - 710341f (clean clone, plain ``make signoff`` and ``--release``)
+     - 10
+     - release 1.0 renamed to the commit that holds its record; the DEF of r12, byte for byte; record judged; SIGNOFF PASS
      - +24.9
      - 0
      - +8.8 (sign-off, all modes and corners)

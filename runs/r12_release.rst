@@ -128,3 +128,13 @@ rest on the typical-only memory views and on activity without glitches. The
 ``mbist`` run sees five flags alone at their own bits and all 28 together, so
 two other flags swapped with each other would go unseen. The capture repair of
 the ECO has not had to act on a layout yet.
+
+Correction
+----------
+
+This run named ``922ff8a`` as release 1.0, but its record
+(``runs/signoff.csv``) was committed after that commit, in ``710341f``, so a
+plain ``make signoff`` on ``922ff8a`` fails the record check on four figures.
+Release 1.0 is ``710341f``, shown by run r13 (``r13_release.rst``) with the
+record judged. The runs above stand as what they were: ``--record`` runs and
+a ``--release`` run against a record in the clone's working tree.

@@ -10,7 +10,7 @@ profiles, counter read and clear) travels in-band on 64-bit valid/ready
 streams. It is one flat block, `hogfish_cmr`, in ASAP7 at 709 ps (1.41 GHz) at
 the slow corner, with `LANES` = 10 and 28 memory macros.
 
-![Routed layout, run r11 (r12 rebuilt it byte for byte)](runs/layout_small.png)
+![Routed layout, run r11 (r12 and r13 rebuilt it byte for byte)](runs/layout_small.png)
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports,
 messages, resets, where requests meet) and [doc/plan.rst](doc/plan.rst)
@@ -22,46 +22,68 @@ guide is [doc/integration.rst](doc/integration.rst), the IR hot-spot record is
 
 ## Release 1.0
 
-Release 1.0 is commit `922ff8a` and the layout that it builds (run r12,
-[runs/r12_release.rst](runs/r12_release.rst)). Its layout is byte for byte
-that of run r11. What changed since r11 is the verification around it: the
-memory test is now seen to fail on a stuck cell, the scan capture cycle is a
-timed mode, and power and IR are judged over the virus run's traffic window.
+Release 1.0 is commit `710341f` and the layout that it builds (runs r12 and
+r13, [runs/r13_release.rst](runs/r13_release.rst)). Its layout is byte for
+byte that of run r11. What changed since r11 is the verification around it:
+the memory test is now seen to fail on a stuck cell, the scan capture cycle is
+a timed mode, and power and IR are judged over the virus run's traffic window.
 
-- `make signoff` on a clean clone of `922ff8a` rebuilt the block to GDS,
-  passed every own check and gave `SIGNOFF PASS` (41 min 2 s,
-  [runs/signoff/make_signoff_r12.txt](runs/signoff/make_signoff_r12.txt)).
-  It was the second run in that clone: the first failed the faults check only
-  because the machine's disk filled while it copied the project
-  ([runs/signoff/make_signoff_r12_first.txt](runs/signoff/make_signoff_r12_first.txt)).
-- `signoff run --release` on the same routed layout passed every release bar
-  (21 min 9 s, [runs/signoff/release_r12.txt](runs/signoff/release_r12.txt)).
+- A plain `make signoff` (no flags) on a clean clone of `710341f` rebuilt the
+  block to GDS, passed every own check and gave `SIGNOFF PASS` with the record
+  check judged (45 min 2 s, run r13,
+  [runs/signoff/make_signoff_r13.txt](runs/signoff/make_signoff_r13.txt)).
+- `signoff run --release` on that clone's layout passed every release bar
+  (21 min 0 s, r13, [runs/signoff/release_r13.txt](runs/signoff/release_r13.txt)).
 - `make handoff` built and checked every hand-off view, the capture mode's
-  included, in 3 min 0 s.
+  included, in 3 min 0 s (r12, on the same layout).
 
-Figures below come from run r12 on commit `922ff8a` (report excerpts in
-[runs/signoff/](runs/signoff/), figures in [runs/signoff.csv](runs/signoff.csv)).
+Run r12 first named commit `922ff8a` as release 1.0. That run used
+`SIGNOFF_FLAGS=--record`, and the record it wrote was committed afterwards,
+in `710341f`, so a plain `make signoff` on `922ff8a` fails the record check
+on four figures. Its runs stand in [runs/r12_release.rst](runs/r12_release.rst)
+as what they were.
+
+### Release procedure
+
+Every release follows these steps, in this order:
+
+1. Run `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the candidate
+   commit, so that `runs/signoff.csv` holds the candidate's figures.
+2. Commit that record, with the run's excerpts, on top of the candidate.
+3. Run a plain `make signoff` (no flags) on a clean clone of that new commit.
+   The record check is then judged against the committed record, and the run
+   must give `SIGNOFF PASS` for every configuration with every own check
+   passing. Run `signoff run --release` on that clone's layout as well.
+4. Only then name that commit as the release, in this README, with the run
+   that showed it.
+
+A commit made after the named one may change documents only. If the layout or
+the record changes, the release starts again at step 1.
+
+Figures below come from runs r12 and r13, which built the same layout
+(report excerpts in [runs/signoff/](runs/signoff/), figures in
+[runs/signoff.csv](runs/signoff.csv)).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 709 ps | setup slack +24.9 ps over all modes and corners, extracted (input `pkt_hit_index[37]`) | r12, sign-off |
-| Hold | met at every corner | +8.8 ps worst (FF, an internal path); +6.6 ps (`func`), +6.8 ps (`shift` and `capture`) at FF with ideal port drivers | r12, sign-off and `make handoff` |
-| Scan capture (`scan_mode` 1, `scan_en` 0, `clk` at 5 ns) | met at every corner | setup +554.0 ps (SS, `rst_n` to `cfg_in_ready`), hold +8.8 ps (FF); worst capture-only check `rst_n` removal at the core reset synchronizer, +18.9 ps (FF) | r12, sign-off |
-| Throughput | 1 packet a cycle | 1.000 packets a cycle | r12, bench `workload` |
-| Outline | fixed at freeze, 203.904 x 127.440 um | 25,985.5 um2, 62.21% starting utilization | r12, sign-off goals and `make check-floorplan` |
-| Placed cells | about 82,000 (estimate) | 58,416 at `LANES` = 10, the top of the range | r12, sign-off placement |
-| Memories | 2 x `LANES` + 8 | 28 | r12 |
-| SLVT share | at most 25% | 7.7% of the routed cells | r12, `make check-vt` |
-| Signal layers | M1 to M7 | M7 and below; M8 and M9 power only | r12, sign-off routing check |
-| Static IR drop at the virus power | 2.4% | 1.31% VDD, 1.18% VSS at 127.7 mW (the virus run's traffic window, 194.9 to 1,196.0 ns) | r12, sign-off |
-| IR at 1.25 x virus power, own map | 3% per rail | 1.63% VDD, 1.47% VSS | r12, `make ir-map` |
-| Virus vs workload cell power | at least 1.3 | 1.331 at TT (57.106 mW against 42.914 mW over the traffic windows), a margin of 2.4%; 1.334 at FF | r12, `make power-ratio` |
-| Coverage | 90% of lines and branches | 99.7% and 99.4% by the top-level bench alone, no exclusion | r12, sign-off |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 18 of 20 | r12, sign-off |
-| Memory test failure path | a fault is reported in its memory's flag, and cleared at a new test | stuck cells in memories 13, 21, 22, 24 and 27 one at a time, then in all 28 (`MBIST_STATUS` `3fffffff`), then a clean test (`00000001`) | r12, bench `mbist`, RTL and both netlists |
-| Scan | 16 balanced chains | 16 chains of 581 and 582; the shift simulation passes 16 of 16 | r12, `make check-scan` |
-| Four-state start | the bench passes from an unknown start | every run passes | r12, `make four-state` |
-| Clock skew and insertion (limits of doc/plan.rst) | 30 ps skew, memories within 15 ps, 300 ps latest | 25.6 ps, +9.0 ps, 227.7 ps at SS | r12, `make check-clock` |
+| Core clock at SS | 709 ps | setup slack +24.9 ps over all modes and corners, extracted (input `pkt_hit_index[37]`) | r12 and r13, sign-off |
+| Hold | met at every corner | +8.8 ps worst (FF, an internal path); +6.6 ps (`func`), +6.8 ps (`shift` and `capture`) at FF with ideal port drivers | r13 sign-off, r12 `make handoff` |
+| Scan capture (`scan_mode` 1, `scan_en` 0, `clk` at 5 ns) | met at every corner | setup +554.0 ps (SS, `rst_n` to `cfg_in_ready`), hold +8.8 ps (FF); worst capture-only check `rst_n` removal at the core reset synchronizer, +18.9 ps (FF) | r12 and r13, sign-off |
+| Throughput | 1 packet a cycle | 1.000 packets a cycle | r12 and r13, bench `workload` |
+| Outline | fixed at freeze, 203.904 x 127.440 um | 25,985.5 um2, 62.21% starting utilization | r12 and r13, sign-off goals and `make check-floorplan` |
+| Placed cells | about 82,000 (estimate) | 58,416 at `LANES` = 10, the top of the range | r12 and r13, sign-off placement |
+| Memories | 2 x `LANES` + 8 | 28 | r12 and r13 |
+| SLVT share | at most 25% | 7.7% of the routed cells | r12 and r13, `make check-vt` |
+| Signal layers | M1 to M7 | M7 and below; M8 and M9 power only | r12 and r13, sign-off routing check |
+| Static IR drop at the virus power | 2.4% | 1.31% VDD, 1.18% VSS at 127.7 mW (the virus run's traffic window, 194.9 to 1,196.0 ns) | r12 and r13, sign-off |
+| IR at 1.25 x virus power, own map | 3% per rail | 1.63% VDD, 1.47% VSS | r12 and r13, `make ir-map` |
+| Virus vs workload cell power | at least 1.3 | 1.331 at TT (57.106 mW against 42.914 mW over the traffic windows), a margin of 2.4%; 1.334 at FF | r12 and r13, `make power-ratio` |
+| Coverage | 90% of lines and branches | 99.7% and 99.4% by the top-level bench alone, no exclusion | r12 and r13, sign-off |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 18 of 20 | r12 and r13, sign-off |
+| Memory test failure path | a fault is reported in its memory's flag, and cleared at a new test | stuck cells in memories 13, 21, 22, 24 and 27 one at a time, then in all 28 (`MBIST_STATUS` `3fffffff`), then a clean test (`00000001`) | r12 and r13, bench `mbist`, RTL and both netlists |
+| Scan | 16 balanced chains | 16 chains of 581 and 582; the shift simulation passes 16 of 16 | r12 and r13, `make check-scan` |
+| Four-state start | the bench passes from an unknown start | every run passes | r12 and r13, `make four-state` |
+| Clock skew and insertion (limits of doc/plan.rst) | 30 ps skew, memories within 15 ps, 300 ps latest | 25.6 ps, +9.0 ps, 227.7 ps at SS | r12 and r13, `make check-clock` |
 
 `LANES` is 10 because every lane count falls short of the planned 82,000
 placed cells and ten comes nearest; doc/plan.rst gives the derivation.
