@@ -144,3 +144,68 @@ Second review
        packet green.
      - ``config`` and ``reset_core`` (fresh meter after reset); the model's
        test of the all-zero profile
+
+Release 1.1
+-----------
+
+The plan of the release 1.1 ECO, which adds the meter profile read, was
+reviewed in the same way. The plan counted at least 89 new registers. The
+implementation reuses the meter lane's M3 profile registers as the read data
+registers, so the read adds only the 41-bit header result register, about 41
+registers or two to three a scan chain. The findings keep the severity they
+were given against the plan. The coverage named in a row is what must cover
+the finding, and the runs that show it are recorded in runs/. The rows are
+numbered on from the second review; in the plan's own review of release 1.1
+they are findings 10 to 13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - Copying only the cones of changed registers and outputs left release
+       1.0's logic at the single-port memories' enable and write enable. A
+       read that reused the profile write's take would write the row. Write
+       meter 3 with CBS = PBS = 40,000, then meter 7, then read meter 3, and
+       meter 3 would hold meter 7's rates and zero bursts and mark every
+       packet red. With no take of its own the read would read nothing and
+       return the previous packet's profile.
+     - high
+     - The ECO copies the cones of every endpoint whose function changed,
+       memory input pins included. The read has its own take, which raises
+       the memories' enable and never their write enable.
+     - the testbench case "write, write another meter, read the first, then
+       packets on it"; sign-off equivalence of the ECO netlist with the
+       patched RTL; the ``vectors`` run on ``tests/cases/vectors_eco1``,
+       whose reads of earlier meters come before traffic on them
+   * - 15
+     - The response unit's data registers are placed in the west half (x
+       about 30 to 95 um), where most clock leaves are behind counter lane
+       clock gates. After a core reset no lane is mapped, so a read data
+       register on a gated leaf would never load.
+     - high
+     - New registers are clocked only from leaves of the free-running
+       ``clk``.
+     - the testbench case "read after reset with every table disabled"; the
+       four-state run; the ECO's clock check
+   * - 16
+     - A ``[frozen]`` exception for new registers on the clock tree matched no
+       change, because the clock tree was not kept.
+     - medium
+     - The clock tree is kept, and its exceptions list the added registers
+       and the changed leaf buffers.
+     - the sign-off frozen check on the ECO layout
+   * - 17
+     - At least 89 new registers joined to their nearest chains would give
+       chains of about 596 registers against 581.
+     - medium
+     - New registers are spread over all 16 chains, each at the chain's
+       nearest point, so that chain lengths stay within one register of each
+       other.
+     - the shift simulation through every chain on the ECO layout; chain
+       lengths within one; shift hold at FF

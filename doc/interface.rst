@@ -298,6 +298,11 @@ stays high while the block has room, so you can send a message at one word a
 cycle. Requests are executed one at a time, in order, and each gives exactly one
 response message.
 
+Release 1.1 adds one request, the meter profile read (opcode 8). It is built as
+a functional ECO on the routed layout of release 1.0 and changes no other
+behaviour. Where a rule holds only from release 1.1, the page says so, and
+everything else holds for both releases.
+
 Every request starts with a header word:
 
 .. list-table::
@@ -348,8 +353,13 @@ Every request starts with a header word:
      - status
      - 1
      - [51:48] lane, [0] clear that lane's conflict counter
+   * - 8
+     - meter profile read, from release 1.1
+     - 1
+     - [48] meter lane, [46:40] meter
 
-Bits not named are ignored.
+Bits not named are ignored, bit 51 of a profile read (the write's aware bit)
+among them.
 
 Configuration response stream
 -----------------------------
@@ -361,7 +371,7 @@ transferred exactly once whatever the pattern of ``cfg_out_ready``.
 ``cfg_out_last`` marks the last word of a message.
 
 Every response starts with a header word, which is also the last word unless a
-counter value follows:
+counter value or a meter's rates follow:
 
 .. list-table::
    :header-rows: 1
@@ -402,17 +412,23 @@ counter value follows:
      - [23:20] ``LANES`` (lane count, 10 as 4'hA), [15:0] the lane's conflict
        counter before any clear
      - none
+   * - meter profile read, from release 1.1
+     - [40] aware, [39:20] ``CBS``, [19:0] ``PBS``
+     - ``{16'd0, CIR[23:0], PIR[23:0]}`` when the status is done
 
 Result bits not named are zero. An error or busy answer has a result of zero
 and no second word. A table entry is stored and read back as written, whatever
-its lane.
+its lane. A profile read returns ``CBS`` and ``PBS`` where word 0 of the
+profile write carries them and the rates where word 1 carries them, but the
+aware bit at result bit 40, not at bit 51.
 
 Errors
 ~~~~~~
 
 A request gets status error, and changes nothing, when:
 
-* its opcode is 0 or above 7 (the response's opcode field is then 0);
+* its opcode is unknown, which is 0 or 8 to 15 in release 1.0 and 0 or 9 to 15
+  from release 1.1 (the response's opcode field is then 0);
 * it has the wrong number of words: a message that ends early is answered when
   its last word arrives, and the words of a message that is too long are taken
   up to its last word before the answer;
@@ -425,17 +441,18 @@ unknown opcode is taken up to its last word and answered once.
 Busy
 ~~~~
 
-A counter access or a meter profile write waits for a free slot in its lane (see
-`Where requests meet`_). It is offered to the lane for 256 consecutive cycles,
-starting no earlier than the second cycle after the edge that transfers its last
-word. If the lane takes it in none of them, the response has status busy, and
-nothing was read or changed. The next request then proceeds, so the response
-stream never stops behind a busy lane. Retry the request later.
+A counter access, a meter profile write or, from release 1.1, a meter profile
+read waits for a free slot in its lane (see `Where requests meet`_). It is
+offered to the lane for 256 consecutive cycles, starting no earlier than the
+second cycle after the edge that transfers its last word. If the lane takes it
+in none of them, the response has status busy, and nothing was read or
+changed. The next request then proceeds, so the response stream never stops
+behind a busy lane. Retry the request later.
 
 Updates to the requested row alone delay an access by at most two cycles. A
 counter access is answered busy only when updates that read at least three
-other rows of the same memory arrive in every cycle, and a profile write only
-when a packet of its meter lane arrives in every cycle.
+other rows of the same memory arrive in every cycle, and a profile write or read
+only when a packet of its meter lane arrives in every cycle.
 
 Where requests meet
 -------------------
@@ -467,6 +484,16 @@ Meter profile write against a packet in flight
    the new one if it was taken after the edge that transfers the response's
    first word. The write does not change ``Tc``, ``Tp`` or ``last``.
 
+Meter profile read against packets and writes (release 1.1)
+   The read is taken at the first edge of its offer at which no packet reads
+   the profiles of its meter lane. A packet with that meter slot valid reads
+   them at its edge e2. The read returns the profile that the memories hold at
+   that edge, which is that of the last earlier profile write to the meter, or
+   zero if there was none since the core reset. The read changes no profile,
+   ``Tc``, ``Tp`` or ``last``, so every packet gets the color it would get
+   without the read. It needs no table or counter lane, and works also while
+   every table is disabled.
+
 Table change against a packet in flight
    A table write is applied at one edge. Each hit uses the old or the new entry
    in whole, with the same bounds as for a profile write. Updates that were
@@ -479,9 +506,10 @@ Configuration against configuration
 
 Reset against a transfer
    See `Resets`_: no port takes a transfer while the logic behind it is in
-   reset. A request in progress when ``rst_n`` asserts is dropped as a whole. A
-   response whose first word has transferred is cut short, so discard a
-   partial response at a core reset.
+   reset. A request in progress when ``rst_n`` asserts, a profile read
+   included, is dropped as a whole and gets no response. A response whose first
+   word has transferred is cut short, so discard a partial response at a core
+   reset.
 
 Resets
 ------
@@ -529,7 +557,8 @@ All-zero state after reset
    Counters read zero. Tables are disabled. A meter has ``CIR = PIR = 0``,
    ``CBS = PBS = 0``, color-blind, ``Tc = Tp = 0`` and ``last = 0``, so it
    marks every packet of one byte or more red and a packet of zero bytes green,
-   until its profile is written.
+   until its profile is written. From release 1.1 a profile read of such a
+   meter returns done, a header result of zero and a second word of zero.
 
 Memory test
 -----------

@@ -23,6 +23,9 @@ COUNTER_READ = 4
 COUNTER_CLEAR = 5
 COUNTER_READ_CLEAR = 6
 STATUS = 7
+PROFILE_READ = 8
+
+RELEASES = ("1.0", "1.1")
 
 MESSAGE_WORDS = {
     TABLE_WRITE: 1,
@@ -33,6 +36,10 @@ MESSAGE_WORDS = {
     COUNTER_READ_CLEAR: 1,
     STATUS: 1,
 }
+ADDED_REQUESTS = {
+    "1.0": {},
+    "1.1": {PROFILE_READ: 1},
+}
 COUNTER_ACCESS = (COUNTER_READ, COUNTER_CLEAR, COUNTER_READ_CLEAR)
 
 DONE, BUSY, ERROR = 0, 1, 2
@@ -40,6 +47,12 @@ DONE, BUSY, ERROR = 0, 1, 2
 
 def bits(word, high, low):
     return (word >> low) & ((1 << (high - low + 1)) - 1)
+
+
+def message_words(release):
+    if release not in RELEASES:
+        raise ValueError(f"release must be one of {', '.join(RELEASES)}, not {release}")
+    return MESSAGE_WORDS | ADDED_REQUESTS[release]
 
 
 @dataclass(frozen=True)
@@ -64,6 +77,13 @@ class Profile:
     cbs: int = 0
     pbs: int = 0
     aware: bool = False
+
+    # read response: header result, then the second word
+    def read_result(self):
+        return int(self.aware) << 40 | self.cbs << 20 | self.pbs
+
+    def read_rates(self):
+        return self.cir << 24 | self.pir
 
 
 @dataclass(frozen=True)
@@ -120,18 +140,21 @@ class Request:
                 return [header | self.lane << 48 | self.row]
             case 7:
                 return [header | self.lane << 48 | int(self.clear)]
+            case 8:
+                return [header | self.lane << 48 | self.meter << 40]
         raise ValueError(f"no encoding for opcode {self.opcode}")
 
 
-def decode(words):
+def decode(words, release="1.0"):
+    known = message_words(release)
     header = words[0]
     opcode = bits(header, 63, 60)
     tag = bits(header, 59, 52)
 
     # unknown opcodes answer with opcode 0
-    if opcode not in MESSAGE_WORDS:
+    if opcode not in known:
         return Request(0, tag, error=True)
-    if len(words) != MESSAGE_WORDS[opcode]:
+    if len(words) != known[opcode]:
         return Request(opcode, tag, error=True)
 
     match opcode:
@@ -153,6 +176,8 @@ def decode(words):
             return Request(opcode, tag, lane=bits(header, 51, 48), row=bits(header, 7, 0))
         case 7:
             return Request(opcode, tag, lane=bits(header, 51, 48), clear=bool(bits(header, 0, 0)))
+        case 8:
+            return Request(opcode, tag, lane=bits(header, 48, 48), meter=bits(header, 46, 40))
 
 
 def response(opcode, tag, status, result=0):
@@ -171,10 +196,12 @@ def split_messages(beats):
 class HogfishModel:
     elapsed_limit = ELAPSED_MAX
 
-    def __init__(self, lanes=8):
+    def __init__(self, lanes=8, release="1.0"):
         if not 4 <= lanes <= 10:
             raise ValueError(f"LANES must be 4 to 10, not {lanes}")
+        message_words(release)
         self.lanes = lanes
+        self.release = release
         self.reset()
 
     def reset(self):
@@ -285,9 +312,12 @@ class HogfishModel:
                 if request.clear:
                     self.conflicts[request.lane] = 0
                 return [response(opcode, tag, DONE, result)]
+            case 8:
+                profile = self.profiles[request.lane][request.meter]
+                return [response(opcode, tag, DONE, profile.read_result()), profile.read_rates()]
 
     def request(self, words):
-        return self.execute(decode(words))
+        return self.execute(decode(words, self.release))
 
     def configure(self, beats):
         answers = []

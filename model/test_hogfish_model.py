@@ -1,7 +1,11 @@
 # Reference model tests
 
+import random
+from copy import deepcopy
+
 import pytest
 
+import make_vectors
 from hogfish_model import (
     BYTE_MASK,
     GREEN,
@@ -416,3 +420,228 @@ def test_slow_meter_check_catches_28_bit_clamp():
     meter_run(model, 1, 77, [(2_500_000_000, 0, GREEN)])
     assert model.meters[1][77].tc == 2 * ((1 << 28) - 1)
     assert meter_run(model, 1, 77, [(2_500_000_000, 16383, GREEN)] * 9) == [GREEN] * 8 + [YELLOW]
+
+
+# meter profile read, release 1.1
+
+
+def read_profile(model, lane, meter, tag=0):
+    return model.request(Request(8, tag, lane=lane, meter=meter).encode())
+
+
+def read_answer(profile, tag=0):
+    return [0x8000_0000_0000_0000 | tag << 52 | profile.read_result(), profile.read_rates()]
+
+
+def model_state(model):
+    return model.tables, model.packets, model.bytes, model.conflicts, model.profiles, model.meters
+
+
+def random_profile(rng, aware):
+    return Profile(rng.getrandbits(24), rng.getrandbits(24), rng.getrandbits(20), rng.getrandbits(20), aware)
+
+
+def test_release_argument():
+    assert HogfishModel().release == "1.0"
+    assert HogfishModel(10, release="1.1").release == "1.1"
+    for release in ("1.2", "1", 1.1):
+        with pytest.raises(ValueError):
+            HogfishModel(release=release)
+
+
+def test_profile_read_after_reset_is_zero():
+    model = HogfishModel(10, release="1.1")
+    for lane in (0, 1):
+        for meter in (0, 1, 64, 127):
+            assert read_profile(model, lane, meter, tag=0x3C) == [0x83C0_0000_0000_0000, 0]
+
+    write_profile(model, 1, 64, Profile(cir=9, pir=9, cbs=9, pbs=9, aware=True))
+    model.reset()
+    assert read_profile(model, 1, 64) == [0x8000_0000_0000_0000, 0]
+
+
+def test_profile_read_words():
+    model = HogfishModel(release="1.1")
+    assert model.request([0x3019_5512_3456_789A, 0x0000_ABCD_EF12_3456]) == [0x3010_0000_0000_0000]
+    assert model.request([0x8A01_5500_0000_0000]) == [0x8A00_0112_3456_789A, 0x0000_ABCD_EF12_3456]
+    assert model.request([0x8A00_5500_0000_0000]) == [0x8A00_0000_0000_0000, 0]
+
+    # color-blind, all ones elsewhere
+    assert model.request([0x3020_7FFF_FFFF_FFFF, 0xFFFF_FFFF_FFFF_FFFF]) == [0x3020_0000_0000_0000]
+    assert model.request([0x8BB0_7F00_0000_0000]) == [0x8BB0_00FF_FFFF_FFFF, 0x0000_FFFF_FFFF_FFFF]
+
+
+def test_profile_read_ignores_unnamed_bits():
+    model = HogfishModel(release="1.1")
+    profile = Profile(cir=0x123456, pir=0x654321, cbs=0xABCDE, pbs=0x13579, aware=True)
+    write_profile(model, 1, 0x2A, profile)
+
+    # bit 51 is the write's aware bit and means nothing in a read
+    assert model.request([0x8779_AAFF_FFFF_FFFF]) == read_answer(profile, tag=0x77)
+    assert model.request([0x8776_AAFF_FFFF_FFFF]) == [0x8770_0000_0000_0000, 0]
+
+
+@pytest.mark.parametrize("lane", [0, 1])
+@pytest.mark.parametrize("aware", [False, True])
+def test_profile_write_then_read(lane, aware):
+    rng = random.Random(lane * 2 + aware)
+    model = HogfishModel(10, release="1.1")
+    ones = Profile(0xFFFFFF, 0xFFFFFF, 0xFFFFF, 0xFFFFF, aware)
+    written = {0: ones, 127: ones}
+    for meter in rng.sample(range(1, 127), 20):
+        written[meter] = random_profile(rng, aware)
+    for meter, profile in written.items():
+        write_profile(model, lane, meter, profile)
+
+    for tag, (meter, profile) in enumerate(written.items()):
+        assert read_profile(model, lane, meter, tag) == read_answer(profile, tag)
+        assert read_profile(model, 1 - lane, meter, tag) == [0x8000_0000_0000_0000 | tag << 52, 0]
+    assert read_profile(model, lane, 0) == [0x8000_01FF_FFFF_FFFF if aware else 0x8000_00FF_FFFF_FFFF, 0xFFFF_FFFF_FFFF]
+
+
+def test_profile_read_returns_the_latest_write():
+    model = HogfishModel(release="1.1")
+    first = Profile(cir=1, pir=2, cbs=3, pbs=4, aware=True)
+    second = Profile(cir=5, pir=6, cbs=7, pbs=8)
+    write_profile(model, 0, 3, first)
+    assert read_profile(model, 0, 3) == [0x8000_0100_0030_0004, 0x0000_0000_0100_0002]
+    write_profile(model, 0, 7, second)
+    assert read_profile(model, 0, 3) == read_answer(first)
+    write_profile(model, 0, 3, second)
+    assert read_profile(model, 0, 3) == [0x8000_0000_0070_0008, 0x0000_0000_0500_0006]
+
+
+def test_profile_read_changes_nothing():
+    model = HogfishModel(10, release="1.1")
+    write_table(model, 2, lane=4)
+    write_profile(model, 1, 9, Profile(cir=0x800, pir=0x1000, cbs=1500, pbs=3000, aware=True))
+    model.packet(Packet(hits=hits((2, 17)), meters=(None, 9), length=700), time=30)
+    model.conflicts[4] = 3
+
+    before = deepcopy(model_state(model))
+    for lane, meter in ((1, 9), (0, 9), (1, 10)):
+        read_profile(model, lane, meter)
+    assert model_state(model) == before
+
+
+# a read that reuses the profile write's take, as a model fault
+
+
+class ReadWritesRow(HogfishModel):
+    def execute(self, request):
+        if request.opcode == 3 and not request.error:
+            self.last_rates = request.profile
+        answer = super().execute(request)
+        if request.opcode == 8 and not request.error:
+            rates = getattr(self, "last_rates", Profile())
+            self.profiles[request.lane][request.meter] = Profile(rates.cir, rates.pir)
+        return answer
+
+
+def check_read_keeps_colors(model_class):
+    steps = [
+        (50_000, 16383, GREEN),
+        (50_000, 16383, GREEN),
+        (50_000, 16383, GREEN),
+        (50_010, 7000, GREEN),
+        (50_100, 300, GREEN),
+        (50_110, 200, GREEN),
+        (50_120, 50, YELLOW),
+        (50_130, 10, RED),
+        (50_140, 60, GREEN),
+    ]
+    first = Profile(cir=0x1000, pir=0x3000, cbs=40_000, pbs=40_000, aware=True)
+    second = Profile(cir=0x10_0000, pir=0x20_0000, cbs=100, pbs=200)
+    colors = []
+    answers = []
+    for with_reads in (False, True):
+        model = model_class(10, release="1.1")
+        write_profile(model, 0, 3, first)
+        write_profile(model, 0, 7, second)
+        marked = []
+        for step in steps:
+            if with_reads:
+                answers.append(read_profile(model, 0, 3))
+            marked += meter_run(model, 0, 3, [step])
+        colors.append(marked)
+    assert colors[0] == [GREEN, GREEN, RED, GREEN, GREEN, YELLOW, YELLOW, RED, GREEN]
+    assert colors[1] == colors[0], f"colors with reads {colors[1]}, without {colors[0]}"
+    assert answers == [read_answer(first)] * len(steps)
+
+
+def test_profile_read_keeps_colors():
+    check_read_keeps_colors(HogfishModel)
+
+
+def test_read_check_catches_a_read_that_writes_the_row():
+    with pytest.raises(AssertionError, match="colors with reads"):
+        check_read_keeps_colors(ReadWritesRow)
+
+    model = ReadWritesRow(release="1.1")
+    write_profile(model, 0, 3, Profile(cir=0x1000, pir=0x3000, cbs=40_000, pbs=40_000))
+    write_profile(model, 0, 7, Profile(cir=0x10_0000, pir=0x20_0000, cbs=100, pbs=200))
+    read_profile(model, 0, 3)
+    assert meter_run(model, 0, 3, [(50, 64, GREEN)] * 3) == [RED] * 3
+
+
+def test_profile_read_errors():
+    model = HogfishModel(release="1.1")
+    write_profile(model, 0, 1, Profile(cir=1, pir=1, cbs=1, pbs=1))
+    before = deepcopy(model_state(model))
+
+    # too long, answered with opcode 8
+    assert model.request([0x8420_0100_0000_0000, 0]) == [0x8422_0000_0000_0000]
+    assert model.request([0x8430_0100_0000_0000, 0, 0]) == [0x8432_0000_0000_0000]
+
+    # still unknown, answered with opcode 0
+    for opcode in (0, 9, 10, 11, 12, 13, 14, 15):
+        header = opcode << 60 | 0x55 << 52 | 0x0001_0100_0000_0000
+        assert model.request([header]) == [0x0552_0000_0000_0000]
+        assert model.request([header, 0]) == [0x0552_0000_0000_0000]
+    assert model_state(model) == before
+
+
+def test_release_one_zero_answers_opcode_eight_as_unknown():
+    for model in (HogfishModel(), HogfishModel(10, release="1.0")):
+        write_profile(model, 0, 1, Profile(cir=1, pir=1, cbs=1, pbs=1))
+        assert model.request([0x8420_0100_0000_0000]) == [0x0422_0000_0000_0000]
+        assert model.request([0x8420_0100_0000_0000, 0]) == [0x0422_0000_0000_0000]
+        assert decode([0x8420_0100_0000_0000]) == Request(0, 0x42, error=True)
+
+
+def test_profile_read_round_trip_and_stream():
+    request = Request(8, 0xE1, lane=1, meter=100)
+    assert request.encode() == [0x8E11_6400_0000_0000]
+    assert decode(request.encode(), "1.1") == request
+
+    model = HogfishModel(release="1.1")
+    write_profile(model, 1, 100, Profile(cir=0xA, pir=0xB, cbs=0xC, pbs=0xD))
+    beats = [(1, 0x8E11_6400_0000_0000), (1, 0x8E20_6400_0000_0000), (0, 0x8E31_6400_0000_0000), (1, 0)]
+    assert model.configure(beats) == [
+        (0, 0x8E10_0000_00C0_000D),
+        (1, 0x0000_0000_0A00_000B),
+        (0, 0x8E20_0000_0000_0000),
+        (1, 0),
+        (1, 0x8E32_0000_0000_0000),
+    ]
+
+
+# vector sets
+
+
+@pytest.mark.parametrize("release", ["1.0", "1.1"])
+def test_committed_vector_sets_are_current(release):
+    files, _ = make_vectors.build(release)
+    for name, (width, words) in files.items():
+        committed = (make_vectors.OUTPUT[release] / name).read_text()
+        assert committed == make_vectors.text(release, width, words), f"{name} of release {release}"
+
+
+def test_vector_check_catches_a_read_that_writes_the_row(monkeypatch):
+    plain, _ = make_vectors.build("1.0")
+    files, reads = make_vectors.build("1.1")
+    assert make_vectors.check_reads(files, reads, plain)
+
+    monkeypatch.setattr(make_vectors, "HogfishModel", ReadWritesRow)
+    files, reads = make_vectors.build("1.1")
+    assert not make_vectors.check_reads(files, reads, plain)
