@@ -26,3 +26,15 @@ equivalence: $(FLOW_DIR)/final.gds $(EQUIV_DIR)/synth/hogfish_cmr.v tools/equiva
 	  $(addprefix --liberty ,$(EQUIV_LIBERTY)) \
 	  --clock clk --clock tb_clk --clock tck --constant scan_en=0 --constant scan_mode=0 \
 	  --remove-port scan_out --threads $(THREADS) --budget $(EQUIV_BUDGET)
+
+.PHONY: equivalence-eco1
+
+# Prove the ECO's routed netlist, scan off, against the patched RTL
+# The proof runs in the patched copy, whose rtl/files.f names the copy's sources.
+equivalence-eco1: $(ECO_FLOW_DIR)/final.gds $(ECO_NETLIST)
+	cd $(ECO_SRC) && SYNTHESIS="$(SYNTHESIS)" EQUIVALENCE="$(EQUIVALENCE)" $(PYTHON) tools/equivalence.py \
+	  --netlist $(abspath $(ECO_FLOW_DIR))/final.v --stages $(abspath $(ECO_SYNTH_DIR))/stages \
+	  --synthesized $(abspath $(ECO_NETLIST)) --work $(abspath $(ECO_DIR))/equiv --files rtl/files.f \
+	  --top hogfish_cmr --parameter LANES=$(LANES) $(addprefix --liberty ,$(EQUIV_LIBERTY)) \
+	  --clock clk --clock tb_clk --clock tck --constant scan_en=0 --constant scan_mode=0 \
+	  --remove-port scan_out --threads $(THREADS) --budget $(EQUIV_BUDGET)

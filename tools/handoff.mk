@@ -9,7 +9,7 @@ HANDOFF_LOGS = $(HANDOFF_DIR)/reports
 define run_handoff_session
 	mkdir -p $(HANDOFF_LOGS)
 	start=$$(date +%s); \
-	  $(3) IN_DB=$(FLOW_DIR)/final.odb THREADS=$(HANDOFF_THREADS) \
+	  $(3) IN_DB=$(LAYOUT_DIR)/final.odb THREADS=$(HANDOFF_THREADS) \
 	  $(ROUTER) -threads $(HANDOFF_THREADS) -no_splash -exit -log $(HANDOFF_LOGS)/$(2).log flow/$(1).tcl \
 	  && echo "handoff: $(2) took $$(( $$(date +%s) - start )) s"
 endef
