@@ -19,3 +19,13 @@ proc take_netlist {top netlist} {
 proc place_and_route_edits {route_args} {
   return [follow_edits -detailed -route_args $route_args]
 }
+
+# Repair timing on a routed layout with cells kept in their footprints
+# No cell moves, and a resized cell keeps its footprint, so that locked cells
+# keep their places.
+proc repair_in_footprints {rounds setup_margin hold_margin slew_margin top_layer time_limit} {
+  repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+    -repair_args [list -match_cell_footprint -skip_cell_moves] -hold_args [list -match_cell_footprint] \
+    -design_args [list -slew_margin $slew_margin -match_cell_footprint] \
+    -route_args [list -bottom_routing_layer M2 -top_routing_layer $top_layer -droute_time_limit $time_limit]
+}
