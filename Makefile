@@ -16,15 +16,60 @@ LATE_SCRIPTS := flow/scan.tcl flow/corners.tcl flow/cts.tcl flow/global_route.tc
   flow/eco.tcl flow/finish.tcl flow/timing.tcl
 STAGE_LOGS = $(addprefix $(FLOW_DIR)/,1_floorplan.log 2_place.log 3_scan.log 4_cts.log 5_1_groute.log 5_route.log \
   5_2_eco.log final.log)
-FLOW_SCRIPTS = $(filter-out $(LATE_SCRIPTS) flow/handoff%.tcl,$(wildcard flow/*.tcl)) $(FLOW_SDC)
+FLOW_SCRIPTS = $(filter-out $(LATE_SCRIPTS) flow/handoff%.tcl flow/eco1%.tcl,$(wildcard flow/*.tcl)) $(FLOW_SDC)
+
+# Release 1.1: the meter profile read, a functional ECO on release 1.0's routed layout
+ECO_DIR := build/eco1
+ECO_SRC := $(ECO_DIR)/src
+ECO_STAMP := $(ECO_SRC)/.patched
+ECO_PATCHES := eco/eco1/rtl.patch eco/eco1/tb.patch
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/hogfish_cmr.v
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_CONFIG := signoff/hogfish_cmr_eco1.toml
+ECO_STAGE_LOGS = $(addprefix $(ECO_FLOW_DIR)/,eco1_2_route.log eco1_3_repair.log final.log)
+
+# Layout under check: release 1.0, or the ECO's with RELEASE=1.1
+RELEASE ?= 1.0
+ifeq ($(RELEASE),1.0)
+LAYOUT_DIR := $(FLOW_DIR)
+LAYOUT_NAME := hogfish_cmr
+LAYOUT_CONFIG := $(CONFIG)
+SOURCE_ROOT := .
+SOURCE_STAMP :=
+LAYOUT_STAGE_LOGS = $(STAGE_LOGS)
+ROUTE_SUMMARY := $(FLOW_DIR)/reports/5_2_eco_summary.txt
+FLOORPLAN_DEF := $(FLOW_DIR)/2_place.def
+FLOORPLAN_ARGS :=
+CHECKS_DIR := build/checks
+HANDOFF_DIR ?= build/handoff
+EQUIVALENCE_TARGET := equivalence
+else ifeq ($(RELEASE),1.1)
+LAYOUT_DIR := $(ECO_FLOW_DIR)
+LAYOUT_NAME := hogfish_cmr_eco1
+LAYOUT_CONFIG := $(ECO_CONFIG)
+SOURCE_ROOT := $(ECO_SRC)
+SOURCE_STAMP := $(ECO_STAMP)
+LAYOUT_STAGE_LOGS = $(ECO_STAGE_LOGS)
+ROUTE_SUMMARY := $(ECO_FLOW_DIR)/reports/eco1_3_repair_summary.txt
+FLOORPLAN_DEF := $(ECO_FLOW_DIR)/final.def
+FLOORPLAN_ARGS := --floorplan $(FLOW_DIR)/1_floorplan.def
+CHECKS_DIR := $(ECO_DIR)/checks
+HANDOFF_DIR ?= build/handoff_eco1
+EQUIVALENCE_TARGET := equivalence-eco1
+else
+$(error RELEASE is 1.0 or 1.1)
+endif
+SIGNOFF_OUT := build/signoff/$(LAYOUT_NAME)
 
 include tools/tools.mk
 include tools/clock.mk
 include tools/equivalence.mk
 include tools/verification.mk
 
-.PHONY: all signoff views synth floorplan place scan cts groute route eco finish timing check-scan check-clock check-gating check-vt check-logs check-route ir-map power-ratio bumps early check-floorplan bench model \
-  test lock clean
+.PHONY: all signoff signoff-release views synth floorplan place scan cts groute route eco finish timing check-scan check-clock \
+  check-gating check-vt check-logs check-route ir-map power-ratio bumps early check-floorplan bench model test lock clean \
+  eco1-src eco1-synth eco1-patch eco1
 
 all: place
 
@@ -93,25 +138,25 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/5_2_eco.def flow/finish.tcl flow/merge_gds.py
 	$(run_gds_merge)
 
 # Routed timing with extracted parasitics, in each mode at both corners
-timing: $(FLOW_DIR)/final.gds flow/timing.tcl
+timing: $(LAYOUT_DIR)/final.gds flow/timing.tcl
 	$(call run_timing,func,constraints/func.sdc)
 	$(call run_timing,shift,constraints/shift.sdc)
 	$(call run_timing,capture,constraints/capture.sdc)
 
 # Scan shift through every chain of the routed netlist
-check-scan: $(FLOW_DIR)/final.gds tools/simulate_netlist.sh
-	$(PYTHON) flow/check_scan.py --netlist $(FLOW_DIR)/final.v --chains $(FLOW_DIR)/scan_chains.txt \
-	  --work $(FLOW_DIR)/scan_check
+check-scan: $(LAYOUT_DIR)/final.gds tools/simulate_netlist.sh
+	$(PYTHON) flow/check_scan.py --netlist $(LAYOUT_DIR)/final.v --chains $(LAYOUT_DIR)/scan_chains.txt \
+	  --work $(LAYOUT_DIR)/scan_check
 
 # Lane clock gating: no gated edge at an unmapped, idle lane
-check-gating:
-	tools/simulate_gating.sh
+check-gating: $(SOURCE_STAMP)
+	$(SOURCE_ROOT)/tools/simulate_gating.sh
 
 # Clock skew and insertion delay at every register and memory clock pin
-check-clock: $(FLOW_DIR)/final.gds flow/clock_report.tcl scripts/check_clock.py
+check-clock: $(LAYOUT_DIR)/final.gds flow/clock_report.tcl scripts/check_clock.py
 	$(call run_clock_report,func,constraints/func.sdc)
 	$(call run_clock_report,shift,constraints/shift.sdc)
-	$(PYTHON) scripts/check_clock.py $(FLOW_DIR)/reports/clock_func.rpt $(FLOW_DIR)/reports/clock_shift.rpt
+	$(PYTHON) scripts/check_clock.py $(LAYOUT_DIR)/reports/clock_func.rpt $(LAYOUT_DIR)/reports/clock_shift.rpt
 
 # Memory views for sign-off: the kit's Liberty without internal power
 views: build/views/fakeregfile_128x64.lib
@@ -123,12 +168,13 @@ build/views/fakeregfile_128x64.lib: scripts/macro_views.py
 early: $(FLOW_DIR)/2_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/2_place.def
 
-check-floorplan: $(FLOW_DIR)/2_place.def
-	$(PYTHON) flow/check_floorplan.py $(FLOW_DIR)/2_place.def
+check-floorplan: $(FLOORPLAN_DEF)
+	$(PYTHON) flow/check_floorplan.py $(FLOORPLAN_DEF) $(FLOORPLAN_ARGS)
 
 lock:
 	$(SIGNOFF) validate $(CONFIG)
 	$(SIGNOFF) run $(CONFIG) --only lock,design --out build/signoff_lock
+	$(SIGNOFF) validate $(ECO_CONFIG)
 
 bench:
 	tb/run_bench.sh
@@ -143,7 +189,10 @@ test: lock bench
 # early check on the placed DEF, the floorplan check, the stage logs'
 # constraint check, the route check against signoff/pending, the goals on the
 # routed layout (the outline's area is measured there, the throughput by the
-# bench), and the equivalence of the routed netlist with the RTL
+# bench), and the equivalence of the routed netlist with the RTL; then release
+# 1.1: the ECO on the routed layout, its logs and route check, the sign-off
+# command's source checks on the patched copy, and the ECO netlist's equivalence
+# with the patched RTL
 ci:
 	$(PYTHON) -m pytest -q model tests tools
 	$(SIGNOFF) validate $(CONFIG)
@@ -158,65 +207,146 @@ ci:
 	$(PYTHON) scripts/check_route.py $(FLOW_DIR)/reports/5_2_eco_summary.txt --pending signoff/pending
 	$(SIGNOFF) run $(CONFIG) --only bench,placement,goals --out build/signoff_ci_goals
 	$(MAKE) equivalence
+	$(SIGNOFF) validate $(ECO_CONFIG)
+	$(MAKE) eco1
+	$(PYTHON) tools/check_logs.py $(ECO_STAGE_LOGS)
+	$(PYTHON) scripts/check_route.py $(ECO_FLOW_DIR)/reports/eco1_3_repair_summary.txt --pending signoff/pending
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff_ci_eco1
+	$(MAKE) equivalence-eco1
 
 # Own static IR map at 1.25 times the virus power, by rail, from the sign-off
 # command's last whole run
-SIGNOFF_OUT := build/signoff/hogfish_cmr
 ir-map:
-	$(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT) --out build/checks/ir_map --sources signoff/hogfish_cmr.power.toml
+	$(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT) --out $(CHECKS_DIR)/ir_map --sources signoff/hogfish_cmr.power.toml
 
 # Standard-cell power of the virus run against the workload's, over their
 # traffic windows, judged at TT and reported at FF
-power-ratio: views $(FLOW_DIR)/final.gds
-	$(SIGNOFF) run signoff/workload_power.toml --only power -j $(THREADS) -D flow=$(FLOW_DIR) -D run=test=virus \
-	  --out build/checks/power_virus
-	$(SIGNOFF) run signoff/workload_power.toml --only power -j $(THREADS) -D flow=$(FLOW_DIR) \
-	  --out build/checks/power_workload
-	$(PYTHON) scripts/power_ratio.py --virus build/checks/power_virus --workload build/checks/power_workload
-	$(SIGNOFF) run signoff/workload_power.toml --only power -j $(THREADS) -D flow=$(FLOW_DIR) -D run=test=virus \
-	  -D corner=FF --out build/checks/power_virus_ff
-	$(SIGNOFF) run signoff/workload_power.toml --only power -j $(THREADS) -D flow=$(FLOW_DIR) -D corner=FF \
-	  --out build/checks/power_workload_ff
-	$(PYTHON) scripts/power_ratio.py --virus build/checks/power_virus_ff --workload build/checks/power_workload_ff \
+POWER_VARS = -D flow=$(LAYOUT_DIR) -D design=$(POWER_DESIGN) -D synth=$(POWER_SYNTH)
+ifeq ($(RELEASE),1.1)
+POWER_DESIGN := eco/eco1/design.json
+POWER_SYNTH := $(ECO_NETLIST)
+else
+POWER_DESIGN := design.json
+POWER_SYNTH := $(NETLIST)
+endif
+power-ratio: views $(LAYOUT_DIR)/final.gds $(SOURCE_STAMP)
+	$(SIGNOFF) run signoff/workload_power.toml --only power -j $(THREADS) $(POWER_VARS) -D run=test=virus \
+	  --out $(CHECKS_DIR)/power_virus
+	$(SIGNOFF) run signoff/workload_power.toml --only power -j $(THREADS) $(POWER_VARS) \
+	  --out $(CHECKS_DIR)/power_workload
+	$(PYTHON) scripts/power_ratio.py --virus $(CHECKS_DIR)/power_virus --workload $(CHECKS_DIR)/power_workload
+	$(SIGNOFF) run signoff/workload_power.toml --only power -j $(THREADS) $(POWER_VARS) -D run=test=virus \
+	  -D corner=FF --out $(CHECKS_DIR)/power_virus_ff
+	$(SIGNOFF) run signoff/workload_power.toml --only power -j $(THREADS) $(POWER_VARS) -D corner=FF \
+	  --out $(CHECKS_DIR)/power_workload_ff
+	$(PYTHON) scripts/power_ratio.py --virus $(CHECKS_DIR)/power_virus_ff --workload $(CHECKS_DIR)/power_workload_ff \
 	  --corner FF --figure-only
 
 # Threshold mix of the routed netlist
-check-vt: $(FLOW_DIR)/final.gds
-	$(PYTHON) scripts/cell_summary.py $(FLOW_DIR)/final.v --out $(FLOW_DIR)/reports/final_cells.rpt
+check-vt: $(LAYOUT_DIR)/final.gds
+	$(PYTHON) scripts/cell_summary.py $(LAYOUT_DIR)/final.v --out $(LAYOUT_DIR)/reports/final_cells.rpt
 
 # Constraint warnings of every stage, and the routed summary
-check-logs: $(FLOW_DIR)/final.gds
-	$(PYTHON) tools/check_logs.py $(STAGE_LOGS) $(FLOW_DIR)/timing_func.log $(FLOW_DIR)/timing_shift.log \
-	  $(FLOW_DIR)/timing_capture.log
+check-logs: $(LAYOUT_DIR)/final.gds
+	$(PYTHON) tools/check_logs.py $(LAYOUT_STAGE_LOGS) $(LAYOUT_DIR)/timing_func.log $(LAYOUT_DIR)/timing_shift.log \
+	  $(LAYOUT_DIR)/timing_capture.log
 
-check-route: $(FLOW_DIR)/final.gds
-	$(PYTHON) scripts/check_route.py $(FLOW_DIR)/reports/5_2_eco_summary.txt --pending signoff/pending
+check-route: $(LAYOUT_DIR)/final.gds
+	$(PYTHON) scripts/check_route.py $(ROUTE_SUMMARY) --pending signoff/pending
 
-# Sign-off: the flow to GDS from the committed files, the project's own checks,
-# the sign-off command on the routed layout, and the checks that read its
-# output. Every check runs; the target fails at the end if any failed.
-OWN_CHECKS := check-floorplan check-vt check-logs check-route check-scan check-clock check-gating four-state equivalence
+# Sign-off: both releases from the committed files, each with the flow to GDS,
+# the project's own checks, the sign-off command on its routed layout, and the
+# checks that read that command's output. Every check runs; the target fails
+# at the end if any failed.
+OWN_CHECKS = check-floorplan check-vt check-logs check-route check-scan check-clock check-gating four-state \
+  $(EQUIVALENCE_TARGET)
 LATE_CHECKS := ir-map power-ratio
-signoff: views timing
+signoff:
+	@failed=""; \
+	for release in 1.0 1.1; do \
+	  echo "==== release $$release"; \
+	  $(MAKE) --no-print-directory signoff-release RELEASE=$$release || failed="$$failed $$release"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL in release$$failed"; exit 1; fi; \
+	echo "make signoff: releases 1.0 and 1.1 passed"
+
+signoff-release: views timing $(SOURCE_STAMP)
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
-	  echo "== make $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  echo "== make $$check (release $(RELEASE))"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	echo "== signoff run"; $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	echo "== signoff run $(LAYOUT_CONFIG)"; $(SIGNOFF) run $(LAYOUT_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	for check in $(LATE_CHECKS); do \
-	  echo "== make $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  echo "== make $$check (release $(RELEASE))"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	verdict=$$($(PYTHON) -c "import json; print(json.load(open('$(SIGNOFF_OUT)/report.json'))['verdict'])" \
 	  2>/dev/null || echo "unread"); \
-	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed; sign-off verdict $$verdict"; exit 1; fi; \
-	if [ "$$verdict" = "PASS" ]; then echo "make signoff: every check passed, SIGNOFF PASS"; \
-	else echo "make signoff: every own check passed; sign-off verdict $$verdict (what is open stands in signoff/pending)"; fi
+	if [ -n "$$failed" ]; then echo "make signoff: release $(RELEASE): FAIL:$$failed; sign-off verdict $$verdict"; exit 1; fi; \
+	if [ "$$verdict" = "PASS" ]; then echo "make signoff: release $(RELEASE): every check passed, SIGNOFF PASS"; \
+	else echo "make signoff: release $(RELEASE): every own check passed; sign-off verdict $$verdict" \
+	  "(what is open stands in signoff/pending)"; fi
+
+# Release 1.1 sources: the frozen RTL, testbench, constraints and tool scripts
+# copied, with the ECO's patches applied. A patch must apply exactly, with no
+# offset or fuzz.
+eco1-src: $(ECO_STAMP)
+
+$(ECO_STAMP): $(RTL) rtl/files.f $(wildcard rtl/macros/*.v tb/* tools/*) constraints/func.sdc $(ECO_PATCHES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb constraints tools $(ECO_SRC)/
+	for patch_file in $(ECO_PATCHES); do \
+	  echo "eco1-src: applying $$patch_file"; \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) -i "$$(realpath $$patch_file)" > $(ECO_SRC)/patch.log 2>&1; \
+	  status=$$?; cat $(ECO_SRC)/patch.log; \
+	  if [ $$status -ne 0 ] || grep -qiE 'offset|fuzz|reject|ignoring' $(ECO_SRC)/patch.log; then \
+	    echo "eco1-src: FAIL: $$patch_file does not apply cleanly"; exit 1; fi; \
+	done
+	touch $@
+
+# Synthesis of the patched RTL with the release's settings
+eco1-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(ECO_STAMP) tools/synth.tcl
+	$(call run_synthesis_in,$(ECO_SRC),$(ECO_SYNTH_DIR))
+	$(PYTHON) scripts/cell_summary.py $(ECO_NETLIST) --out $(ECO_SYNTH_DIR)/cells.rpt
+
+# The cones of the endpoints whose logic changed, copied whole from the
+# patched netlist, and the release's routed netlist with them in
+eco1-patch: $(ECO_DIR)/patched.v
+
+$(ECO_DIR)/patched.v: $(ECO_NETLIST) $(FLOW_DIR)/final.gds eco/eco1/endpoints.txt scripts/eco_copy_cones.py \
+  eco/eco1/datapath_patch.py scripts/eco_cones.py scripts/eco_netlist.py
+	$(PYTHON) scripts/eco_copy_cones.py --reuse --start $(FLOW_DIR)/final.v --new $(ECO_NETLIST) \
+	  $(addprefix --liberty ,$(EQUIV_LIBERTY)) --endpoints eco/eco1/endpoints.txt --out $(ECO_DIR)/patch.json \
+	  | tee $(ECO_DIR)/patch.log; test $${PIPESTATUS[0]} -eq 0
+	$(PYTHON) eco/eco1/datapath_patch.py --start $(FLOW_DIR)/final.v --patch $(ECO_DIR)/patch.json \
+	  $(addprefix --liberty ,$(EQUIV_LIBERTY))
+	$(PYTHON) scripts/eco_netlist.py --start $(FLOW_DIR)/final.v --patch $(ECO_DIR)/patch.json --out $@
+
+# The ECO on the routed release 1.0 database: the new logic in, placed and
+# routed, repaired in every mode, then filled and written out
+eco1: $(ECO_FLOW_DIR)/final.gds
+
+$(ECO_FLOW_DIR)/eco1_2_route.def: $(ECO_DIR)/patched.v $(FLOW_DIR)/final.gds flow/eco1_netlist.tcl \
+  flow/eco1_registers.tcl flow/corners.tcl flow/settings.tcl tools/router_hooks.tcl tools/eco_hooks.tcl $(FLOW_SDC)
+	$(call run_stage_in,$(ECO_FLOW_DIR),eco1_netlist,eco1_2_route,$(FLOW_DIR)/final.odb,PATCHED_NETLIST=$(ECO_DIR)/patched.v START_CHAINS=$(FLOW_DIR)/scan_chains.txt CHAINS=$(ECO_FLOW_DIR)/scan_chains.txt)
+
+$(ECO_FLOW_DIR)/eco1_3_repair.def: $(ECO_FLOW_DIR)/eco1_2_route.def flow/eco1_repair.tcl flow/route_summary.tcl \
+  flow/corners.tcl flow/settings.tcl tools/router_hooks.tcl tools/eco_hooks.tcl $(FLOW_SDC) constraints/shift.sdc constraints/capture.sdc
+	$(call run_stage_in,$(ECO_FLOW_DIR),eco1_repair,eco1_3_repair,$(ECO_FLOW_DIR)/eco1_2_route.odb,START_DEF=$(FLOW_DIR)/final.def)
+
+$(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/eco1_3_repair.def flow/finish.tcl flow/merge_gds.py flow/corners.tcl \
+  flow/settings.tcl flow/eco1_picture.py
+	$(call run_stage_in,$(ECO_FLOW_DIR),finish,final,$(ECO_FLOW_DIR)/eco1_3_repair.odb)
+	$(call run_gds_merge,$(ECO_FLOW_DIR))
+	klayout -zz -r flow/eco1_picture.py -rd def=$(ECO_FLOW_DIR)/final.def \
+	  -rd cells=$(ECO_FLOW_DIR)/reports/eco1_cells.txt -rd png=$(ECO_FLOW_DIR)/eco1.png
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) build/signoff_lock build/equiv
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(ECO_DIR) build/signoff_lock build/equiv
 
 # Hand-off views of the routed block
-HANDOFF_DIR ?= build/handoff
 # Further hand-off targets, which handoff runs first
 HANDOFF_EXTRA := handoff-ir handoff-activity
 HANDOFF_MODES := func shift capture
@@ -228,22 +358,22 @@ HANDOFF_FILES = $(HANDOFF_DIR)/hogfish_cmr.gds $(HANDOFF_DIR)/hogfish_cmr.lef $(
 include tools/handoff.mk
 
 .PHONY: handoff
-handoff: $(FLOW_DIR)/final.gds views $(HANDOFF_FILES) $(HANDOFF_EXTRA)
-	$(PYTHON) scripts/check_handoff.py lef $(HANDOFF_DIR)/hogfish_cmr.lef $(FLOW_DIR)/final.def
+handoff: $(LAYOUT_DIR)/final.gds views $(HANDOFF_FILES) $(HANDOFF_EXTRA)
+	$(PYTHON) scripts/check_handoff.py lef $(HANDOFF_DIR)/hogfish_cmr.lef $(LAYOUT_DIR)/final.def
 	$(PYTHON) scripts/check_handoff.py liberty $(HANDOFF_DIR)/hogfish_cmr.v $(HANDOFF_VIEWS)
 	@failed=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  $(PYTHON) scripts/check_handoff.py slack --mode $$mode $(HANDOFF_DIR)/hogfish_cmr_$${mode}_$$corner.lib \
 	    $(addprefix $(HANDOFF_DIR)/reports/$${mode}_$${corner}_,paths.json view.sdc period.txt) || failed=1; \
 	done; done; exit $$failed
 
-$(HANDOFF_DIR)/hogfish_cmr.gds: $(FLOW_DIR)/final.gds
+$(HANDOFF_DIR)/hogfish_cmr.gds: $(LAYOUT_DIR)/final.gds
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/hogfish_cmr.lef: $(FLOW_DIR)/final.gds flow/handoff.tcl flow/settings.tcl
+$(HANDOFF_DIR)/hogfish_cmr.lef: $(LAYOUT_DIR)/final.gds flow/handoff.tcl flow/settings.tcl
 	$(run_handoff_abstract)
 
-$(HANDOFF_DIR)/hogfish_cmr_%.spef: $(FLOW_DIR)/final.gds flow/handoff_spef.tcl flow/handoff_corner.tcl
+$(HANDOFF_DIR)/hogfish_cmr_%.spef: $(LAYOUT_DIR)/final.gds flow/handoff_spef.tcl flow/handoff_corner.tcl
 	$(call run_handoff_spef,$*)
 
 $(HANDOFF_DIR)/hogfish_cmr_func_%.lib: $(HANDOFF_DIR)/hogfish_cmr_%.spef constraints/func.sdc flow/handoff_timing.tcl \
@@ -268,11 +398,11 @@ $(HANDOFF_DIR)/hogfish_cmr_%.sdc: $(HANDOFF_DIR)/hogfish_cmr_ss.spef constraints
 # from the sign-off command's last whole run
 handoff-ir:
 	$(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT) --out $(HANDOFF_DIR)/ir --sources signoff/hogfish_cmr.power.toml --tables
-	$(PYTHON) scripts/hotspots.py $(SIGNOFF_OUT) --def $(FLOW_DIR)/final.def --csv $(HANDOFF_DIR)/ir/lanes.csv \
+	$(PYTHON) scripts/hotspots.py $(SIGNOFF_OUT) --def $(LAYOUT_DIR)/final.def --csv $(HANDOFF_DIR)/ir/lanes.csv \
 	  --rst $(HANDOFF_DIR)/ir/lanes.rst
 
 # The virus run's activity on the routed netlist over its traffic window, built twice and compared
 handoff-activity:
-	$(PYTHON) scripts/virus_activity.py --netlist $(FLOW_DIR)/final.v --signoff $(SIGNOFF_OUT) \
-	  --window-power build/checks/power_virus --work build/handoff_work/activity --out $(HANDOFF_DIR)/activity --repeat
+	$(PYTHON) scripts/virus_activity.py --netlist $(LAYOUT_DIR)/final.v --signoff $(SIGNOFF_OUT) \
+	  --window-power $(CHECKS_DIR)/power_virus --work build/handoff_work/activity --out $(HANDOFF_DIR)/activity --repeat
 

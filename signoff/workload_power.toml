@@ -4,20 +4,22 @@
 # can't be overridden, so the kit, the size and the memories' analysis power
 # are restated here rather than included. Keep them equal to the limits file.
 include = ["signoff/hogfish_cmr.power.toml"]
-design = "design.json"
+design = "$design"
 kind = "block"
 kit = "asap7"
 cells = 164000
 
 # Run with -D run=test=virus for the virus, -D corner=FF for the fast corner, and
-# -D flow=... for a saved layout
+# -D flow=... for a saved layout; release 1.1 names its own design and netlist
 [vars]
+design = "design.json"
+synth = "build/synth/hogfish_cmr.v"
 flow = "build/flow"
 run = "test=workload"
 corner = "TT"
 
 [files]
-synth = "build/synth/hogfish_cmr.v"
+synth = "$synth"
 def = "$flow/final.def"
 gds = "$flow/final.gds"
 
