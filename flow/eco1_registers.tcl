@@ -352,6 +352,21 @@ if {[dict size $assigned] != [llength $new_registers]} {
   error "eco1: [expr {[llength $new_registers] - [dict size $assigned]}] registers found no chain with room"
 }
 
+# Collect the scan enable nets of the start registers
+# A new register takes its enable from its nearest start register whose
+# enable net has room, not from its chain element, which can lie 100 um away
+# on an enable net already near the slew limit.
+set enable_load_limit 20
+set enable_candidates {}
+foreach candidate [$block getInsts] {
+  if {![regexp $scan_register_pattern [[$candidate getMaster] getName]]} continue
+  if {[lsearch -exact $new_registers $candidate] >= 0} continue
+  set net [[$candidate findITerm SE] getNet]
+  if {$net eq "NULL"} continue
+  lappend enable_candidates [list [eco_center $candidate] $net]
+}
+set enable_loads [dict create]
+
 # Stitch them in
 # Each register is inserted on its own, with the element's scan input read
 # again, so that registers placed before the same element chain up in turn.
@@ -359,10 +374,30 @@ foreach insertion $insertions {
   lassign $insertion inst index element distance
   set element_input [$element findITerm SI]
   set scan_net [$element_input getNet]
-  set enable_net [[$element findITerm SE] getNet]
-  if {$scan_net eq "NULL" || $enable_net eq "NULL"} {
-    error "eco1: chain element [$element getName] has an open scan pin"
+  if {$scan_net eq "NULL"} {
+    error "eco1: chain element [$element getName] has an open scan input"
   }
+  set place [eco_center $inst]
+  set enable_net "NULL"
+  set best 1e9
+  foreach candidate $enable_candidates {
+    lassign $candidate candidate_place net
+    set name [$net getName]
+    if {![dict exists $enable_loads $name]} {
+      dict set enable_loads $name [llength [$net getITerms]]
+    }
+    if {[dict get $enable_loads $name] >= $enable_load_limit} continue
+    set distance [eco_distance $place $candidate_place]
+    if {$distance < $best} {
+      set best $distance
+      set enable_net $net
+    }
+  }
+  if {$enable_net eq "NULL"} {
+    error "eco1: no scan enable net with fewer than $enable_load_limit loads for [$inst getName]"
+  }
+  dict incr enable_loads [$enable_net getName]
+  puts [format "eco1: %s takes scan enable %s, %.1f um away" [$inst getName] [$enable_net getName] $best]
   [$inst findITerm SI] connect $scan_net
   [$inst findITerm SE] connect $enable_net
   set output [$inst findITerm QN]

@@ -97,7 +97,7 @@ repair_on_routes $eco_rounds $setup_margin_eco $hold_margin $slew_margin $top_si
 set after [scene_figures $scenes]
 print_figures "after repair of the new cells" $after
 
-# Repair again with the start cells' thresholds free
+# Repair again with the start cells free within their footprints
 # Where a path still misses, start cells may change to a cell of the same
 # footprint, which keeps every place. The clock tree stays as it is.
 set missing 0
@@ -139,6 +139,11 @@ if {$missing} {
     $inst setDoNotTouch [expr {$start && [dict exists $clock_cells [$inst getName]]}]
   }
   puts "eco1: [dict size $clock_cells] clock cells kept, other start cells free in their footprints"
+
+  # Allow SLVT in this pass
+  # A footprint swap to SLVT is what a start cell on a tight path can still
+  # give. The routed netlist holds under 8% SLVT against a limit of 25%.
+  unset_dont_use $slvt_pattern
   repair_in_footprints $eco_rounds $setup_margin_eco $hold_margin $slew_margin $top_signal_layer $route_time_limit
   set after [scene_figures $scenes]
 }

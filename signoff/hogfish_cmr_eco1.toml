@@ -22,8 +22,9 @@ except = [
   "_30069_", "_43006_", "_43008_", "_43010_", "_43012_", "_43014_",
   "_43022_", "_43024_", "_43026_", "_43028_", "_43030_", "_43032_",
   "_43034_", "_43036_", "_43038_", "_43040_", "_43042_", "_43059_",
-  "_43065_", "_44270_", "_49277_", "_49279_", "_49293_", "_49294_",
-  "_49296_", "_49302_", "_49305_", "_49313_", "rebuffer3860",
+  "_43065_", "_44270_", "_44271_", "_44273_", "_49277_", "_49278_",
+  "_49279_", "_49293_", "_49294_", "_49296_", "_49302_", "_49305_",
+  "_49313_", "rebuffer3860",
 ]
 reason = "The 43 registers of the profile read are new sinks of free-running clk leaves (flow/eco1_registers.tcl). The listed cells drove only logic that the read changes: the inverters in front of the response header registers, whose input the new NAND2 takes, and gates of the old sequencer and status cones, which the update removed once nothing read them"
 

@@ -74,7 +74,7 @@
      if (state == DECODE) begin
        offer_count_q <= 8'd0;
      end else begin
-@@ -276,13 +296,27 @@
+@@ -276,13 +296,32 @@
      end
    end
  
@@ -97,13 +97,18 @@
    logic        has_data_q;
 +  logic [40:0] header_result_q;
    logic        offer_ended;
++  logic        access_offer_ended;
  
 -  assign offer_ended = !counter_offer_q && !profile_offer_q;
-+  assign offer_ended = !counter_offer_q && !profile_offer_q && !read_offer_q;
++  // The result terms keep the release's offer test, which a read's
++  // offer never meets with a counter read pending, so that their logic is the
++  // release's and only the sequencer waits for the read's offer too.
++  assign access_offer_ended = !counter_offer_q && !profile_offer_q;
++  assign offer_ended = access_offer_ended && !read_offer_q;
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -300,7 +334,7 @@
+@@ -300,7 +339,7 @@
            end
          end
          DECODE: begin
@@ -112,7 +117,7 @@
              state <= OFFER;
            end else begin
              state <= EXECUTE;
-@@ -311,11 +345,11 @@
+@@ -311,11 +350,11 @@
          end
          OFFER: begin
            if (offer_ended) begin
@@ -126,7 +131,7 @@
              state <= RESPOND;
            end
          end
-@@ -338,6 +372,7 @@
+@@ -338,6 +377,7 @@
          has_data_q <= 1'b0;
          status_q <= error ? STATUS_ERROR : STATUS_DONE;
          result_q <= '0;
@@ -134,7 +139,7 @@
        end
        // Read the conflict counter in the cycle of its clear
        EXECUTE: begin
-@@ -350,7 +385,7 @@
+@@ -350,19 +390,27 @@
        // Load the lane data in every cycle of the wait, so that done only
        // steers the state and the last load before leaving is the one kept.
        OFFER: begin
@@ -142,8 +147,9 @@
 +        if (offer_ended && !taken_q && !read_taken_q) begin
            status_q <= STATUS_BUSY;
          end
-         if (offer_ended && taken_q && read_op) begin
-@@ -358,11 +393,19 @@
+-        if (offer_ended && taken_q && read_op) begin
++        if (access_offer_ended && taken_q && read_op) begin
+           result_q <= lane_data;
            has_data_q <= 1'b1;
          end
        end
@@ -163,7 +169,7 @@
        end
        default: begin
        end
-@@ -372,8 +415,9 @@
+@@ -372,8 +420,9 @@
    // Hand the record to the response unit
    assign record_valid = state == RESPOND;
    // Clear the result of an error here, to keep the error decode out of the

@@ -57,7 +57,13 @@ rtl/cmr_config_request.sv
      not change.
   4. Mux: read_aware, read_cir, read_pir, read_cbs, read_pbs select the
      lane's profile by select_q[0].
-  5. offer_ended also waits for read_offer_q to fall.
+  5. offer_ended also waits for read_offer_q to fall. The OFFER branch that
+     loads result_q with the lane data keeps the release's test
+     (access_offer_ended, without read_offer_q), because a read's offer never
+     meets a counter read. With offer_ended there, the next-state logic of
+     all 64 result_q bits changed in states that no run reaches, and the
+     sign-off equivalence of the ECO netlist with the patched synthesis
+     failed on them.
   6. State: DECODE goes to OFFER for a read; OFFER goes to WAIT when
      read_taken_q is set; WAIT leaves after one cycle for a read.
   7. Results: DECODE clears header_result_q. The busy status also needs
