@@ -2,6 +2,7 @@
 
 .PHONY: four-state
 
-# Four-state run from an unknown start; FOUR_STATE_ARGS adds plusargs
-four-state:
-	tools/four_state.sh $(FOUR_STATE_ARGS)
+# Four-state run from an unknown start; FOUR_STATE_ARGS adds plusargs. With
+# RELEASE=1.1 it runs in the patched copy, on its RTL and bench.
+four-state: $(SOURCE_STAMP)
+	$(SOURCE_ROOT)/tools/four_state.sh $(FOUR_STATE_ARGS)
