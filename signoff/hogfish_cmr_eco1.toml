@@ -181,11 +181,14 @@ command = "make check-gating RELEASE=1.1"
 says = "must be clocked at every edge"
 
 # Memory test failure path: the mbist run must see a flag that never clears,
-# and a fault that outlives its window
+# and a fault that outlives its window. The bench reads the patched copy, so
+# the copy is made again from the planted RTL.
 [[fault]]
 patch = "tests/faults/flag_never_clears.patch"
+build = "rm -f build/eco1/src/.patched && make eco1-src"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/window_never_closes.patch"
+build = "rm -f build/eco1/src/.patched && make eco1-src"
 fails = "bench"
