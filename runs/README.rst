@@ -164,6 +164,17 @@ reached that stage.
      - 0
      - 25,986
      - 58,416
+   * - `r14 <r14_eco1.rst>`_
+     - edd1a60 (clean clone: CI, then ``make signoff-release RELEASE=1.1`` with ``--record``)
+     - 10
+     - release 1.1 ECO on the r13 layout; 645 cells added, 0 moved; SIGNOFF FAIL on the faults check alone (a configuration fault, mended after)
+     - +9.0
+     - 0
+     - +9.2 (sign-off, all modes and corners)
+     - 0
+     - 0
+     - 25,986
+     - 59,029
 
 The release bars were also run early on the r08 layout
 (`r08_release.rst <r08_release.rst>`_). Excerpts of the sign-off output of

@@ -15,3 +15,19 @@ hogfish_cmr,setup_slack_ns,0.024853
 hogfish_cmr,synth_cells,51039
 hogfish_cmr,timed_endpoints,62873
 hogfish_cmr,wire_length_um,471412
+hogfish_cmr_eco1,bench_packets_per_cycle,1
+hogfish_cmr_eco1,bench_traffic_end_ns,1196
+hogfish_cmr_eco1,bench_traffic_start_ns,194.9
+hogfish_cmr_eco1,cell_area_um2,8555.41
+hogfish_cmr_eco1,core_area_um2,24572.8
+hogfish_cmr_eco1,die_area_um2,25985.5
+hogfish_cmr_eco1,excepted_endpoints,289
+hogfish_cmr_eco1,exceptions,37
+hogfish_cmr_eco1,hold_slack_ns,0.009193
+hogfish_cmr_eco1,max_delays_ns,29.709
+hogfish_cmr_eco1,period_ns,0.709
+hogfish_cmr_eco1,power_mw,128.751
+hogfish_cmr_eco1,setup_slack_ns,0.008993
+hogfish_cmr_eco1,synth_cells,51802
+hogfish_cmr_eco1,timed_endpoints,63131
+hogfish_cmr_eco1,wire_length_um,492834
