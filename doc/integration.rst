@@ -6,18 +6,40 @@ times. All instances are the same layout, and the figures on this page are for
 one instance. The behaviour at the ports is given in the interface page, and
 the pipeline, floorplan and budgets in the plan page.
 
-Measured figures name their run. Run r12 is ``make signoff`` on a clean clone
-of commit ``922ff8a`` (run record r12), the block's release 1.0, and the
-sign-off command gave ``SIGNOFF PASS``. Its layout is byte for byte that of
-run r11 (commit ``70e2720``), so the layout, pin, timing and clock figures of
-r11 on this page hold for r12 as they stand. Run r11's layout is that of run
-r09 with one change in the routed ECO stage, which repairs the hold of every
-``clk`` input as if its minimum input delay were 12 ps earlier. The ECO added
-158 hold buffers, 128 of them between the west input pins and their
-registers. Run r12 changed what is judged around the layout: the scan capture
-cycle is a timed mode, and power and drop are taken over the virus run's
-traffic window. The figures will move with each new layout, so they are kept
-in the tables below.
+Measured figures name their run. Release 1.0 is commit ``710341f``: run r13
+is a plain ``make signoff`` on a clean clone of it, with the record judged,
+and it gave ``SIGNOFF PASS`` (run record r13). Run r12 built the same layout
+from ``922ff8a``, the commit that first carried the release's name. Both
+layouts are byte for byte that of run r11 (commit ``70e2720``), so the layout,
+pin, timing and clock figures of r11 on this page hold for release 1.0 as
+they stand. Run r11's layout is that of run r09 with one change in the routed
+ECO stage, which repairs the hold of every ``clk`` input as if its minimum
+input delay were 12 ps earlier. The ECO added 158 hold buffers, 128 of them
+between the west input pins and their registers. Run r12 changed what is
+judged around the layout: the scan capture cycle is a timed mode, and power
+and drop are taken over the virus run's traffic window. The figures will move
+with each new layout, so they are kept in the tables below.
+
+Release 1.1
+-----------
+
+Release 1.1 adds one configuration request, the meter profile read (opcode
+8, in the interface page), and changes nothing else at the ports: the pins,
+their order and places, the outline, the abstract's obstructions and the
+supply straps are those of release 1.0. It is a functional ECO on the routed
+release 1.0 layout (``make eco1``, ``eco/eco1/README.rst``), so every start
+cell keeps its place and the clock tree keeps its cells. The ECO adds 43
+registers in the request parser, on free-running ``clk`` leaves, and spreads
+them over the 16 scan chains, which then hold 583 or 584 registers. Update
+any scan pattern set and any chain length that your test flow holds.
+
+``make handoff RELEASE=1.1`` builds the release 1.1 views into
+``build/handoff_eco1/`` with the same checks, from the ECO's layout and its
+sign-off run (``make signoff``, or ``make signoff-release RELEASE=1.1``). Use
+them in place of the release 1.0 views; the port budgets, drivers and loads
+are the same. The release 1.1 figures stand in the README and in the run
+record r14. A done profile read answers with two words, the header and the
+rates, like a counter read.
 
 Clocks
 ------

@@ -121,8 +121,10 @@ layout: shift simulation 16 of 16 chains of 583 and 584 registers, clock skew
 the flow), lane clock gating and four-state start all pass, and the
 equivalence of the ECO netlist with the patched RTL is proved.
 
-``r14_eco1.png`` shows the layout's memories and the cells that the ECO
-added, each marked by a 2 um box: the parser's new registers and their
+``r14_eco1.png`` shows the layout's memories and the 358 cells that the
+netlist update and the register step added, each marked by a 2 um box (the
+buffers of the later repairs, which bring ``cells_added`` to 645, are not
+marked): the parser's new registers and their
 gates in the west band, the response header's gates, and the read-data
 gates between the two meter lanes.
 
@@ -165,3 +167,7 @@ The run's four-state check read the release 1.0 RTL, because the make target
 ran the checkout's script rather than the patched copy's; ``b2c9090`` mends
 that, and the patched copy's four-state run passes (5,932 cycles, 0 cycles
 with an unknown control output).
+
+``make handoff RELEASE=1.1`` then built the release 1.1 views in the same
+clone and passed every view check (2 min 24 s). ``signoff run --release`` was
+not run on the ECO's configuration.

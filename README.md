@@ -8,7 +8,9 @@ read-modify-write pipeline, and runs up to two two-rate, three-color meters
 whose colors it returns nine cycles later. Configuration (tables, meter
 profiles, counter read and clear) travels in-band on 64-bit valid/ready
 streams. It is one flat block, `hogfish_cmr`, in ASAP7 at 709 ps (1.41 GHz) at
-the slow corner, with `LANES` = 10 and 28 memory macros.
+the slow corner, with `LANES` = 10 and 28 memory macros. Release 1.0 is
+signed off; release 1.1 adds a read-back of the meter profiles as a
+functional ECO on release 1.0's routed layout.
 
 ![Routed layout, run r11 (r12 and r13 rebuilt it byte for byte)](runs/layout_small.png)
 
@@ -130,7 +132,63 @@ outline of the freeze run stands in the settings and in the locked limits:
 An RTL change needs a reason from a report, a review or a failing test, named
 in its commit.
 
-### Closed
+## Release 1.1
+
+Release 1.1 adds the meter profile read (opcode 8; doc/interface.rst) to
+release 1.0 as a functional ECO on its routed layout. The frozen RTL,
+testbench, constraints and layout scripts are unchanged, so `make` still
+rebuilds release 1.0 byte for byte; the RTL and testbench changes are patches
+in [eco/eco1/](eco/eco1/README.rst), and `make eco1` applies them to a copy,
+synthesizes it with the release's settings and edits the routed release 1.0
+database in scripted stages. Its sign-off configuration is
+`signoff/hogfish_cmr_eco1.toml`, with the same locked limits, a `[frozen]`
+table on the release's routed DEF and its own goals. How the ECO came to its
+shape is in [runs/r14_eco1.rst](runs/r14_eco1.rst), and its layout picture,
+with the added cells marked, is [runs/r14_eco1.png](runs/r14_eco1.png).
+
+Release 1.1 is not named yet. The release procedure's first two steps are done (a
+`--record` run of release 1.1 on a clean clone of `edd1a60`, whose record is
+committed), but its third, a plain `make signoff` on a clean clone of the
+commit that holds that record, has not run, and the `--record` run failed
+one sign-off item, the faults check, through a fault in the configuration
+that is mended after it (below).
+
+Figures below come from run r14 on a clean clone of commit `edd1a60`: CI, then
+`make signoff-release RELEASE=1.1 SIGNOFF_FLAGS=--record`
+([runs/signoff/make_signoff_r14.txt](runs/signoff/make_signoff_r14.txt)).
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Core clock at SS | 709 ps | setup slack +9.0 ps over all modes and corners (`cfg_out_ready` into the response header) | r14, sign-off |
+| Hold | met at every corner | +9.2 ps (FF) | r14, sign-off |
+| Scan capture | met at every corner | setup +554.1 ps (SS), hold +9.2 ps (FF) | r14, sign-off |
+| `cells_added` (ECO goal) | at most 1,382, twice the patch's 691 synthesized cells | 645 | r14, sign-off goals |
+| `cells_moved` (ECO goal) | 0 | 0; 32 cells removed, 0 resized, 1,827 nets rerouted | r14, sign-off goals |
+| Frozen ports, pins, pin order, outline, placement, clock tree | unchanged but for the listed exceptions | 7 of 7 items pass; the 43 new registers and 32 removed cells are excepted with their reason | r14, sign-off frozen |
+| Equivalence of the ECO netlist with the patched RTL | proved | EQUIVALENT, 3,913 points, 9,414 state elements, 14 s | r14, `make equivalence-eco1` in CI |
+| Bench on the patched RTL | every run passes, within 40 s | 17 of 17 items; the runs take 2.9 s in Verilator | r14, sign-off bench |
+| Scan | 16 balanced chains | 16 chains of 583 and 584; the shift simulation passes 16 of 16 | r14, `make check-scan RELEASE=1.1` |
+| Clock skew and insertion | 30 ps, memories within 15 ps, 300 ps latest | 26.3 ps, +8.9 ps, 228.8 ps at SS | r14, `make check-clock RELEASE=1.1` |
+| SLVT share | at most 25% | 7.6% | r14, `make check-vt RELEASE=1.1` |
+| Static IR drop at the virus power | 2.4% | 1.31% VDD, 1.18% VSS at 128.8 mW (traffic window) | r14, sign-off |
+| IR at 1.25 x virus power, own map | 3% per rail | 1.64% VDD, 1.48% VSS | r14, `make ir-map RELEASE=1.1` |
+| Virus vs workload cell power | at least 1.3 | 1.340 at TT (58.142 mW against 43.390 mW over the traffic windows), a margin of 3.1%; 1.343 at FF | r14, `make power-ratio RELEASE=1.1` |
+| Coverage | 90% of lines and branches | 99.7% and 99.4% by the patched bench alone | r14, sign-off |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 20 of 20 | r14, sign-off |
+| Four-state start | the bench passes from an unknown start | every run passes (patched copy) | `edd1a60` working tree, `make four-state RELEASE=1.1` |
+
+The sign-off command on the ECO layout (`make signoff-release RELEASE=1.1
+SIGNOFF_FLAGS=--record` on the clean clone of `edd1a60`) passed 30 checks and
+failed one: the faults check's `flag_never_clears` was planted in `rtl/` but
+not seen by the bench, which reads the patched copy that the fault's build
+did not make again. The configuration now rebuilds the copy for the two
+bench faults (`build = "... make eco1-src"`); with it, `signoff run --only faults` on the ECO configuration passes 7 of 7 in the working tree (255 s), but no whole run has followed. Every own check on the
+ECO layout passed in that run, and CI passed on the same clean clone in
+1,177 s. The four-state run of that clone read the release 1.0 RTL, a fault
+of the make target mended in `b2c9090`; the patched copy's four-state run
+passes.
+
+## Closed
 
 - Specification, review table, integration notes and IR hot-spot record, and
   a reference model with 42 tests; Murphi models of the configuration
@@ -145,7 +203,15 @@ in its commit.
   with the memory clock cells beside their leaf drivers, routing, a routed
   ECO stage that repairs `func` and `capture`, and GDS at full size.
 - Every check of the sign-off command, in the whole run (`SIGNOFF PASS`) and
-  at the release bars, on one layout from a clean checkout (r12).
+  at the release bars, on one layout from a clean checkout, with the record
+  judged (r13 on `710341f`, release 1.0). The release procedure is written
+  above.
+- Release 1.1's specification (opcode 8 in doc/interface.rst, marked as from
+  1.1), model and review rows (doc/design_review.rst, rows 14 to 17); the RTL
+  and testbench patches in `eco/eco1/`; the ECO as scripted stages on the
+  routed release 1.0 database (`make eco1`), its sign-off configuration with
+  `[frozen]` and its goals, the equivalence of its netlist with the patched
+  RTL, and every own check on its layout (run r14).
 - Own checks: shift simulation of every chain, four-state start, outline,
   threshold mix, clock skew and insertion at every register and memory clock
   pin, lane clock gating, IR map at 1.25 times the virus power, virus against
@@ -156,13 +222,43 @@ in its commit.
   built by `make`.
 - CI runs the unit tests, the function checks, the gating bench, the flow at
   full size through detailed routing and the ECO, the goals on the routed
-  layout and the equivalence check, in about 11 minutes on a clean clone.
+  layout and the equivalence check, then release 1.1's ECO through detailed
+  routing, its logs and route check, the sign-off command's lock, design and
+  bench checks on the patched copy and the proof of the ECO netlist against
+  the patched RTL, in 1,177 s on a clean clone of `edd1a60`.
 
-### Open, and why
+## Open, and why
 
-Nothing of the sign-off command is open: `signoff/pending` is empty.
+Release 1.0 has nothing open: `signoff/pending` is empty.
 
-Weaknesses, listed for the record:
+Release 1.1 is not named yet. Its whole sign-off run gave `SIGNOFF FAIL` on the
+faults check alone (see Release 1.1), and the third step of the release
+procedure, a plain `make signoff` on a clean clone of the commit that holds
+the r14 record, has not run, nor has `signoff run --release` on the ECO's
+configuration. `make handoff RELEASE=1.1` ran on the r14 clone after its
+sign-off run and built and checked every view (2 min 24 s).
+
+Weaknesses of release 1.1, listed for the record:
+
+- The endpoints whose cones are copied are listed by hand from the RTL change
+  (`eco/eco1/endpoints.txt`), and the terms of `result_q[47:0]` and the
+  response header are written by hand (`eco/eco1/datapath_patch.py`). Both
+  rest on the equivalence proof of the ECO netlist with the patched RTL,
+  which passes, and on sign-off's equivalence and RTL checks.
+- The net matcher of `scripts/eco_cones.py` accepts some nets by simulation
+  alone where a proof is too large (126 in the last run); the same proof
+  covers every net that the patch reuses.
+- The `[frozen]` exceptions name the 32 cells that this ECO removes; a change
+  of the ECO's flow that removes others fails the frozen check until the list
+  follows.
+- The testbench does not check that a read takes no slot while the memory
+  test runs, nor, at the ports, that a read opens no lane clock gate; the
+  gating bench is not patched.
+- Some new registers joined chain elements up to about 100 um away; shift
+  timing is met (+2,345.7 ps setup, +9.2 ps hold at FF).
+- `make signoff` now runs both releases, about twice as long as before.
+
+Weaknesses of release 1.0, which release 1.1 keeps, listed for the record:
 
 - Four of the 30 drawn mutants survive and two of the 20 in control logic,
   which the bars allow. Mutants 1, 7 and 108 turn on memory reads during the
@@ -189,7 +285,8 @@ Weaknesses, listed for the record:
   timing reads them 4.4 ps better than sign-off does. The hand-off check
   compares each view with the block read the same way, so it does not judge
   the slack itself (doc/integration.rst).
-- The virus/workload ratio passes by 2.4% at TT. It is measured without glitch
+- The virus/workload ratio passes by 2.4% at TT in release 1.0 and by 3.1% in
+  release 1.1. It is measured without glitch
   power, and the workload is one packet a cycle with one conflict in four.
 - The clock check's skew and insertion limits are the project's own
   (doc/plan.rst, Clock tree).
@@ -203,9 +300,12 @@ described in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: unit tests, sign-off's lock, design, bench, coverage and mutant checks, the gating bench, synthesis and the flow at full size through detailed routing and the ECO stage, the early sign-off check on the placed DEF, the floorplan, stage-log and route checks, the goals on the routed layout, and the equivalence of the routed netlist with the RTL |
-| `make signoff` | the flow to GDS, every own check, the whole sign-off command, then the IR map and the power ratio; fails at the end if any failed, and names the sign-off verdict (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv) |
-| `make handoff` | the hand-off views, IR maps and virus activity into `build/handoff/`, each view checked against the layout |
+| `make ci` | the test command: unit tests, sign-off's lock, design, bench, coverage and mutant checks, the gating bench, synthesis and the flow at full size through detailed routing and the ECO stage, the early sign-off check on the placed DEF, the floorplan, stage-log and route checks, the goals on the routed layout, and the equivalence of the routed netlist with the RTL; then release 1.1's ECO, its stage-log and route checks, the lock, design and bench checks on the patched copy, and the equivalence of the ECO netlist with the patched RTL |
+| `make signoff` | for release 1.0 and then 1.1: the flow to GDS (and the ECO), every own check, the whole sign-off command, then the IR map and the power ratio; fails at the end if any failed, and names each sign-off verdict (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv); `make signoff-release RELEASE=1.1` does one release |
+| `make eco1-src`, `make eco1-synth`, `make eco1-patch`, `make eco1` | release 1.1: the patched copy, its synthesis, the patch of the routed netlist, and the ECO on the routed release 1.0 database to GDS, into `build/eco1/` |
+| `make equivalence-eco1` | the proof of the ECO netlist against the patched RTL |
+| `RELEASE=1.1` | points `timing`, the `check-*` targets, `four-state`, `ir-map`, `power-ratio` and `handoff` at the ECO's layout and the patched copy |
+| `make handoff` | the hand-off views, IR maps and virus activity into `build/handoff/` (`build/handoff_eco1/` with `RELEASE=1.1`), each view checked against the layout |
 | `make bench` | every testbench run in Verilator (`tb/run_bench.sh simulator` for the team's simulator) |
 | `make model` | the Murphi models |
 | `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make groute`, `make route`, `make eco`, `make finish` | the flow stages, into `build/` |
