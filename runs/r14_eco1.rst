@@ -171,3 +171,8 @@ with an unknown control output).
 ``make handoff RELEASE=1.1`` then built the release 1.1 views in the same
 clone and passed every view check (2 min 24 s). ``signoff run --release`` was
 not run on the ECO's configuration.
+
+Run r15 is the whole sign-off command on the ECO configuration as committed in
+``fab5e98`` (bench faults rebuilding the patched copy), in the working tree on
+this layout: ``SIGNOFF PASS hogfish_cmr_eco1: 32 passed``, faults 7 of 7 and
+record 18 of 18 against the r14 record (``signoff/signoff_eco1_r15.txt``).

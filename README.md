@@ -182,7 +182,7 @@ SIGNOFF_FLAGS=--record` on the clean clone of `edd1a60`) passed 30 checks and
 failed one: the faults check's `flag_never_clears` was planted in `rtl/` but
 not seen by the bench, which reads the patched copy that the fault's build
 did not make again. The configuration now rebuilds the copy for the two
-bench faults (`build = "... make eco1-src"`); with it, `signoff run --only faults` on the ECO configuration passes 7 of 7 in the working tree (255 s), but no whole run has followed. Every own check on the
+bench faults (`build = "... make eco1-src"`); with it, a whole `signoff run signoff/hogfish_cmr_eco1.toml` (no flags) in the working tree at `fab5e98`, on the r14 layout, gave `SIGNOFF PASS`, 32 checks with faults 7 of 7 and the record judged 18 of 18 (run r15, [runs/signoff/signoff_eco1_r15.txt](runs/signoff/signoff_eco1_r15.txt)). Every own check on the
 ECO layout passed in that run, and CI passed on the same clean clone in
 1,177 s. The four-state run of that clone read the release 1.0 RTL, a fault
 of the make target mended in `b2c9090`; the patched copy's four-state run
@@ -225,17 +225,19 @@ passes.
   layout and the equivalence check, then release 1.1's ECO through detailed
   routing, its logs and route check, the sign-off command's lock, design and
   bench checks on the patched copy and the proof of the ECO netlist against
-  the patched RTL, in 1,177 s on a clean clone of `edd1a60`.
+  the patched RTL, in 1,177 s on a clean clone of `edd1a60` and 956 s on one of
+  `fab5e98`.
 
 ## Open, and why
 
 Release 1.0 has nothing open: `signoff/pending` is empty.
 
-Release 1.1 is not named yet. Its whole sign-off run gave `SIGNOFF FAIL` on the
-faults check alone (see Release 1.1), and the third step of the release
-procedure, a plain `make signoff` on a clean clone of the commit that holds
-the r14 record, has not run, nor has `signoff run --release` on the ECO's
-configuration. `make handoff RELEASE=1.1` ran on the r14 clone after its
+Release 1.1 is not named yet. The r14 clean run gave `SIGNOFF FAIL` on the
+faults check alone; with the configuration mended, the whole sign-off command
+passed on the same layout in the working tree (r15, see Release 1.1). The
+third step of the release procedure, a plain `make signoff` on a clean clone
+of the commit that holds the r14 record, has not run, nor has `signoff run
+--release` on the ECO's configuration. `make handoff RELEASE=1.1` ran on the r14 clone after its
 sign-off run and built and checked every view (2 min 24 s).
 
 Weaknesses of release 1.1, listed for the record:
