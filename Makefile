@@ -213,6 +213,7 @@ ci:
 	$(PYTHON) scripts/check_route.py $(ECO_FLOW_DIR)/reports/eco1_3_repair_summary.txt --pending signoff/pending
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff_ci_eco1
 	$(MAKE) equivalence-eco1
+	$(MAKE) check-gating RELEASE=1.1
 
 # Own static IR map at 1.25 times the virus power, by rail, from the sign-off
 # command's last whole run

@@ -33,7 +33,9 @@ offset or fuzz or leaves a reject.
        core reset, the error cases, and that it changes no meter state). The
        ``vectors`` run reads ``tests/cases/vectors_eco1``, which
        ``model/make_vectors.py --release 1.1`` writes with 153 reads.
-       ``tb/README.rst`` follows.
+       ``tb/cmr_clock_gating_tb.sv``: reads in both meter lanes after reset
+       and in idle phases, which must open no gate of an unmapped, idle lane
+       and return the profile written or zero. ``tb/README.rst`` follows.
    * - ``design.json``
      - the design file of the patched copy for the sign-off configuration
        ``signoff/hogfish_cmr_eco1.toml``: the copy's sources and bench, the

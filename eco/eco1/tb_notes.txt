@@ -3,8 +3,9 @@ Release 1.1 testbench patch: meter profile read
 
 eco/eco1/tb.patch applies with `patch -p1` from the checkout root, on top of
 eco/eco1/rtl.patch, to a copy of tb/. It changes tb/cmr_tb_pkg.sv,
-tb/hogfish_cmr_tb.sv and tb/README.rst. The bench keeps its twelve runs and
-the extra ones; the read checks sit inside existing runs.
+tb/hogfish_cmr_tb.sv, tb/cmr_clock_gating_tb.sv and tb/README.rst. The bench
+keeps its twelve runs and the extra ones; the read checks sit inside existing
+runs. The lane clock gating bench sends reads of its own.
 
 Reference model (tb/hogfish_cmr_tb.sv, check_response_header and
 check_response_data)
@@ -48,7 +49,9 @@ Where each required case is checked
                                          done; then the same with lane 1 loaded
                                          and lane 0 idle
   6 read after reset with every table    config (start, before any table write;
-    disabled                             profiles are written and read there)
+    disabled                             profiles are written and read there);
+                                         gating bench (first requests after
+                                         reset)
   7 write A, write B, read A, packets    config: meters 20 (open profile, every
     on A                                 packet green) and 21 (tight, every
                                          packet red), 40 packets of meter 20 in
@@ -71,6 +74,16 @@ Where each required case is checked
                                          colors; idle cycles carry meter 30 and
                                          a random length with pkt_valid low);
                                          meter_same
+  11 read opens no lane clock gate       gating bench (make check-gating
+                                         RELEASE=1.1): a read in each meter
+                                         lane after reset, in the idle phase
+                                         of each table map and in 20 single
+                                         maps; no unmapped, idle lane may get
+                                         a gated edge while the reads are in
+                                         flight, mapped lanes get every edge,
+                                         and all 50 answers must be done with
+                                         the profile written (meters 10 to 13
+                                         and 100 to 103) or zero
 
 The vectors run reads tests/cases/vectors_eco1 instead of
 tests/cases/vectors. The path is relative to the folder that the bench runs
@@ -167,8 +180,15 @@ Weaknesses and what stays unchecked
     model cannot say at which edge the memory test starts to ignore
     packets, so no run keeps a meter lane loaded up to the start of a test
     with a read waiting. A read that is taken during the test is not seen.
-  - "A read enables no counter lane clock gate" is not checked: the port
-    bench cannot see the gates, and the gating bench is not patched.
+  - The gating bench reads only while no packet carries a meter, so every
+    read is taken at the first edge of its offer. A read that waits for a
+    loaded meter lane, or is answered busy, is not seen against the gates,
+    nor is a read while the gated lanes take traffic or a counter access.
+  - A lane whose gate is stuck open also fails the in-flight windows with
+    the read message, after the ordinary "is unmapped but got" message of
+    the windows before them.
+  - The gating bench's profile writes sit in windows that are not judged,
+    so that a profile write opens no lane gate is still not checked.
   - lane_offer is caught only by busy (the lane 1 load added for it) and by
     one read in config's traffic phase; config's own read phases send
     packets to both meter lanes in the same cycles.
@@ -186,6 +206,26 @@ Weaknesses and what stays unchecked
   - The added cycles (about 7,400 over the twelve runs, besides the new
     vectors) lengthen the gate-level runs of sign-off; that was not
     measured.
+
+Gating bench (build/eco1/src, make eco1-src then make check-gating
+RELEASE=1.1, the simulator from the four-state start)
+  GATING PASS: 569 windows and 48 accesses checked over 13610 clk edges
+  profile reads: 50 answers checked, 25 windows with reads in flight
+  0.8 s. Also with random seeds 3 and 11. Release 1.0 (make check-gating)
+  is unchanged: 494 windows, 48 accesses, 12746 edges, 0.4 s.
+
+  tests/cases/gating/profile_read_opens_lane5.patch, applied with
+  patch -p1 to a copy of build/eco1/src, ORs the read offer of either meter
+  lane (|profile_read_valid in hogfish_cmr) into lane_busy of counter lane
+  5, which feeds only that lane's gate enable. The patched bench fails in
+  the 22 read windows where lane 5 is unmapped:
+    ERROR edge 202: after reset, tables disabled, reads in flight:
+    unmapped, idle lane 5 got 2 gated clock edges while profile reads
+    were in flight
+    GATING FAIL: 22 errors, 569 windows and 48 accesses checked
+  The release 1.0 gating bench passes on the same RTL. The five planted
+  gating faults of signoff/hogfish_cmr_eco1.toml, each applied with
+  rtl.patch and tb.patch, still fail with their own first messages.
 
 Make targets wanted (recipes do not name a tool; the simulator hooks are
 read from the copy's tools/bench_simulator.sh)

@@ -254,8 +254,11 @@ Weaknesses of release 1.1, listed for the record:
   of the ECO's flow that removes others fails the frozen check until the list
   follows.
 - The testbench does not check that a read takes no slot while the memory
-  test runs, nor, at the ports, that a read opens no lane clock gate; the
-  gating bench is not patched.
+  test runs. The gating bench (patched after the r14 record; `make
+  check-gating RELEASE=1.1`, in CI) checks that 50 reads open no gate of an
+  unmapped, idle lane, but only reads taken at once: a read that waits for a
+  loaded meter lane or is answered busy, a read beside gated traffic, and a
+  profile write are not judged against the gates.
 - Some new registers joined chain elements up to about 100 um away; shift
   timing is met (+2,345.7 ps setup, +9.2 ps hold at FF).
 - `make signoff` now runs both releases, about twice as long as before.
