@@ -37,8 +37,9 @@ any scan pattern set and any chain length that your test flow holds.
 ``build/handoff_eco1/`` with the same checks, from the ECO's layout and its
 sign-off run (``make signoff``, or ``make signoff-release RELEASE=1.1``). Use
 them in place of the release 1.0 views; the port budgets, drivers and loads
-are the same. The release 1.1 figures stand in the README and in the run
-record r14. A done profile read answers with two words, the header and the
+are the same. Release 1.1 is commit ``5ff6fcd``, and its figures stand in
+the README and in the run records r14 and r16 (r16 built and checked these
+views on a clean clone of that commit). A done profile read answers with two words, the header and the
 rates, like a counter read.
 
 Clocks

@@ -175,6 +175,17 @@ reached that stage.
      - 0
      - 25,986
      - 59,029
+   * - `r16 <r16_release.rst>`_
+     - 5ff6fcd (clean clone, plain ``make signoff`` of both releases, ``--release`` on the ECO and ``make handoff RELEASE=1.1``)
+     - 10
+     - release 1.1 named; the DEFs of r14, byte for byte; record judged on both configurations; SIGNOFF PASS on both
+     - +9.0
+     - 0
+     - +9.2 (sign-off, all modes and corners)
+     - 0
+     - 0
+     - 25,986
+     - 59,029
 
 The release bars were also run early on the r08 layout
 (`r08_release.rst <r08_release.rst>`_). Excerpts of the sign-off output of

@@ -9,8 +9,8 @@ whose colors it returns nine cycles later. Configuration (tables, meter
 profiles, counter read and clear) travels in-band on 64-bit valid/ready
 streams. It is one flat block, `hogfish_cmr`, in ASAP7 at 709 ps (1.41 GHz) at
 the slow corner, with `LANES` = 10 and 28 memory macros. Release 1.0 is
-signed off; release 1.1 adds a read-back of the meter profiles as a
-functional ECO on release 1.0's routed layout.
+signed off, and release 1.1, which adds a read-back of the meter profiles as
+a functional ECO on release 1.0's routed layout, is signed off on top of it.
 
 ![Routed layout, run r11 (r12 and r13 rebuilt it byte for byte)](runs/layout_small.png)
 
@@ -146,16 +146,24 @@ table on the release's routed DEF and its own goals. How the ECO came to its
 shape is in [runs/r14_eco1.rst](runs/r14_eco1.rst), and its layout picture,
 with the added cells marked, is [runs/r14_eco1.png](runs/r14_eco1.png).
 
-Release 1.1 is not named yet. The release procedure's first two steps are done (a
-`--record` run of release 1.1 on a clean clone of `edd1a60`, whose record is
-committed), but its third, a plain `make signoff` on a clean clone of the
-commit that holds that record, has not run, and the `--record` run failed
-one sign-off item, the faults check, through a fault in the configuration
-that is mended after it (below).
+Release 1.1 is commit `5ff6fcd`. Its record was made by run r14 (a
+`--record` run on a clean clone of `edd1a60`) and committed; run r16, a plain
+`make THREADS=8 signoff` (no flags) on a clean clone of `5ff6fcd`, rebuilt
+both releases byte for byte and gave `SIGNOFF PASS` on both configurations
+with the record judged and every own check passing on both layouts (74 min
+28 s), then `signoff run signoff/hogfish_cmr_eco1.toml --release` passed every
+bar on the ECO layout (14 min 47 s), and `make handoff RELEASE=1.1` built and
+checked every view (1 min 56 s). See [runs/r16_release.rst](runs/r16_release.rst),
+[runs/signoff/make_signoff_r16.txt](runs/signoff/make_signoff_r16.txt) and
+[runs/signoff/release_r16.txt](runs/signoff/release_r16.txt). The commits
+after `5ff6fcd` add the gating bench's read checks (below) and documents; they
+change no RTL, layout script or record.
 
-Figures below come from run r14 on a clean clone of commit `edd1a60`: CI, then
-`make signoff-release RELEASE=1.1 SIGNOFF_FLAGS=--record`
-([runs/signoff/make_signoff_r14.txt](runs/signoff/make_signoff_r14.txt)).
+Figures below come from run r14 on a clean clone of commit `edd1a60` (CI, then
+`make signoff-release RELEASE=1.1 SIGNOFF_FLAGS=--record`,
+[runs/signoff/make_signoff_r14.txt](runs/signoff/make_signoff_r14.txt)), and
+run r16 on a clean clone of `5ff6fcd` built the same ECO layout and gave the
+same figures.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -175,7 +183,7 @@ Figures below come from run r14 on a clean clone of commit `edd1a60`: CI, then
 | Virus vs workload cell power | at least 1.3 | 1.340 at TT (58.142 mW against 43.390 mW over the traffic windows), a margin of 3.1%; 1.343 at FF | r14, `make power-ratio RELEASE=1.1` |
 | Coverage | 90% of lines and branches | 99.7% and 99.4% by the patched bench alone | r14, sign-off |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 20 of 20 | r14, sign-off |
-| Four-state start | the bench passes from an unknown start | every run passes (patched copy) | `edd1a60` working tree, `make four-state RELEASE=1.1` |
+| Four-state start | the bench passes from an unknown start | every run passes (patched copy) | r16, `make four-state RELEASE=1.1` |
 
 The sign-off command on the ECO layout (`make signoff-release RELEASE=1.1
 SIGNOFF_FLAGS=--record` on the clean clone of `edd1a60`) passed 30 checks and
@@ -186,7 +194,8 @@ bench faults (`build = "... make eco1-src"`); with it, a whole `signoff run sign
 ECO layout passed in that run, and CI passed on the same clean clone in
 1,177 s. The four-state run of that clone read the release 1.0 RTL, a fault
 of the make target mended in `b2c9090`; the patched copy's four-state run
-passes.
+passed in r16. Run r16 is the clean-clone run that the release procedure
+asks for, and it passed every check, faults and record included.
 
 ## Closed
 
@@ -204,14 +213,15 @@ passes.
   ECO stage that repairs `func` and `capture`, and GDS at full size.
 - Every check of the sign-off command, in the whole run (`SIGNOFF PASS`) and
   at the release bars, on one layout from a clean checkout, with the record
-  judged (r13 on `710341f`, release 1.0). The release procedure is written
-  above.
+  judged (r13 on `710341f`, release 1.0; r16 on `5ff6fcd`, release 1.1 and
+  release 1.0 again). The release procedure is written above.
 - Release 1.1's specification (opcode 8 in doc/interface.rst, marked as from
   1.1), model and review rows (doc/design_review.rst, rows 14 to 17); the RTL
   and testbench patches in `eco/eco1/`; the ECO as scripted stages on the
   routed release 1.0 database (`make eco1`), its sign-off configuration with
   `[frozen]` and its goals, the equivalence of its netlist with the patched
-  RTL, and every own check on its layout (run r14).
+  RTL, every own check on its layout and the 1.1 hand-off views (runs r14
+  and r16); release 1.1 named as `5ff6fcd` (run r16).
 - Own checks: shift simulation of every chain, four-state start, outline,
   threshold mix, clock skew and insertion at every register and memory clock
   pin, lane clock gating, IR map at 1.25 times the virus power, virus against
@@ -230,15 +240,9 @@ passes.
 
 ## Open, and why
 
-Release 1.0 has nothing open: `signoff/pending` is empty.
-
-Release 1.1 is not named yet. The r14 clean run gave `SIGNOFF FAIL` on the
-faults check alone; with the configuration mended, the whole sign-off command
-passed on the same layout in the working tree (r15, see Release 1.1). The
-third step of the release procedure, a plain `make signoff` on a clean clone
-of the commit that holds the r14 record, has not run, nor has `signoff run
---release` on the ECO's configuration. `make handoff RELEASE=1.1` ran on the r14 clone after its
-sign-off run and built and checked every view (2 min 24 s).
+Neither release has a sign-off item open: `signoff/pending` is empty, and
+run r16 gave `SIGNOFF PASS` on both configurations from a clean clone of
+`5ff6fcd`. What stays open are the weaknesses below.
 
 Weaknesses of release 1.1, listed for the record:
 
