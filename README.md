@@ -235,8 +235,9 @@ asks for, and it passed every check, faults and record included.
   layout and the equivalence check, then release 1.1's ECO through detailed
   routing, its logs and route check, the sign-off command's lock, design and
   bench checks on the patched copy and the proof of the ECO netlist against
-  the patched RTL, in 1,177 s on a clean clone of `edd1a60` and 956 s on one of
-  `fab5e98`.
+  the patched RTL, in 1,177 s on a clean clone of `edd1a60`, 956 s on one of
+  `fab5e98` and 899 s on one of `87c29ae` (with the gating bench on the
+  patched copy).
 
 ## Open, and why
 
@@ -309,7 +310,7 @@ described in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: unit tests, sign-off's lock, design, bench, coverage and mutant checks, the gating bench, synthesis and the flow at full size through detailed routing and the ECO stage, the early sign-off check on the placed DEF, the floorplan, stage-log and route checks, the goals on the routed layout, and the equivalence of the routed netlist with the RTL; then release 1.1's ECO, its stage-log and route checks, the lock, design and bench checks on the patched copy, and the equivalence of the ECO netlist with the patched RTL |
+| `make ci` | the test command: unit tests, sign-off's lock, design, bench, coverage and mutant checks, the gating bench, synthesis and the flow at full size through detailed routing and the ECO stage, the early sign-off check on the placed DEF, the floorplan, stage-log and route checks, the goals on the routed layout, and the equivalence of the routed netlist with the RTL; then release 1.1's ECO, its stage-log and route checks, the lock, design and bench checks on the patched copy, the equivalence of the ECO netlist with the patched RTL, and the gating bench on the patched copy |
 | `make signoff` | for release 1.0 and then 1.1: the flow to GDS (and the ECO), every own check, the whole sign-off command, then the IR map and the power ratio; fails at the end if any failed, and names each sign-off verdict (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv); `make signoff-release RELEASE=1.1` does one release |
 | `make eco1-src`, `make eco1-synth`, `make eco1-patch`, `make eco1` | release 1.1: the patched copy, its synthesis, the patch of the routed netlist, and the ECO on the routed release 1.0 database to GDS, into `build/eco1/` |
 | `make equivalence-eco1` | the proof of the ECO netlist against the patched RTL |
