@@ -38,3 +38,15 @@ equivalence-eco1: $(ECO_FLOW_DIR)/final.gds $(ECO_NETLIST)
 	  --top hogfish_cmr --parameter LANES=$(LANES) $(addprefix --liberty ,$(EQUIV_LIBERTY)) \
 	  --clock clk --clock tb_clk --clock tck --constant scan_en=0 --constant scan_mode=0 \
 	  --remove-port scan_out --threads $(THREADS) --budget $(EQUIV_BUDGET)
+
+.PHONY: equivalence-spare
+
+# Prove the spare layout's routed netlist, scan off, against the patched RTL
+# Spare cells drive nothing, so the proof is the release 1.1 proof with them in.
+equivalence-spare: $(SPARE_FLOW_DIR)/final.gds $(ECO_NETLIST)
+	cd $(ECO_SRC) && SYNTHESIS="$(SYNTHESIS)" EQUIVALENCE="$(EQUIVALENCE)" $(PYTHON) tools/equivalence.py \
+	  --netlist $(abspath $(SPARE_FLOW_DIR))/final.v --stages $(abspath $(ECO_SYNTH_DIR))/stages \
+	  --synthesized $(abspath $(ECO_NETLIST)) --work $(abspath $(SPARE_DIR))/equiv --files rtl/files.f \
+	  --top hogfish_cmr --parameter LANES=$(LANES) $(addprefix --liberty ,$(EQUIV_LIBERTY)) \
+	  --clock clk --clock tb_clk --clock tck --constant scan_en=0 --constant scan_mode=0 \
+	  --remove-port scan_out --threads $(THREADS) --budget $(EQUIV_BUDGET)
