@@ -16,7 +16,7 @@ LATE_SCRIPTS := flow/scan.tcl flow/corners.tcl flow/cts.tcl flow/global_route.tc
   flow/eco.tcl flow/finish.tcl flow/timing.tcl
 STAGE_LOGS = $(addprefix $(FLOW_DIR)/,1_floorplan.log 2_place.log 3_scan.log 4_cts.log 5_1_groute.log 5_route.log \
   5_2_eco.log final.log)
-FLOW_SCRIPTS = $(filter-out $(LATE_SCRIPTS) flow/handoff%.tcl flow/eco1%.tcl,$(wildcard flow/*.tcl)) $(FLOW_SDC)
+FLOW_SCRIPTS = $(filter-out $(LATE_SCRIPTS) flow/handoff%.tcl flow/eco1%.tcl flow/spare%.tcl,$(wildcard flow/*.tcl)) $(FLOW_SDC)
 
 # Release 1.1: the meter profile read, a functional ECO on release 1.0's routed layout
 ECO_DIR := build/eco1
@@ -29,7 +29,16 @@ ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_CONFIG := signoff/hogfish_cmr_eco1.toml
 ECO_STAGE_LOGS = $(addprefix $(ECO_FLOW_DIR)/,eco1_2_route.log eco1_3_repair.log final.log)
 
-# Layout under check: release 1.0, or the ECO's with RELEASE=1.1
+# Release 1.2: spare cell clusters on release 1.1's routed layout
+SPARE_DIR := build/spare
+SPARE_FLOW_DIR := $(SPARE_DIR)/flow
+SPARE_PLAN := $(SPARE_DIR)/spare_plan.tsv
+SPARE_CONFIG := signoff/hogfish_cmr_spare.toml
+SPARE_STAGE_LOGS = $(addprefix $(SPARE_FLOW_DIR)/,spare_2_route.log final.log)
+KIT_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeram7_128x64.lef)
+
+# Layout under check: release 1.0, the ECO's with RELEASE=1.1, or the spares' with RELEASE=1.2
 RELEASE ?= 1.0
 ifeq ($(RELEASE),1.0)
 LAYOUT_DIR := $(FLOW_DIR)
@@ -57,8 +66,21 @@ FLOORPLAN_ARGS := --floorplan $(FLOW_DIR)/1_floorplan.def
 CHECKS_DIR := $(ECO_DIR)/checks
 HANDOFF_DIR ?= build/handoff_eco1
 EQUIVALENCE_TARGET := equivalence-eco1
+else ifeq ($(RELEASE),1.2)
+LAYOUT_DIR := $(SPARE_FLOW_DIR)
+LAYOUT_NAME := hogfish_cmr_spare
+LAYOUT_CONFIG := $(SPARE_CONFIG)
+SOURCE_ROOT := $(ECO_SRC)
+SOURCE_STAMP := $(ECO_STAMP)
+LAYOUT_STAGE_LOGS = $(SPARE_STAGE_LOGS)
+ROUTE_SUMMARY := $(SPARE_FLOW_DIR)/reports/spare_2_route_summary.txt
+FLOORPLAN_DEF := $(SPARE_FLOW_DIR)/final.def
+FLOORPLAN_ARGS := --floorplan $(FLOW_DIR)/1_floorplan.def
+CHECKS_DIR := $(SPARE_DIR)/checks
+HANDOFF_DIR ?= build/handoff_spare
+EQUIVALENCE_TARGET := equivalence-spare
 else
-$(error RELEASE is 1.0 or 1.1)
+$(error RELEASE is 1.0, 1.1 or 1.2)
 endif
 SIGNOFF_OUT := build/signoff/$(LAYOUT_NAME)
 
@@ -69,7 +91,7 @@ include tools/verification.mk
 
 .PHONY: all signoff signoff-release views synth floorplan place scan cts groute route eco finish timing check-scan check-clock \
   check-gating check-vt check-logs check-route ir-map power-ratio bumps early check-floorplan bench model test lock clean \
-  eco1-src eco1-synth eco1-patch eco1
+  eco1-src eco1-synth eco1-patch eco1 spare-plan spare check-spare check-spare-dropped
 
 all: place
 
@@ -175,6 +197,7 @@ lock:
 	$(SIGNOFF) validate $(CONFIG)
 	$(SIGNOFF) run $(CONFIG) --only lock,design --out build/signoff_lock
 	$(SIGNOFF) validate $(ECO_CONFIG)
+	$(SIGNOFF) validate $(SPARE_CONFIG)
 
 bench:
 	tb/run_bench.sh
@@ -192,7 +215,10 @@ test: lock bench
 # bench), and the equivalence of the routed netlist with the RTL; then release
 # 1.1: the ECO on the routed layout, its logs and route check, the sign-off
 # command's source checks on the patched copy, and the ECO netlist's equivalence
-# with the patched RTL
+# with the patched RTL; then release 1.2: the spare stage on the ECO's
+# layout, its logs and route check with the unconstrained endpoints, the own
+# spare check with its failure on a cluster removed, and the netlist's
+# equivalence with the patched RTL
 ci:
 	$(PYTHON) -m pytest -q model tests tools
 	$(SIGNOFF) validate $(CONFIG)
@@ -214,6 +240,13 @@ ci:
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff_ci_eco1
 	$(MAKE) equivalence-eco1
 	$(MAKE) check-gating RELEASE=1.1
+	$(SIGNOFF) validate $(SPARE_CONFIG)
+	$(MAKE) spare
+	$(PYTHON) tools/check_logs.py $(SPARE_STAGE_LOGS)
+	$(PYTHON) scripts/check_route.py $(SPARE_FLOW_DIR)/reports/spare_2_route_summary.txt --pending signoff/pending
+	$(MAKE) check-spare RELEASE=1.2
+	$(MAKE) check-spare-dropped RELEASE=1.2
+	$(MAKE) equivalence-spare RELEASE=1.2
 
 # Own static IR map at 1.25 times the virus power, by rail, from the sign-off
 # command's last whole run
@@ -223,7 +256,7 @@ ir-map:
 # Standard-cell power of the virus run against the workload's, over their
 # traffic windows, judged at TT and reported at FF
 POWER_VARS = -D flow=$(LAYOUT_DIR) -D design=$(POWER_DESIGN) -D synth=$(POWER_SYNTH)
-ifeq ($(RELEASE),1.1)
+ifneq ($(RELEASE),1.0)
 POWER_DESIGN := eco/eco1/design.json
 POWER_SYNTH := $(ECO_NETLIST)
 else
@@ -260,16 +293,16 @@ check-route: $(LAYOUT_DIR)/final.gds
 # checks that read that command's output. Every check runs; the target fails
 # at the end if any failed.
 OWN_CHECKS = check-floorplan check-vt check-logs check-route check-scan check-clock check-gating four-state \
-  $(EQUIVALENCE_TARGET)
+  $(EQUIVALENCE_TARGET) $(if $(filter 1.2,$(RELEASE)),check-spare check-spare-dropped)
 LATE_CHECKS := ir-map power-ratio
 signoff:
 	@failed=""; \
-	for release in 1.0 1.1; do \
+	for release in 1.0 1.1 1.2; do \
 	  echo "==== release $$release"; \
 	  $(MAKE) --no-print-directory signoff-release RELEASE=$$release || failed="$$failed $$release"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL in release$$failed"; exit 1; fi; \
-	echo "make signoff: releases 1.0 and 1.1 passed"
+	echo "make signoff: releases 1.0, 1.1 and 1.2 passed"
 
 signoff-release: views timing $(SOURCE_STAMP)
 	@failed=""; \
@@ -344,12 +377,57 @@ $(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/eco1_3_repair.def flow/finish.tcl flo
 	klayout -zz -r flow/eco1_picture.py -rd def=$(ECO_FLOW_DIR)/final.def \
 	  -rd cells=$(ECO_FLOW_DIR)/reports/eco1_cells.txt -rd png=$(ECO_FLOW_DIR)/eco1.png
 
+# Release 1.2 spare plan: clusters that reach every standard cell, packed
+# into the fill of the release 1.1 layout
+spare-plan: $(SPARE_PLAN)
+
+$(SPARE_PLAN): $(ECO_FLOW_DIR)/final.gds scripts/spare_plan.py flow/spare_mix.tsv flow/settings.tcl
+	mkdir -p $(SPARE_DIR)
+	$(PYTHON) scripts/spare_plan.py $(ECO_FLOW_DIR)/final.def $(addprefix --lef ,$(KIT_LEFS)) --settings flow/settings.tcl \
+	  --mix flow/spare_mix.tsv --out $@
+
+# The spares placed, tied, clocked and routed on the routed release 1.1
+# database, then filled and written out
+spare: $(SPARE_FLOW_DIR)/final.gds
+
+$(SPARE_FLOW_DIR)/spare_2_route.def: $(SPARE_PLAN) $(ECO_FLOW_DIR)/final.gds flow/spare.tcl flow/route_summary.tcl \
+  flow/corners.tcl flow/settings.tcl tools/router_hooks.tcl tools/eco_hooks.tcl $(FLOW_SDC)
+	$(call run_stage_in,$(SPARE_FLOW_DIR),spare,spare_2_route,$(ECO_FLOW_DIR)/final.odb,SPARE_PLAN=$(SPARE_PLAN))
+	cp $(ECO_FLOW_DIR)/scan_chains.txt $(SPARE_FLOW_DIR)/scan_chains.txt
+
+$(SPARE_FLOW_DIR)/final.gds: $(SPARE_FLOW_DIR)/spare_2_route.def flow/finish.tcl flow/merge_gds.py flow/corners.tcl \
+  flow/settings.tcl flow/eco1_picture.py
+	$(call run_stage_in,$(SPARE_FLOW_DIR),finish,final,$(SPARE_FLOW_DIR)/spare_2_route.odb)
+	$(call run_gds_merge,$(SPARE_FLOW_DIR))
+	klayout -zz -r flow/eco1_picture.py -rd def=$(SPARE_FLOW_DIR)/final.def \
+	  -rd cells=$(SPARE_FLOW_DIR)/reports/spare_cells.txt -rd png=$(SPARE_FLOW_DIR)/spare.png
+
+# Own check of the spares: reach, mix, ties and clock leaves, with the
+# cluster table
+check-spare: $(SPARE_FLOW_DIR)/final.gds scripts/check_spare.py flow/spare_mix.tsv
+	mkdir -p $(SPARE_DIR)/checks
+	$(PYTHON) scripts/check_spare.py $(SPARE_FLOW_DIR)/final.def $(addprefix --lef ,$(KIT_LEFS)) \
+	  --settings flow/settings.tcl --mix flow/spare_mix.tsv --chains $(SPARE_FLOW_DIR)/scan_chains.txt \
+	  --table $(SPARE_DIR)/checks/spare_clusters.tsv
+
+# The same check must find a reach miss on the layout with its first cluster
+# removed
+check-spare-dropped: $(SPARE_FLOW_DIR)/final.gds scripts/check_spare.py tests/drop_cluster.py
+	mkdir -p $(SPARE_DIR)/checks
+	$(PYTHON) tests/drop_cluster.py $(SPARE_FLOW_DIR)/final.def $(SPARE_DIR)/checks/dropped.def --cluster 0
+	@$(PYTHON) scripts/check_spare.py $(SPARE_DIR)/checks/dropped.def $(addprefix --lef ,$(KIT_LEFS)) \
+	  --settings flow/settings.tcl --mix flow/spare_mix.tsv > $(SPARE_DIR)/checks/dropped.log 2>&1; status=$$?; \
+	cat $(SPARE_DIR)/checks/dropped.log; \
+	if [ $$status -ne 1 ] || ! grep -q "MISS reach:" $(SPARE_DIR)/checks/dropped.log; then \
+	  echo "check-spare-dropped: FAIL, no reach miss with cluster 0 removed"; exit 1; fi; \
+	echo "check-spare-dropped: PASS, the check finds a reach miss with cluster 0 removed"
+
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(ECO_DIR) build/signoff_lock build/equiv
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(ECO_DIR) $(SPARE_DIR) build/signoff_lock build/equiv
 
 # Hand-off views of the routed block
 # Further hand-off targets, which handoff runs first
-HANDOFF_EXTRA := handoff-ir handoff-activity
+HANDOFF_EXTRA := handoff-ir handoff-activity $(if $(filter 1.2,$(RELEASE)),handoff-spare)
 HANDOFF_MODES := func shift capture
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_VIEWS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/hogfish_cmr_$(mode)_$(corner).lib))
@@ -393,7 +471,15 @@ $(HANDOFF_DIR)/hogfish_cmr_%.sdc: $(HANDOFF_DIR)/hogfish_cmr_ss.spef constraints
   flow/handoff_corner.tcl
 	$(call run_handoff_sdc,$*,constraints/$*.sdc)
 
-.PHONY: handoff-ir handoff-activity
+.PHONY: handoff-ir handoff-activity handoff-spare
+
+# Spare cluster table of release 1.2: place, cells and clock leaf of each
+# cluster, measured on the layout by the own spare check
+handoff-spare: $(SPARE_FLOW_DIR)/final.gds scripts/check_spare.py flow/spare_mix.tsv
+	mkdir -p $(HANDOFF_DIR)
+	$(PYTHON) scripts/check_spare.py $(SPARE_FLOW_DIR)/final.def $(addprefix --lef ,$(KIT_LEFS)) \
+	  --settings flow/settings.tcl --mix flow/spare_mix.tsv --chains $(SPARE_FLOW_DIR)/scan_chains.txt \
+	  --table $(HANDOFF_DIR)/hogfish_cmr_spare_clusters.tsv
 
 # IR maps and node tables at 1.25 times the virus power, with the lane rows,
 # from the sign-off command's last whole run

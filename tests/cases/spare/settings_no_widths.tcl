@@ -1,0 +1,3 @@
+# Test settings
+
+set macro_halo 0.54
