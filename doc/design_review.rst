@@ -209,3 +209,58 @@ they are findings 10 to 13.
        other.
      - the shift simulation through every chain on the ECO layout; chain
        lengths within one; shift hold at FF
+
+Release 1.2
+-----------
+
+The plan of release 1.2, which adds spare cell clusters to the routed
+release 1.1 layout for later metal-only changes, was reviewed in the same
+way. The rows are numbered on from release 1.1. In the plan's own review of
+release 1.2 they are findings 14 to 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - A spare flop with its clock pin tied low is an unclocked register, so
+       its D, SI and SE pins become unconstrained endpoints. At 70 clusters
+       that is about 140 flops and 420 endpoints, which fail the stage-log
+       constraint check in CI and sign-off's timing check.
+     - high
+     - Each spare flop's clock pin is on the nearest leaf of the
+       free-running ``clk``, within 10 um, and D, SI and SE are tied low. The
+       spare flops are exceptions of the frozen clock tree, with their reason.
+     - the spare stage's count of unconstrained endpoints (0 on the release
+       1.2 layout); sign-off timing on that layout (constrained endpoints,
+       clocks); clock skew and insertion measured again (``make check-clock
+       RELEASE=1.2``)
+   * - 19
+     - A 15 um reach over every standard cell cannot be met. The 1R1W
+       pin-side channels are 1.89 um wide and run 33.5 um from the core edge,
+       so about 90 of the 160 hold cells that the plan puts beside each such
+       memory lie about 34 um from the nearest legal cluster, and no cluster
+       fits in a channel.
+     - high
+     - Reach is measured over the cells outside the channels, and the open
+       end of every channel must lie within 15 um of a cluster. The placement
+       by gated clock leaves is dropped.
+     - the own spare check (``make check-spare``) on the release 1.2 layout;
+       ``make check-spare-dropped``, which removes cluster 00 from the layout
+       and must see that check fail
+   * - 20
+     - The plan took the decap cells out and put them back near the hot
+       spots, but the layout has none, because their M1 came too close to
+       routed wires. An exception for decaps would match nothing and fail the
+       frozen check.
+     - medium
+     - Spares replace only fillers of the release's fill list, and the rows
+       are refilled from that list. Fill is excepted only if the frozen
+       report names it.
+     - the sign-off frozen check, and the router's and the kit's DRC, on the
+       release 1.2 layout

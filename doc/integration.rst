@@ -42,6 +42,83 @@ the README and in the run records r14 and r16 (r16 built and checked these
 views on a clean clone of that commit). A done profile read answers with two words, the header and the
 rates, like a counter read.
 
+Release 1.2
+-----------
+
+Release 1.2 adds 79 clusters of spare cells to the routed release 1.1
+layout, so that a fix found after tapeout can be made in the metal layers
+alone on every instance. It changes no function and nothing at the ports.
+The pins, their order and places, the outline, the abstract's obstructions
+and the supply straps are those of release 1.1, so the LEF abstract has the
+same pins and size, and the spares add no blockage. Every cell of release
+1.1 keeps its place and size, and only fill was replaced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (r17)
+     - Release 1.2
+   * - spare cells
+     - 1,343 named ``spare_<cluster>_<role>``, in clusters 00 to 78 of 17
+       cells each, all of the regular threshold
+   * - tie nets
+     - ``spare_<cluster>_low`` and ``spare_<cluster>_high``, each driven by
+       the cluster's own ``TIELOx1`` or ``TIEHIx1``
+   * - spare outputs
+     - left open
+   * - spare flops
+     - 158, on 64 of the 142 leaves of the free-running ``clk``, in no scan
+       chain
+   * - scan chains
+     - those of release 1.1, 16 chains of 583 and 584 registers
+
+If your flow reads the block's netlist, expect the spares' open outputs and
+keep the cells, because they drive nothing by design.
+
+The spares drive nothing, so the paths that they touch are those of the 64
+clock leaves that the spare flops load. A leaf that took spare flops drives
+more wire: the leaf of ``u_config_response.out_data_q`` went from 36.9 to
+46.0 fF at TT, and its registers' clock came 5.0 ps later. The port paths'
+slack in the views therefore differs from release 1.1's by up to 18.9 ps
+(``cfg_out_data[60]``, ``func`` at TT, run r17), the reference register of
+the port delays (the one at the mean ``clk`` arrival) being another one as
+well. The mean ``clk`` arrival at the port registers is 209.5 ps at SS in
+sign-off's clock check of run r17, and their spread 10.7 ps against the
+35.5 ps allowed. The LEF abstract is byte for byte release 1.1's.
+
+``make handoff RELEASE=1.2`` builds the views into ``build/handoff_spare/``
+with the same checks, and adds the cluster table
+``hogfish_cmr_spare_clusters.tsv``, which the own spare check measures on
+the layout. It has one line a cluster:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - ``cluster``
+     - the cluster number, 00 to 78
+   * - ``centre_x_um``, ``centre_y_um``
+     - the mean of the cluster's cell centres, from the die origin
+   * - ``cells``
+     - the number of cells, 17
+   * - ``masters``
+     - each role with its cell, such as ``nand2_0=NAND2x1_ASAP7_75t_R``
+   * - ``clock_leaves``
+     - each spare flop with its leaf buffer and the distance in um between
+       them
+
+Use these views in place of release 1.1's once the README names release
+1.2. The port budgets, drivers and loads are the same.
+
+A later metal-only change (release 1.3) takes a spare from a cluster near
+the logic to change. The spare's inputs are moved from the tie net to the
+logic nets, its output is connected, and only the changed nets are routed
+again. No cell moves and nothing is refilled, so the base layers stay those
+of release 1.2 and only the metal and via layers change. The abstract stays
+the same, and you take the new GDS, netlist, parasitics and timing views of
+that release in place of these.
+
 Clocks
 ------
 

@@ -604,3 +604,283 @@ window must be at least 1.3 times the workload's at TT. The clock tree and the
 register clock pins, which draw the same in both runs, bound the ratio: no
 interface-legal traffic was found that takes it near 1.4. ``make power-ratio``
 judges it at TT and reports it at FF as a figure.
+
+Spare cells
+-----------
+
+The block is placed 160 times in the switch, so a fix found after tapeout
+must be made in the metal layers alone, with cells that are already there.
+Release 1.2 adds clusters of spare cells to the routed and filled layout of
+release 1.1 for that purpose. The spare stage places spares on fill only. It
+moves, resizes and removes no cell of release 1.1 but fill, and it changes no
+port, pin, blockage or scan chain.
+
+Cluster
+~~~~~~~
+
+A cluster holds 17 cells, all of the regular threshold (the ``_R`` cells,
+54% of the release's standard cells). No spare is SLVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - Inputs tied
+     - Use in a change
+   * - ``tielo``, ``tiehi``
+     - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
+     - none
+     - the cluster's own tie cells
+   * - ``nand2_0`` to ``nand2_3``
+     - ``NAND2x1_ASAP7_75t_R``
+     - low
+     - enables, decodes and valid qualifiers
+   * - ``nor2_0``, ``nor2_1``
+     - ``NOR2x1_ASAP7_75t_R``
+     - high
+     - the same terms in the other polarity
+   * - ``inv_0``, ``inv_1``
+     - ``INVx1_ASAP7_75t_R``
+     - low
+     - a polarity fix
+   * - ``inv4_0``
+     - ``INVx4_ASAP7_75t_R``
+     - low
+     - a changed net with a long wire or many loads
+   * - ``aoi22_0``
+     - ``AOI22x1_ASAP7_75t_R``
+     - low
+     - a 4-input term in one cell
+   * - ``oai22_0``
+     - ``OAI22x1_ASAP7_75t_R``
+     - high
+     - a 4-input term in the other polarity
+   * - ``xor2_0``
+     - ``XOR2x2_ASAP7_75t_R``
+     - low
+     - a datapath bit: a compare, a counter or sum bit, a parity
+   * - ``buf4_0``
+     - ``BUFx4_ASAP7_75t_R``
+     - low
+     - a strong driver
+   * - ``flop_0``, ``flop_1``
+     - ``SDFHx1_ASAP7_75t_R``
+     - low (D, SI, SE)
+     - a cycle of delay on a valid, or an added state bit
+
+The control of this RTL is enables, decodes and valid qualifiers, and the
+NAND2, NOR2, AOI22, OAI22 and inverters build any 2- to 4-input term of
+either polarity. ``SDFHx1`` is the scan flop that the design uses most
+(7,851 of its registers are ``SDFHx1_ASAP7_75t_R``), and ``XOR2x2`` is its
+most used XOR size. A cluster takes 142 sites of a row. The mix is in
+``flow/spare_mix.tsv``.
+
+Reach and count
+~~~~~~~~~~~~~~~
+
+The number of clusters follows from their reach. Distances are Manhattan,
+between cell centres, and a cluster's centre is the mean of its cells'
+centres. Fillers, taps and memories are not judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Limit
+   * - every standard cell outside the pin-side channels to the nearest
+       cluster
+     - 15 um
+   * - the open end of every pin-side channel to the nearest cluster
+     - 15 um
+   * - a spare flop to the leaf buffer that clocks it
+     - 10 um
+
+The cells in the channels cannot meet a reach rule (design review, row 19),
+so each channel is judged at its open end instead, the end that opens onto
+the core rather than onto the core edge or another memory's halo.
+
+``make spare-plan`` reads the release 1.1 DEF and writes the plan. It takes
+the 59,029 standard cells, leaves out the 665 that stand in the 28 pin-side
+channels, and finds the channels' 28 open ends. It chooses cluster targets by
+a greedy cover on 0.54 um bins. Each step takes the bin that reaches the most
+cells not yet reached, with the open ends taken first, and a bin can be a
+target only if three clusters' sites are free within 3 um of it. The cover
+uses a reach of 14 um, which the bins round down to 13.5 um, because a packed
+cluster's centre lands up to about a micron from its target. The planner then
+packs each cluster into free sites, widest cells first, and adds targets by
+the same cover, at a shorter reach, for the cells that a packed centre has
+left beyond 14.9 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run r17
+     - Source
+   * - standard cells judged
+     - 58,364
+     - ``make spare-plan``
+   * - clusters from the cover
+     - 77, reaching 15.59 um to cells and 14.74 um to open ends once packed
+     - ``make spare-plan``
+   * - clusters after packing
+     - 79
+     - ``make spare-plan``
+   * - spare cells
+     - 1,343 (79 x 17), 2.3% of the standard cells
+     - ``make spare-plan``
+   * - reach to cells, and to open ends, the planner's own measure
+     - 14.45 um and 14.30 um
+     - ``make spare-plan``
+   * - reach to cells, and to open ends, on the layout
+     - 14.45 um and 14.30 um
+     - ``make check-spare``
+
+The planned count of 1,343 was set as the sign-off goal ``cells_added``
+(minimum and maximum) before the first sign-off run of release 1.2. The
+clusters are denser where the logic is, because the cover follows the cells.
+The layout picture of run r17 marks every spare.
+
+Where a spare stands
+~~~~~~~~~~~~~~~~~~~~
+
+A spare takes only sites that hold fillers of the release's fill list
+(``FILLERxp5`` and ``FILLER`` of each threshold), in a row of the cell's
+orientation. It never stands in a macro halo (0.54 um) or in a pin-side
+channel, that is in the hold strip under its soft blockage or the pin access
+strip beside the memory, so no cluster is in a channel. The 1R1W channels are
+1.89 um wide and run 33.5 um from the core edge, and a hold cell deep in one
+lies about 34 um from the nearest legal cluster. In run r17 the stage removed
+5,988 fillers, and the finish stage refilled the rows from the same list. The
+layout has no decap cells (design review, row 20).
+
+Ties
+~~~~
+
+Every logic input of a spare is tied to its own cluster's ``TIELOx1`` or
+``TIEHIx1``, as the table above gives. Inputs of NAND2 and AOI22 go low and
+those of NOR2 and OAI22 high, so that each gate's series stack is off, which
+gives the lowest leakage and a constant output. The inverters, ``BUFx4``,
+``XOR2`` and the flops' D, SI and SE go low. Outputs are left open. In run
+r17 that is 2,528 inputs on 158 tie nets, named ``spare_<cluster>_low`` and
+``spare_<cluster>_high``. Because each cluster has its own ties, a change
+takes a spare off its tie net without touching another cluster.
+
+Clock of the spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each spare flop's ``CLK`` is connected to the nearest leaf buffer of the
+free-running ``clk``, within 10 um. The leaves are traced from the port
+through buffers and inverters only, at an even number of inversions, so no
+spare flop is behind a lane clock gate or the time base clock mux. A spare
+flop with its clock pin tied low would be an unclocked register whose D, SI
+and SE are unconstrained endpoints (design review, row 18).
+
+The planner keeps each flop within 9 um of a leaf. In the sparse corners of
+the west band, where the scan head delay cells at the south edge lie 34 um
+from the nearest leaf, a cluster's two flops therefore stand apart from its
+gates, beside a leaf. No spare is clocked by ``tb_clk`` or ``tck``, and no
+spare is on a scan chain, so the 16 chains are those of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run r17
+     - Source
+   * - spare flops
+     - 158, on 64 of the 142 free-running leaves, at most 8 on one leaf
+     - spare stage
+   * - farthest spare flop from its leaf
+     - 9.0 um
+     - spare stage
+   * - clock skew, memory offset and latest arrival at SS (``func``)
+     - 26.3 ps, +8.7 ps, 228.8 ps (release 1.1: 26.3 ps)
+     - ``make check-clock RELEASE=1.2``
+
+Names
+~~~~~
+
+A spare is named ``spare_<cluster>_<role>``, with the roles of the table
+above and the cluster in two digits. Clusters 00 to 76 are the cover's
+targets from west to east, and 77 and 78 are the two added after packing.
+
+Spare stage
+~~~~~~~~~~~
+
+``make spare`` runs the stage on the routed release 1.1 database, from the
+plan that ``make spare-plan`` writes (``build/spare/spare_plan.tsv``). It
+takes these steps:
+
+1. Check each planned spot against the rows, the fill, the macro halos and
+   the blockages, and stop at the first spot that fails.
+2. Remove the fillers under each spot, then create the spare there and lock
+   it.
+3. Tie the inputs and connect each spare flop to its leaf.
+4. Write ``spare_1_place.odb``.
+5. Route the tie nets and clock stubs incrementally, with no timing repair.
+6. Check that no start cell moved or changed, and write ``spare_2_route.odb``
+   with the route summary.
+
+The finish stage then refills the rows, extracts, and writes the DEF,
+netlist, GDS and the picture ``spare.png`` with every spare marked. In run
+r17 the whole stage took 1 min 37 s on 8 threads, and the route summary read
+0 router violations, 0 unrouted nets and 0 unconstrained endpoints. The
+flow's own extracted timing of ``func`` at its two corners moved as below.
+These are not sign-off's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst slack
+     - Release 1.1, r16
+     - Release 1.2, r17
+   * - setup at SS
+     - +2.7 ps
+     - +3.6 ps
+   * - hold at SS
+     - +20.4 ps
+     - +20.2 ps
+   * - setup at FF
+     - +112.5 ps
+     - +112.5 ps
+   * - hold at FF
+     - +9.3 ps
+     - +9.3 ps
+
+Sign-off of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/hogfish_cmr_spare.toml`` takes the locked limits and release 1.1's
+patched design. Its ``[frozen]`` table starts from the release 1.1 DEF and
+keeps the ports, pins, pin order, outline, placement, clock tree and netlist,
+with the ``spare_*`` cells excepted and the reason given. Its goals are
+``cells_added`` of exactly 1,343, and ``cells_moved`` and ``cells_resized``
+of 0. Every own check of release 1.1 runs on release 1.2 as well, with
+``make check-spare`` and ``make check-spare-dropped`` added, and
+``make signoff`` runs releases 1.0, 1.1 and 1.2 in turn.
+
+``make check-spare`` measures the spares on the layout: the names, the mix
+and threshold of every cluster, every tie and open output, that no spare is
+on a scan chain, each spare flop's leaf, the reach and the open ends. It
+fails on any miss. ``make check-spare-dropped`` removes cluster 00 from the
+layout and must see that check fail on reach.
+
+Change with a spare
+~~~~~~~~~~~~~~~~~~~
+
+A later metal-only change (release 1.3) uses a spare as follows:
+
+1. Choose a cluster near the logic to change, from the cluster table of the
+   hand-off.
+2. Disconnect the spare's input pins from the tie net and connect them to the
+   logic nets, then connect its output.
+3. Reroute only the changed nets: remove their wires, then run an incremental
+   global route and a detailed route.
+4. Refill nothing and move no cell, so the base layers stay as they are.
+
+A spare flop already has its clock, and only its D, SI and SE are moved off
+the tie. A change in the gated lane logic must accept that its new register
+runs on the free clock. The ``[frozen]`` table of such a change keeps
+``base_layers`` against the release 1.2 layout.
