@@ -31,3 +31,19 @@ hogfish_cmr_eco1,setup_slack_ns,0.008993
 hogfish_cmr_eco1,synth_cells,51802
 hogfish_cmr_eco1,timed_endpoints,63131
 hogfish_cmr_eco1,wire_length_um,492834
+hogfish_cmr_spare,bench_packets_per_cycle,1
+hogfish_cmr_spare,bench_traffic_end_ns,1196
+hogfish_cmr_spare,bench_traffic_start_ns,194.9
+hogfish_cmr_spare,cell_area_um2,8718.97
+hogfish_cmr_spare,core_area_um2,24572.8
+hogfish_cmr_spare,die_area_um2,25985.5
+hogfish_cmr_spare,excepted_endpoints,289
+hogfish_cmr_spare,exceptions,37
+hogfish_cmr_spare,hold_slack_ns,0.009099
+hogfish_cmr_spare,max_delays_ns,29.709
+hogfish_cmr_spare,period_ns,0.709
+hogfish_cmr_spare,power_mw,129.103
+hogfish_cmr_spare,setup_slack_ns,0.009433
+hogfish_cmr_spare,synth_cells,51802
+hogfish_cmr_spare,timed_endpoints,63131
+hogfish_cmr_spare,wire_length_um,494398
