@@ -186,6 +186,28 @@ reached that stage.
      - 0
      - 25,986
      - 59,029
+   * - `r17 <r17_spare.rst>`_
+     - b4ea178 (working tree, the r16 layouts under it)
+     - 10
+     - release 1.2 spare stage on the r16 ECO layout; 79 clusters, 1,343 cells added, 0 moved, 0 resized; every sign-off check passed but the record, which had no row yet
+     - +9.4
+     - 0
+     - +9.1 (sign-off, all modes and corners)
+     - 0
+     - 0
+     - 25,986
+     - 60,372
+   * - `r18 <r18_record.rst>`_
+     - b4ea178 (clean clone, ``make signoff-release RELEASE=1.2`` with ``--record``)
+     - 10
+     - release 1.2 record; the layouts of r16 and r17 byte for byte; every own check passed; SIGNOFF PASS with the record written
+     - +9.4
+     - 0
+     - +9.1 (sign-off, all modes and corners)
+     - 0
+     - 0
+     - 25,986
+     - 60,372
 
 The release bars were also run early on the r08 layout
 (`r08_release.rst <r08_release.rst>`_). Excerpts of the sign-off output of

@@ -11,6 +11,8 @@ streams. It is one flat block, `hogfish_cmr`, in ASAP7 at 709 ps (1.41 GHz) at
 the slow corner, with `LANES` = 10 and 28 memory macros. Release 1.0 is
 signed off, and release 1.1, which adds a read-back of the meter profiles as
 a functional ECO on release 1.0's routed layout, is signed off on top of it.
+Release 1.2 adds 79 clusters of spare cells to release 1.1's routed layout,
+so that a later fix can be made in the metal layers alone (status below).
 
 ![Routed layout, run r11 (r12 and r13 rebuilt it byte for byte)](runs/layout_small.png)
 
@@ -50,7 +52,10 @@ as what they were.
 Every release follows these steps, in this order:
 
 1. Run `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the candidate
-   commit, so that `runs/signoff.csv` holds the candidate's figures.
+   commit, so that `runs/signoff.csv` holds the candidate's figures. Where
+   the candidate leaves the earlier releases' layouts and configurations as
+   they are, `make signoff-release RELEASE=X SIGNOFF_FLAGS=--record` for the
+   new release X records it alone, and the earlier records stand.
 2. Commit that record, with the run's excerpts, on top of the candidate.
 3. Run a plain `make signoff` (no flags) on a clean clone of that new commit.
    The record check is then judged against the committed record, and the run
@@ -197,6 +202,64 @@ of the make target mended in `b2c9090`; the patched copy's four-state run
 passed in r16. Run r16 is the clean-clone run that the release procedure
 asks for, and it passed every check, faults and record included.
 
+## Release 1.2
+
+Release 1.2 adds spare cell clusters to the routed release 1.1 layout, as a
+scripted stage that moves, resizes and removes no cell of release 1.1 but
+fill (doc/plan.rst, Spare cells). `make spare-plan` covers every standard
+cell outside the pin-side channels, and every channel's open end, within
+15 um of a cluster: 79 clusters of 17 cells (4 NAND2, 2 NOR2, 3 inverters,
+AOI22, OAI22, XOR2, BUFx4, 2 scan flops, and the cluster's own TIELO and
+TIEHI), 1,343 cells, all of the regular threshold. `make spare` places them
+on fillers only, ties every input, hangs each spare flop on its nearest
+free-running `clk` leaf, routes the tie nets and clock stubs incrementally
+and refills. Its configuration is `signoff/hogfish_cmr_spare.toml`, with the
+same locked limits, the patched design of release 1.1, a `[frozen]` table on
+the release 1.1 layout and goals of exactly 1,343 cells added, none moved or
+resized. The first run is [runs/r17_spare.rst](runs/r17_spare.rst), and its
+picture, with every spare marked, is [runs/r17_spare.png](runs/r17_spare.png).
+
+Release 1.2 is not named yet. Run r18, `make signoff-release RELEASE=1.2
+SIGNOFF_FLAGS=--record` on a clean clone of `b4ea178`, rebuilt releases 1.0
+and 1.1 byte for byte, built the spare layout (byte for byte r17's), passed
+every own check on it and gave `SIGNOFF PASS` with the record written, in
+55 min 26 s ([runs/r18_record.rst](runs/r18_record.rst),
+[runs/signoff/make_signoff_r18.txt](runs/signoff/make_signoff_r18.txt)). The
+record is committed in `66da08c`; the plain run of step 3 on a clean clone of
+that commit follows.
+
+Figures below come from run r18 on a clean clone of `b4ea178`, on the same
+layout as r17.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Core clock at SS | 709 ps | setup slack +9.4 ps over all modes and corners | r18, sign-off |
+| Hold | met at every corner | +9.1 ps (FF) | r18, sign-off |
+| `cells_added` (goal) | exactly the planned 1,343 | 1,343 | r18, sign-off goals |
+| `cells_moved`, `cells_resized` (goals) | 0 | 0 and 0; 0 cells removed but fill, 458 nets rerouted | r18, sign-off goals and frozen |
+| Frozen ports, pins, pin order, outline, placement, clock tree, netlist | unchanged but `spare_*` | 8 of 8 items pass; 158 clock tree and 1,343 netlist changes allowed, fill not named | r18, sign-off frozen |
+| Reach | every standard cell outside the pin-side channels, and every channel's open end, within 15 um of a cluster | 14.45 um to cells, 14.30 um to open ends; fails with cluster 0 removed (15.90 um) | r18, `make check-spare`, `make check-spare-dropped` |
+| Mix, ties, threshold | the cluster of doc/plan.rst in every cluster, RVT | 79 of 79 clusters; 0 misses | r18, `make check-spare` |
+| Spare flop to its leaf | at most 10 um, free-running `clk` | 8.99 um; 158 flops on 64 leaves | r18, `make check-spare` |
+| Unconstrained endpoints | none | 0 | r18, spare stage and sign-off `constrained` |
+| Equivalence with the patched RTL | proved | EQUIVALENT; 9,414 state elements against 9,572 (the 158 spare flops) | r18, `make equivalence-spare` |
+| Scan | 16 balanced chains, no spare on one | 16 chains of 583 and 584; the shift simulation passes 16 of 16 | r18, `make check-scan RELEASE=1.2` |
+| Clock skew and insertion | 30 ps, memories within 15 ps, 300 ps latest | 26.3 ps, +8.7 ps, 228.8 ps at SS | r18, `make check-clock RELEASE=1.2` |
+| SLVT share | at most 25% | 7.4% | r18, `make check-vt RELEASE=1.2` |
+| Static IR drop at the virus power | 2.4% | 1.39% VDD, 1.18% VSS at 129.1 mW | r18, sign-off |
+| IR at 1.25 x virus power, own map | 3% per rail | 1.74% VDD, 1.48% VSS | r18, `make ir-map RELEASE=1.2` |
+| Virus vs workload cell power | at least 1.3 | 1.337 at TT (58.494 mW against 43.739 mW over the traffic windows), a margin of 2.8%; 1.341 at FF | r18, `make power-ratio RELEASE=1.2` |
+| Four-state start, gating bench | pass | pass (patched copy) | r18 |
+
+Worst slack of the flow's own extracted timing, release 1.1 (r16 layout)
+against release 1.2 (r18), `make timing`:
+
+| Mode | Setup SS | Hold SS | Setup FF | Hold FF |
+|---|---|---|---|---|
+| `func` | +8.9 / +9.8 ps | +20.4 / +20.2 ps | +122.8 / +122.7 ps | +9.3 / +9.3 ps |
+| `shift` | +2,335.4 / +2,336.5 ps | +20.4 / +20.2 ps | +2,662.5 / +2,662.6 ps | +9.3 / +9.3 ps |
+| `capture` | +510.2 / +511.0 ps | +20.4 / +20.2 ps | +745.1 / +745.5 ps | +9.3 / +9.3 ps |
+
 ## Closed
 
 - Specification, review table, integration notes and IR hot-spot record, and
@@ -241,9 +304,36 @@ asks for, and it passed every check, faults and record included.
 
 ## Open, and why
 
-Neither release has a sign-off item open: `signoff/pending` is empty, and
-run r16 gave `SIGNOFF PASS` on both configurations from a clean clone of
-`5ff6fcd`. What stays open are the weaknesses below.
+No release has a sign-off item open: `signoff/pending` is empty, run r16
+gave `SIGNOFF PASS` on releases 1.0 and 1.1 from a clean clone of `5ff6fcd`,
+and run r18 gave it on release 1.2 from a clean clone of `b4ea178`. Release
+1.2 is not named until the plain run of the release procedure has passed on
+the commit that holds its record. What stays open are the weaknesses below.
+
+Weaknesses of release 1.2, listed for the record:
+
+- The greedy cover is not the smallest: in r17, 19 of the 79 clusters could
+  each be taken out alone with every cell still in reach (open ends not
+  counted). `make check-spare-dropped` removes cluster 0, which is needed.
+- A spare flop must hang within 10 um of a free-running leaf, and few leaves
+  are free-running in the sparse corners of the west band and in the lane
+  logic, so 35 of the 158 spare flops stand over 5 um from the centre of their
+  cluster's gates, up to 20.2 um (cluster 18; a one-off count from the plan).
+  A change that takes such a flop routes that far.
+- The spare flops load 64 clock leaves, at most 8 on one. Port slack in the
+  hand-off views moved by up to 18.9 ps against release 1.1's (run r17), the
+  worst clock pin slew at TT is now a spare flop's (42.1 ps, limit 60), and the
+  worst VDD drop moved to a leaf that took spare flops (1.74% at 1.25 times the
+  virus power, against 1.64% in release 1.1).
+- The planned count is the planner's output. A change of the planner or of
+  the release 1.1 layout changes it, and the goal in
+  `signoff/hogfish_cmr_spare.toml` must then follow by hand.
+- The own check judges a channel's open end by the middle point of its short
+  edge, and takes any buffer-driven net of even inversion behind `clk` as a
+  leaf. The chains file that it reads for release 1.2 is release 1.1's copy.
+- The spare stage's own route summary reads `func` only; `shift` and
+  `capture` are read by `make timing RELEASE=1.2` and by sign-off.
+- `make signoff` now runs three releases (about 100 minutes here).
 
 Weaknesses of release 1.1, listed for the record:
 
@@ -310,12 +400,14 @@ described in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: unit tests, sign-off's lock, design, bench, coverage and mutant checks, the gating bench, synthesis and the flow at full size through detailed routing and the ECO stage, the early sign-off check on the placed DEF, the floorplan, stage-log and route checks, the goals on the routed layout, and the equivalence of the routed netlist with the RTL; then release 1.1's ECO, its stage-log and route checks, the lock, design and bench checks on the patched copy, the equivalence of the ECO netlist with the patched RTL, and the gating bench on the patched copy |
-| `make signoff` | for release 1.0 and then 1.1: the flow to GDS (and the ECO), every own check, the whole sign-off command, then the IR map and the power ratio; fails at the end if any failed, and names each sign-off verdict (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv); `make signoff-release RELEASE=1.1` does one release |
+| `make ci` | the test command: unit tests, sign-off's lock, design, bench, coverage and mutant checks, the gating bench, synthesis and the flow at full size through detailed routing and the ECO stage, the early sign-off check on the placed DEF, the floorplan, stage-log and route checks, the goals on the routed layout, and the equivalence of the routed netlist with the RTL; then release 1.1's ECO, its stage-log and route checks, the lock, design and bench checks on the patched copy, the equivalence of the ECO netlist with the patched RTL, and the gating bench on the patched copy; then release 1.2's spare stage, its stage-log and route checks with the unconstrained endpoints, the own spare check and its failure with a cluster removed, and the proof of its netlist |
+| `make signoff` | for releases 1.0, 1.1 and 1.2 in turn: the flow to GDS (with the ECO and the spare stage), every own check, the whole sign-off command, then the IR map and the power ratio; fails at the end if any failed, and names each sign-off verdict (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv); `make signoff-release RELEASE=1.2` does one release |
 | `make eco1-src`, `make eco1-synth`, `make eco1-patch`, `make eco1` | release 1.1: the patched copy, its synthesis, the patch of the routed netlist, and the ECO on the routed release 1.0 database to GDS, into `build/eco1/` |
 | `make equivalence-eco1` | the proof of the ECO netlist against the patched RTL |
-| `RELEASE=1.1` | points `timing`, the `check-*` targets, `four-state`, `ir-map`, `power-ratio` and `handoff` at the ECO's layout and the patched copy |
-| `make handoff` | the hand-off views, IR maps and virus activity into `build/handoff/` (`build/handoff_eco1/` with `RELEASE=1.1`), each view checked against the layout |
+| `make spare-plan`, `make spare` | release 1.2: the cluster plan from the release 1.1 layout, and the spare stage on the routed release 1.1 database to GDS, into `build/spare/` |
+| `make check-spare`, `make check-spare-dropped`, `make equivalence-spare` | the own spare check (reach, mix, ties, clock leaves) with the cluster table, the same check seen to fail with cluster 0 removed, and the proof of the spare layout's netlist against the patched RTL |
+| `RELEASE=1.1`, `RELEASE=1.2` | point `timing`, the `check-*` targets, `four-state`, `ir-map`, `power-ratio` and `handoff` at the ECO's or the spare layout and the patched copy |
+| `make handoff` | the hand-off views, IR maps and virus activity into `build/handoff/` (`build/handoff_eco1/` with `RELEASE=1.1`, `build/handoff_spare/` with the spare cluster table with `RELEASE=1.2`), each view checked against the layout |
 | `make bench` | every testbench run in Verilator (`tb/run_bench.sh simulator` for the team's simulator) |
 | `make model` | the Murphi models |
 | `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make groute`, `make route`, `make eco`, `make finish` | the flow stages, into `build/` |
