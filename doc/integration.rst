@@ -108,8 +108,9 @@ the layout. It has one line a cluster:
      - each spare flop with its leaf buffer and the distance in um between
        them
 
-Use these views in place of release 1.1's once the README names release
-1.2. The port budgets, drivers and loads are the same.
+Release 1.2 is commit ``66da08c``. Run r19 built and checked these views on
+a clean clone of that commit, with the cluster table. Use them in place of
+release 1.1's. The port budgets, drivers and loads are the same.
 
 A later metal-only change (release 1.3) takes a spare from a cluster near
 the logic to change. The spare's inputs are moved from the tie net to the

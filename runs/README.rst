@@ -208,6 +208,17 @@ reached that stage.
      - 0
      - 25,986
      - 60,372
+   * - `r19 <r19_release.rst>`_
+     - 66da08c (clean clone, plain ``make signoff`` of the three releases, ``--release`` on the spare layout and ``make handoff RELEASE=1.2``)
+     - 10
+     - release 1.2 named; the DEFs of r16 and r17, byte for byte; record judged on every configuration; SIGNOFF PASS on all three
+     - +9.4
+     - 0
+     - +9.1 (sign-off, all modes and corners)
+     - 0
+     - 0
+     - 25,986
+     - 60,372
 
 The release bars were also run early on the r08 layout
 (`r08_release.rst <r08_release.rst>`_). Excerpts of the sign-off output of

@@ -11,8 +11,9 @@ streams. It is one flat block, `hogfish_cmr`, in ASAP7 at 709 ps (1.41 GHz) at
 the slow corner, with `LANES` = 10 and 28 memory macros. Release 1.0 is
 signed off, and release 1.1, which adds a read-back of the meter profiles as
 a functional ECO on release 1.0's routed layout, is signed off on top of it.
-Release 1.2 adds 79 clusters of spare cells to release 1.1's routed layout,
-so that a later fix can be made in the metal layers alone (status below).
+Release 1.2, which adds 79 clusters of spare cells to release 1.1's routed
+layout so that a later fix can be made in the metal layers alone, is signed
+off on top of both.
 
 ![Routed layout, run r11 (r12 and r13 rebuilt it byte for byte)](runs/layout_small.png)
 
@@ -219,17 +220,27 @@ the release 1.1 layout and goals of exactly 1,343 cells added, none moved or
 resized. The first run is [runs/r17_spare.rst](runs/r17_spare.rst), and its
 picture, with every spare marked, is [runs/r17_spare.png](runs/r17_spare.png).
 
-Release 1.2 is not named yet. Run r18, `make signoff-release RELEASE=1.2
-SIGNOFF_FLAGS=--record` on a clean clone of `b4ea178`, rebuilt releases 1.0
-and 1.1 byte for byte, built the spare layout (byte for byte r17's), passed
-every own check on it and gave `SIGNOFF PASS` with the record written, in
-55 min 26 s ([runs/r18_record.rst](runs/r18_record.rst),
-[runs/signoff/make_signoff_r18.txt](runs/signoff/make_signoff_r18.txt)). The
-record is committed in `66da08c`; the plain run of step 3 on a clean clone of
-that commit follows.
+Release 1.2 is commit `66da08c`. Its record was made by run r18,
+`make signoff-release RELEASE=1.2 SIGNOFF_FLAGS=--record` on a clean clone of
+`b4ea178`, which rebuilt releases 1.0 and 1.1 byte for byte, built the spare
+layout (byte for byte r17's), passed every own check on it and gave
+`SIGNOFF PASS` in 55 min 26 s ([runs/r18_record.rst](runs/r18_record.rst),
+[runs/signoff/make_signoff_r18.txt](runs/signoff/make_signoff_r18.txt)).
+Run r19, a plain `make THREADS=8 signoff` (no flags) on a clean clone of
+`66da08c`, rebuilt all three releases byte for byte and gave `SIGNOFF PASS`
+on all three configurations with the record judged and every own check
+passing on every layout (131 min 26 s); then `signoff run
+signoff/hogfish_cmr_spare.toml --release` passed every bar on the spare
+layout (19 min 35 s), and `make handoff RELEASE=1.2` built and checked every
+view with the cluster table (2 min 18 s). See
+[runs/r19_release.rst](runs/r19_release.rst),
+[runs/signoff/make_signoff_r19.txt](runs/signoff/make_signoff_r19.txt) and
+[runs/signoff/release_r19.txt](runs/signoff/release_r19.txt). The commits
+after `66da08c` change documents only.
 
 Figures below come from run r18 on a clean clone of `b4ea178`, on the same
-layout as r17.
+layout as r17; run r19 built the same layout and held them within 2% (record
+check).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -249,7 +260,8 @@ layout as r17.
 | Static IR drop at the virus power | 2.4% | 1.39% VDD, 1.18% VSS at 129.1 mW | r18, sign-off |
 | IR at 1.25 x virus power, own map | 3% per rail | 1.74% VDD, 1.48% VSS | r18, `make ir-map RELEASE=1.2` |
 | Virus vs workload cell power | at least 1.3 | 1.337 at TT (58.494 mW against 43.739 mW over the traffic windows), a margin of 2.8%; 1.341 at FF | r18, `make power-ratio RELEASE=1.2` |
-| Four-state start, gating bench | pass | pass (patched copy) | r18 |
+| Four-state start, gating bench | pass | pass (patched copy) | r18, r19 |
+| Hand-off views with the cluster table | built and checked | LEF 15, Liberty 27 and port slack 559 to 622 paths a view passed; LEF byte for byte release 1.1's; port slack within 18.9 ps of release 1.1's views | r19 `make handoff RELEASE=1.2`; r17 comparison |
 
 Worst slack of the flow's own extracted timing, release 1.1 (r16 layout)
 against release 1.2 (r18), `make timing`:
@@ -277,7 +289,15 @@ against release 1.2 (r18), `make timing`:
 - Every check of the sign-off command, in the whole run (`SIGNOFF PASS`) and
   at the release bars, on one layout from a clean checkout, with the record
   judged (r13 on `710341f`, release 1.0; r16 on `5ff6fcd`, release 1.1 and
-  release 1.0 again). The release procedure is written above.
+  release 1.0 again; r19 on `66da08c`, release 1.2 and both earlier releases
+  again). The release procedure is written above.
+- Release 1.2's plan (doc/plan.rst, Spare cells), review rows 18 to 20 and
+  integration notes; the spare plan, the spare stage on the routed release
+  1.1 database (`make spare`), its sign-off configuration with `[frozen]` and
+  exact goals, the own spare check with its failure on a cluster removed,
+  the equivalence of its netlist with the patched RTL, every own check of
+  release 1.1 on its layout and the 1.2 hand-off with the cluster table (runs
+  r17 to r19); release 1.2 named as `66da08c` (run r19).
 - Release 1.1's specification (opcode 8 in doc/interface.rst, marked as from
   1.1), model and review rows (doc/design_review.rst, rows 14 to 17); the RTL
   and testbench patches in `eco/eco1/`; the ECO as scripted stages on the
@@ -300,15 +320,14 @@ against release 1.2 (r18), `make timing`:
   bench checks on the patched copy and the proof of the ECO netlist against
   the patched RTL, in 1,177 s on a clean clone of `edd1a60`, 956 s on one of
   `fab5e98` and 899 s on one of `87c29ae` (with the gating bench on the
-  patched copy).
+  patched copy); with release 1.2's spare stage, own spare check and proof
+  added, 1,306 s on a clean clone of `21e4b64`.
 
 ## Open, and why
 
-No release has a sign-off item open: `signoff/pending` is empty, run r16
-gave `SIGNOFF PASS` on releases 1.0 and 1.1 from a clean clone of `5ff6fcd`,
-and run r18 gave it on release 1.2 from a clean clone of `b4ea178`. Release
-1.2 is not named until the plain run of the release procedure has passed on
-the commit that holds its record. What stays open are the weaknesses below.
+No release has a sign-off item open: `signoff/pending` is empty, and run r19
+gave `SIGNOFF PASS` on releases 1.0, 1.1 and 1.2 from a clean clone of
+`66da08c`. What stays open are the weaknesses below.
 
 Weaknesses of release 1.2, listed for the record:
 
