@@ -321,7 +321,8 @@ against release 1.2 (r18), `make timing`:
   the patched RTL, in 1,177 s on a clean clone of `edd1a60`, 956 s on one of
   `fab5e98` and 899 s on one of `87c29ae` (with the gating bench on the
   patched copy); with release 1.2's spare stage, own spare check and proof
-  added, 1,306 s on a clean clone of `21e4b64`.
+  added, 1,306 s on a clean clone of `21e4b64` and 951 s on one of
+  `5679e52`.
 
 ## Open, and why
 
