@@ -264,3 +264,66 @@ release 1.2 they are findings 14 to 16.
        report names it.
      - the sign-off frozen check, and the router's and the kit's DRC, on the
        release 1.2 layout
+
+Release 1.3
+-----------
+
+The plan of release 1.3, which sets the block's revision to 2 as a
+metal-only change with the spares of release 1.2, was reviewed in the same
+way. The rows are numbered on from release 1.2. In the plan's own review of
+release 1.3 they are findings 17 to 20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - Releases 1.0 to 1.2 all read ``IDCODE`` ``32'h10C3_A001``, and no
+       response carries a revision. A test program cannot tell a release 1.0
+       part from a release 1.1 part, and a driver finds the profile read
+       (opcode 8) only by sending it and reading error or done.
+     - medium
+     - From release 1.3 ``IDCODE`` reads ``32'h20C3_A001`` (version 2) and
+       the status result carries the revision, 4'h2, in bits [27:24]. The
+       change is made in the metal layers alone, with spares of release 1.2.
+     - ``tests/eco2_reason.sh rtl`` and ``netlist``: the patched bench fails
+       both new checks on the release 1.2 RTL and routed netlist (run record
+       in runs/) and passes on the release 1.3 copy, on the RTL and on the
+       routed netlist
+   * - 22
+     - The ``layers`` key of ``[frozen]`` names the layers held equal to the
+       start. Listing the signal layers there fails the frozen check at the
+       first rerouted net, and leaves M8, M9, V7 and V8 unchecked.
+     - high
+     - ``layers`` lists M8, M9, V7 and V8 only.
+     - the sign-off frozen check on the release 1.3 layout
+   * - 23
+     - The stage, ``[frozen]`` and the mask check all start from a rebuild of
+       release 1.2. A later tool version that moves one cell in the rebuild
+       would pass every check, while the metal masks of release 1.3 no
+       longer fit the release 1.2 base that was made.
+     - high
+     - The digests of the released 1.2 DEF and of each GDS layer are
+       recorded in ``eco/eco2/base_digests.tsv``. The stage starts only when
+       the rebuild matches them, and the mask check compares with them.
+     - ``make check-masks`` on the release 1.3 GDS, and ``make
+       check-masks-bad`` on the release 1.1 GDS, which must fail; ``make
+       check-base-moved``, which must fail on a release 1.2 DEF with one
+       cell a site away
+   * - 24
+     - Using a cluster's only AOI22 (with an inverter) for the status term
+       leaves that cluster without an unused AOI22, so the release 1.2 spare
+       check fails on the mix when it runs on the release 1.3 layout. A
+       cluster's only OAI22, XOR2, x4 buffer or x4 inverter does the same.
+     - medium
+     - At release 1.3 the spare check judges mix and reach over used and
+       unused cells together, checks every used spare against
+       ``eco/eco2/edits.tsv`` and every unused one for its ties, and reports
+       each cluster's unused cells.
+     - ``make check-spare RELEASE=1.3``; ``make check-spare-unlisted``, which
+       removes a row of the table and must see that check fail

@@ -112,13 +112,95 @@ Release 1.2 is commit ``66da08c``. Run r19 built and checked these views on
 a clean clone of that commit, with the cluster table. Use them in place of
 release 1.1's. The port budgets, drivers and loads are the same.
 
-A later metal-only change (release 1.3) takes a spare from a cluster near
-the logic to change. The spare's inputs are moved from the tie net to the
-logic nets, its output is connected, and only the changed nets are routed
-again. No cell moves and nothing is refilled, so the base layers stay those
-of release 1.2 and only the metal and via layers change. The abstract stays
-the same, and you take the new GDS, netlist, parasitics and timing views of
-that release in place of these.
+A metal-only change, such as release 1.3 below, takes a spare from a
+cluster near the logic to change. The spare's inputs are moved from the tie
+net to the logic nets, its output is connected, and only the changed nets are
+routed again. No cell moves and nothing is refilled, so the base layers stay
+those of release 1.2 and only the signal metal and via layers change. The
+abstract stays the same, and you take the new GDS, netlist, parasitics and
+timing views of that release in place of these.
+
+Release 1.3
+-----------
+
+Release 1.3 sets the block's revision to 2, so that a test program and a
+driver can tell the releases apart. ``IDCODE`` reads ``32'h20C3_A001``
+(version 2), and the status response carries the revision in result bits
+[27:24] (interface page, Configuration response stream). Every other result
+bit and every other response are those of release 1.2. It is the block's
+first metal-only change, made with spare cells of release 1.2 on its routed
+layout (``make eco2``, ``eco/eco2/README.rst``). The change adds, removes,
+moves and resizes no cell and touches no fill, and its sign-off holds it to
+that.
+
+Telling the releases apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``IDCODE``
+     - Status result [27:24]
+     - Meter profile read (opcode 8)
+   * - 1.0
+     - ``32'h10C3_A001``, version 1
+     - zero
+     - error, with an opcode field of 0
+   * - 1.1 and 1.2
+     - ``32'h10C3_A001``, version 1
+     - zero
+     - done
+   * - 1.3
+     - ``32'h20C3_A001``, version 2
+     - 4'h2
+     - done
+
+A test program reads the version in ``IDCODE`` bits [31:28]. A driver sends
+a status request to lane 0, which every part has, and reads bits [27:24] of
+the result. Where these read version 1 or zero, send a profile read of any
+meter. It changes no meter, and release 1.1 or 1.2 answers it done and
+release 1.0 error. It is answered busy only while a packet of its meter lane
+arrives in every cycle, so retry it then. Releases 1.1 and 1.2 have the same
+function, so the ports cannot tell them apart.
+
+Layout and views
+~~~~~~~~~~~~~~~~
+
+The pins, their order and places, the outline, the abstract's obstructions
+and the supply straps are those of release 1.2. The abstract obstructs M1 to
+M7 over the whole die, so a change inside those layers leaves it as it was.
+``make handoff RELEASE=1.3`` builds the views with the same checks and
+checks that the LEF is byte for byte release 1.2's. Take the GDS, netlists,
+parasitics and timing views of release 1.3 in place of release 1.2's. The
+port budgets, drivers and loads are the same.
+
+The revision enters the request parser's result register, not the response
+output register that ``cfg_out_ready`` enables, and the ``IDCODE`` bits
+enter the test access port's shift register on ``tck``. No port path gains a
+gate. The hand-off compares the port slack of each timing view with that of
+release 1.2's view of the same mode and corner.
+
+The scan chains are those of release 1.2, because the change adds no
+register and uses no spare flop. The next state of the parser's result
+register bit 25, which is on a chain, now depends on the status request, so
+generate the expected responses of your scan patterns again from the release
+1.3 netlist. In the netlist the spares that release 1.3 uses drive logic,
+and the other spares keep their ties and open outputs.
+
+The hand-off gives the cluster table again, with the spares that release 1.3
+uses marked, so that a later change can see which cells are left in each
+cluster.
+
+Masks
+~~~~~
+
+The masks that change from release 1.2 to release 1.3 are the signal metals
+and vias, M1 to M7 and V1 to V6 at most. The list that the run measured
+stands in runs/ (run r20). The well, implant, active, gate, contact (V0),
+M8, M9 and V7 to V9 masks are those of release 1.2, and ``make
+check-masks`` fails if any of them differs from the digests recorded for
+the release 1.2 layout.
 
 Clocks
 ------
@@ -797,7 +879,8 @@ that captures ``0001``. ``tap_tdo`` changes on the falling edge of ``tck``.
      - Data register
    * - ``IDCODE``
      - 0001
-     - 32 bits, ``32'h10C3_A001``
+     - 32 bits, ``32'h20C3_A001`` from release 1.3, ``32'h10C3_A001`` in
+       releases 1.0 to 1.2
    * - ``MBIST_CTRL``
      - 0100
      - 1 bit, ``start``, updated at Update-DR
@@ -808,9 +891,10 @@ that captures ``0001``. ``tap_tdo`` changes on the falling edge of ``tck``.
      - 1111 and any other code
      - 1 bit
 
-The layout carries ``IDCODE`` = ``32'h10C3_A001`` with a manufacturer field of
-zero, so all 160 instances return the same code. A different code needs a new
-build of the block.
+The layout carries the ``IDCODE`` of its release with a manufacturer field of
+zero, so all 160 instances return the same code. The code is a constant of the
+layout, so a new code needs a new layout. Release 1.3 changed the version
+field in the metal layers alone.
 
 .. list-table::
    :header-rows: 1

@@ -300,8 +300,12 @@ response message.
 
 Release 1.1 adds one request, the meter profile read (opcode 8). It is built as
 a functional ECO on the routed layout of release 1.0 and changes no other
-behaviour. Where a rule holds only from release 1.1, the page says so, and
-everything else holds for both releases.
+behaviour. Release 1.2 changes nothing at the ports. Release 1.3 sets the
+block's revision to 2, which the status result carries (see
+`Configuration response stream`_) and ``IDCODE`` reads as its version (see
+`Test access port`_). It is made in the metal layers alone and changes no
+other behaviour. Where a rule holds only from release 1.1 or from release
+1.3, the page says so, and everything else holds for every release.
 
 Every request starts with a header word:
 
@@ -409,7 +413,8 @@ counter value or a meter's rates follow:
      - none
      - none
    * - status
-     - [23:20] ``LANES`` (lane count, 10 as 4'hA), [15:0] the lane's conflict
+     - [27:24] the revision (4'h2 from release 1.3, zero before it),
+       [23:20] ``LANES`` (lane count, 10 as 4'hA), [15:0] the lane's conflict
        counter before any clear
      - none
    * - meter profile read, from release 1.1
@@ -417,7 +422,8 @@ counter value or a meter's rates follow:
      - ``{16'd0, CIR[23:0], PIR[23:0]}`` when the status is done
 
 Result bits not named are zero. An error or busy answer has a result of zero
-and no second word. A table entry is stored and read back as written, whatever
+and no second word, so a status request to a lane at or above ``LANES``
+carries no revision. A table entry is stored and read back as written, whatever
 its lane. A profile read returns ``CBS`` and ``PBS`` where word 0 of the
 profile write carries them and the rates where word 1 carries them, but the
 aware bit at result bit 40, not at bit 51.
@@ -583,8 +589,10 @@ The port follows IEEE 1149.1 with a 4-bit instruction register, which captures
      - Data register
    * - ``IDCODE``
      - 0001
-     - 32 bits, ``32'h10C3_A001``: version 1, part ``0x0C3A``, manufacturer
-       field zero, bit 0 one; a constant of the RTL, the same in every instance
+     - 32 bits, ``32'h20C3_A001`` from release 1.3: version [31:28] 2,
+       part [27:12] ``0x0C3A``, manufacturer field [11:1] zero, bit 0 one.
+       Releases 1.0 to 1.2 read ``32'h10C3_A001``, version 1. A constant of
+       the RTL, the same in every instance
    * - ``MBIST_CTRL``
      - 0100
      - 1 bit, ``start``; updated at Update-DR

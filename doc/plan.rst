@@ -870,17 +870,136 @@ layout and must see that check fail on reach.
 Change with a spare
 ~~~~~~~~~~~~~~~~~~~
 
-A later metal-only change (release 1.3) uses a spare as follows:
+A metal-only change uses a spare as follows (release 1.3 in
+`Revision 2 as a metal-only change`_):
 
 1. Choose a cluster near the logic to change, from the cluster table of the
    hand-off.
-2. Disconnect the spare's input pins from the tie net and connect them to the
-   logic nets, then connect its output.
-3. Reroute only the changed nets: remove their wires, then run an incremental
-   global route and a detailed route.
+2. Move each input pin that the new function uses from the tie net to its
+   logic net, and an input that the function holds constant to the
+   cluster's own ``TIELOx1`` or ``TIEHIx1``, then connect the output.
+3. Reroute only the changed nets on M1 to M7: remove their wires, then run
+   an incremental global route and a detailed route, with no repair.
 4. Refill nothing and move no cell, so the base layers stay as they are.
 
 A spare flop already has its clock, and only its D, SI and SE are moved off
 the tie. A change in the gated lane logic must accept that its new register
 runs on the free clock. The ``[frozen]`` table of such a change keeps
 ``base_layers`` against the release 1.2 layout.
+
+Revision 2 as a metal-only change
+---------------------------------
+
+Releases 1.0 to 1.2 read the same ``IDCODE``, ``32'h10C3_A001``, and no
+response carries a revision. A test program therefore cannot tell a release
+1.0 part from a release 1.1 part, and a driver finds the profile read only by
+sending it and reading error or done. Release 1.3 sets the block's revision
+to 2, with the spares of release 1.2 on its routed layout. ``IDCODE`` reads
+``32'h20C3_A001`` (version 2, bits 28 and 29 change), and the status result
+carries 4'h2 in bits [27:24] (bit 25 changes). Nothing else changes at the
+ports.
+
+The RTL and bench changes are patches in ``eco/eco2/`` on top of release
+1.1's patched copy, and ``make eco2-src`` writes the copy. The sources and
+benches of releases 1.0 to 1.2 stay as they are and still expect version 1.
+``tests/eco2_reason.sh`` runs the patched bench on the release 1.2 RTL
+(``rtl``) or routed netlist (``netlist``), where both new checks must fail,
+and then on the release 1.3 copy, where they must pass. The record of that
+run stands in runs/.
+
+Where the terms enter
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Enters at
+     - Clock
+     - Reason
+   * - status revision
+     - the next state of ``result_q[25]``, the parser's result register,
+       which the decode step clears and the execute step loads with the
+       status
+     - ``clk``
+     - the response output register ``out_data_q`` is left alone, because
+       its ``cfg_out_ready`` path carries the block's worst setup margin
+   * - ``IDCODE`` version
+     - the capture logic of ``data_shift[28]`` and ``data_shift[29]`` in
+       the test access port
+     - ``tck``
+     - at a 20 ns period the delay of an added gate is negligible
+
+Choosing the spares
+~~~~~~~~~~~~~~~~~~~
+
+``make eco2-synth`` synthesizes the patched copy with the release's script
+and settings. Its netlist gives the new next state of each changed register,
+and the routed layout gives the nets that already carry its terms. For each
+changed function a spare is taken in the nearest cluster that reaches the
+register, a gate whose function of existing nets gives the new next state.
+Where synthesis folded a constant of release 1.2 into a gate, the change is
+made at that gate's inputs where possible. Every input of a used spare
+leaves its tie net, and an input that the new function holds constant goes
+to its own cluster's ``TIELOx1`` or ``TIEHIx1``. Where a changed net does
+not route or its path misses timing, another spare or another existing net
+is taken. Each edit is a row of ``eco/eco2/edits.tsv`` with its reason.
+
+Metal stage
+~~~~~~~~~~~
+
+``make eco2`` runs ``flow/metal.tcl`` on the routed release 1.2 database and
+writes the database after each step:
+
+1. Compare the rebuilt release 1.2 DEF and each GDS layer with the digests
+   in ``eco/eco2/base_digests.tsv`` (``scripts/check_masks.py base``), and
+   stop where one differs.
+2. Make the edits of ``eco/eco2/edits.tsv``, with ``spare_*`` cells and
+   their clusters' ties only. No cell is created, removed, moved or
+   resized, and no filler is touched.
+3. Route the changed nets only, incrementally, on M1 to M7 with vias V1 to
+   V6. No repair that adds or sizes a cell is run.
+4. Extract, and read timing in ``func``, ``shift`` and ``capture`` at SS
+   and FF, with clock skew and insertion.
+5. Write the DEF, netlist, GDS and a layout picture with the used spares
+   marked.
+
+The digests are those of the released layout, because the metal masks of
+release 1.3 must fit the base layers that release 1.2 made. A rebuild with
+a later tool could move one cell and still pass every check that compares
+with the rebuild.
+
+Masks
+~~~~~
+
+Only the signal metals and vias, M1 to M7 and V1 to V6, may change from
+release 1.2 to 1.3. The well, implant, active, gate, contact (V0), M8, M9
+and V7 to V9 masks must stay those of release 1.2. ``make check-masks``
+compares the release 1.3 GDS layer by layer with the recorded digests and
+fails where any other layer differs. It is seen to fail on the release 1.1
+GDS (``make check-masks-bad``), whose base layers differ from release 1.2's,
+and the stage's digest check on a release 1.2 DEF with one cell a site away
+(``make check-base-moved``).
+
+Sign-off of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/hogfish_cmr_eco2.toml`` takes the locked limits and the design
+``eco/eco2/design.json``. Its ``[frozen]`` table starts from the release 1.2
+layout and keeps the ports, pins, pin order, outline, base layers and clock
+tree. Its ``layers`` key names the layers held equal to the start, M8, M9,
+V7 and V8. It never names the signal layers, because the change is routed
+on them, and the first rerouted net would fail the check. The goals
+``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized``
+are all 0. The routed netlist is proved equal to the patched RTL by
+``make equivalence-eco2`` and by sign-off's equivalence and RTL checks.
+
+Every own check of release 1.2 runs on the release 1.3 layout, and of
+these only the spare check changes. A change that takes a cluster's only AOI22, OAI22,
+XOR2, ``BUFx4`` or ``INVx4`` leaves that cluster without an unused cell of
+its kind, so the release 1.2 check would fail on the mix. ``make check-spare
+RELEASE=1.3`` (``scripts/check_spare.py --edits``) therefore judges mix and
+reach over used and unused cells together, checks every used spare's
+connections against the table and every unused spare's ties, and reports
+each cluster's unused cells. ``make check-spare-unlisted`` removes a row
+from the table and must see the check fail.
