@@ -50,3 +50,15 @@ equivalence-spare: $(SPARE_FLOW_DIR)/final.gds $(ECO_NETLIST)
 	  --top hogfish_cmr --parameter LANES=$(LANES) $(addprefix --liberty ,$(EQUIV_LIBERTY)) \
 	  --clock clk --clock tb_clk --clock tck --constant scan_en=0 --constant scan_mode=0 \
 	  --remove-port scan_out --threads $(THREADS) --budget $(EQUIV_BUDGET)
+
+.PHONY: equivalence-eco2
+
+# Prove the metal-only change's routed netlist, scan off, against the release
+# 1.3 patched RTL, with the stages of that RTL's synthesis
+equivalence-eco2: $(METAL_FLOW_DIR)/final.gds $(ECO2_NETLIST)
+	cd $(ECO2_SRC) && SYNTHESIS="$(SYNTHESIS)" EQUIVALENCE="$(EQUIVALENCE)" $(PYTHON) tools/equivalence.py \
+	  --netlist $(abspath $(METAL_FLOW_DIR))/final.v --stages $(abspath $(ECO2_SYNTH_DIR))/stages \
+	  --synthesized $(abspath $(ECO2_NETLIST)) --work $(abspath $(ECO2_DIR))/equiv --files rtl/files.f \
+	  --top hogfish_cmr --parameter LANES=$(LANES) $(addprefix --liberty ,$(EQUIV_LIBERTY)) \
+	  --clock clk --clock tb_clk --clock tck --constant scan_en=0 --constant scan_mode=0 \
+	  --remove-port scan_out --threads $(THREADS) --budget $(EQUIV_BUDGET)
