@@ -25,7 +25,7 @@ COUNTER_READ_CLEAR = 6
 STATUS = 7
 PROFILE_READ = 8
 
-RELEASES = ("1.0", "1.1")
+RELEASES = ("1.0", "1.1", "1.3")
 
 MESSAGE_WORDS = {
     TABLE_WRITE: 1,
@@ -39,7 +39,9 @@ MESSAGE_WORDS = {
 ADDED_REQUESTS = {
     "1.0": {},
     "1.1": {PROFILE_READ: 1},
+    "1.3": {PROFILE_READ: 1},
 }
+REVISION = {"1.0": 0, "1.1": 0, "1.3": 2}
 COUNTER_ACCESS = (COUNTER_READ, COUNTER_CLEAR, COUNTER_READ_CLEAR)
 
 DONE, BUSY, ERROR = 0, 1, 2
@@ -308,7 +310,7 @@ class HogfishModel:
                     return [response(opcode, tag, DONE)]
                 return [response(opcode, tag, DONE), value]
             case 7:
-                result = self.lanes << 20 | self.conflicts[request.lane]
+                result = REVISION[self.release] << 24 | self.lanes << 20 | self.conflicts[request.lane]
                 if request.clear:
                     self.conflicts[request.lane] = 0
                 return [response(opcode, tag, DONE, result)]

@@ -444,6 +444,7 @@ def random_profile(rng, aware):
 def test_release_argument():
     assert HogfishModel().release == "1.0"
     assert HogfishModel(10, release="1.1").release == "1.1"
+    assert HogfishModel(10, release="1.3").release == "1.3"
     for release in ("1.2", "1", 1.1):
         with pytest.raises(ValueError):
             HogfishModel(release=release)
@@ -626,10 +627,72 @@ def test_profile_read_round_trip_and_stream():
     ]
 
 
+# revision in the status result, release 1.3
+
+
+def test_status_carries_revision_from_release_1_3():
+    for release, revision in (("1.0", 0), ("1.1", 0), ("1.3", 2)):
+        model = HogfishModel(10, release=release)
+        write_table(model, 0, lane=4)
+        model.packet(Packet(hits=hits((0, 1), (0, 2), (0, 3)), length=1), time=0)
+        assert model.request([0x7314_0000_0000_0001]) == [0x7310_0000_00A0_0002 | revision << 24]
+        assert model.request([0x7324_0000_0000_0000]) == [0x7320_0000_00A0_0000 | revision << 24]
+        assert model.request([0x7334_FFFF_FFFF_FFFE]) == [0x7330_0000_00A0_0000 | revision << 24]
+    assert HogfishModel(4, release="1.3").request([0x7003_0000_0000_0000]) == [0x7000_0000_0240_0000]
+
+
+def test_status_error_carries_no_revision():
+    model = HogfishModel(10, release="1.3")
+    assert model.request([0x7A4A_0000_0000_0000]) == [0x7A42_0000_0000_0000]
+    assert model.request([0x7A4F_0000_0000_0001]) == [0x7A42_0000_0000_0000]
+    assert model.request([0x7A40_0000_0000_0000, 0]) == [0x7A42_0000_0000_0000]
+
+
+def check_revision_alone(older, newer):
+    for name in ("setup.hex", "stimulus.hex", "expect_colors.hex", "final.hex"):
+        assert newer[name] == older[name], name
+    older_answers = list(make_vectors.messages(older["expect_responses.hex"][1]))
+    newer_answers = list(make_vectors.messages(newer["expect_responses.hex"][1]))
+    assert len(newer_answers) == len(older_answers)
+    statuses = 0
+    for old, new in zip(older_answers, newer_answers):
+        if new[0] >> 60 == 7 and new[0] >> 48 & 0xF == 0:
+            statuses += 1
+            assert old[0] >> 24 & 0xF == 0 and new == [old[0] | 2 << 24], f"status answer {new[0]:016x}"
+        else:
+            assert new == old
+    assert statuses == 25
+
+
+def test_release_1_3_vectors_differ_from_release_1_1_in_the_revision_alone():
+    older, _ = make_vectors.build("1.1")
+    newer, _ = make_vectors.build("1.3")
+    check_revision_alone(older, newer)
+
+
+# a status result without the revision, as a model fault
+
+
+class NoRevision(HogfishModel):
+    def execute(self, request):
+        answer = super().execute(request)
+        if request.opcode == 7 and answer[0] >> 48 & 0xF == 0:
+            answer = [answer[0] & ~(0xF << 24)]
+        return answer
+
+
+def test_revision_check_catches_a_status_without_the_revision(monkeypatch):
+    older, _ = make_vectors.build("1.1")
+    monkeypatch.setattr(make_vectors, "HogfishModel", NoRevision)
+    newer, _ = make_vectors.build("1.3")
+    with pytest.raises(AssertionError, match="status answer 7"):
+        check_revision_alone(older, newer)
+
+
 # vector sets
 
 
-@pytest.mark.parametrize("release", ["1.0", "1.1"])
+@pytest.mark.parametrize("release", ["1.0", "1.1", "1.3"])
 def test_committed_vector_sets_are_current(release):
     files, _ = make_vectors.build(release)
     for name, (width, words) in files.items():
