@@ -1,4 +1,4 @@
-/* generated-by: laypnr 0.25.0 source=a6fef608b6be */
+/* Liberty timing view of a small test block, in the form that the router's timing-model command writes for make handoff */
 library (hogfish_cmr_func_ff) {
   comment : "";
   /* Early times stand in the groups with an sdf_cond. */
