@@ -18,6 +18,7 @@ SHOWN_PER_RULE = 25
 # Distances come from float means of cell centres, so limits are compared with a tolerance far under the 1 nm grid.
 ROUNDING = 1e-6
 
+NEW_NET = "eco2_"
 SPARE_NAME = re.compile(r"^spare_(\d{2,})_(\w+)$")
 CLOCK_CELL = re.compile(r"^(BUF|INV|HB)")
 INVERTING = re.compile(r"^INV")
@@ -25,7 +26,7 @@ NOT_JUDGED = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 VT_NAMES = {"R": "regular", "L": "LVT", "SL": "SLVT"}
 
-RULES = ("layout", "names", "mix", "ties", "scan", "clock", "reach", "channels", "open ends")
+RULES = ("layout", "names", "mix", "ties", "edits", "scan", "clock", "reach", "channels", "open ends")
 
 SECTIONS_WITH_END = {"VIAS", "NONDEFAULTRULES", "COMPONENTS", "PINS", "PINPROPERTIES", "BLOCKAGES", "SPECIALNETS",
                      "NETS", "REGIONS", "GROUPS", "PROPERTYDEFINITIONS", "FILLS", "SCANCHAINS", "STYLES", "SLOTS"}
@@ -329,6 +330,34 @@ def read_chains(path):
     return registers
 
 
+class Edit:
+    __slots__ = ("number", "instance", "pin", "from_net", "to_net", "reason")
+
+    def __init__(self, number, fields):
+        self.number = number
+        self.instance, self.pin, self.from_net, self.to_net, self.reason = fields
+
+
+def read_edits(path):
+    edits = {}
+    for number, line in enumerate(read_text(path, "table of edits").splitlines(), 1):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split("\t")
+        if (len(fields) != 5 or not fields[4].strip() or fields[3] == "-"
+                or any(not field or re.search(r"\s", field) for field in fields[:4])):
+            raise InputError(f"{path}:{number}: unparsed edit row (instance, pin, from_net, to_net and reason "
+                             f"separated by tabs): {line}")
+        edit = Edit(number, fields)
+        if (edit.instance, edit.pin) in edits:
+            raise InputError(f"{path}:{number}: {edit.instance} pin {edit.pin} has a row already, at line "
+                             f"{edits[(edit.instance, edit.pin)].number}")
+        edits[(edit.instance, edit.pin)] = edit
+    if not edits:
+        raise InputError(f"{path}: no edit rows")
+    return edits
+
+
 # Geometry
 
 class Geometry:
@@ -421,6 +450,32 @@ class Misses:
         return len(self.items[rule])
 
 
+def check_used_spare(name, master, value, tie_nets, edits, net_of, layout, misses):
+    """Pins of a spare that the table names: those without a row must still be as at release 1.2."""
+    inputs = master.pins_of("INPUT", clock=False)
+    outputs = master.pins_of("OUTPUT")
+
+    def is_open(pin):
+        return not any(item != (name, pin) for item in layout.nets.get(net_of.get((name, pin)), ()))
+
+    if all(net_of.get((name, pin)) == tie_nets.get(value) for pin in inputs) and all(map(is_open, outputs)):
+        misses.add("edits", f"{name} is a used spare left tied: every input is still on its tie {value} net "
+                            f"{tie_nets.get(value)} and its output is open")
+        return
+    for pin in inputs + outputs:
+        if (name, pin) in edits:
+            continue
+        net_name = net_of.get((name, pin))
+        if pin in outputs and is_open(pin):
+            misses.add("edits", f"{name} is used, but its output {pin} is open and no row gives it a net")
+        elif net_name is None:
+            misses.add("edits", f"{name} is used, but its pin {pin} is open and no row gives it a net")
+        elif pin in inputs and net_name in tie_nets.values():
+            misses.add("edits", f"{name} pin {pin} is on its tie net {net_name}, which no row gives")
+        else:
+            misses.add("edits", f"{name} pin {pin} is on net {net_name}: used but not listed")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", metavar="DEF")
@@ -429,6 +484,7 @@ def main():
     parser.add_argument("--mix", required=True)
     parser.add_argument("--chains")
     parser.add_argument("--table")
+    parser.add_argument("--edits", help="table of edits of the metal-only change that uses the spares")
     args = parser.parse_args()
     try:
         return check(args)
@@ -459,6 +515,9 @@ def check(args):
     chained = read_chains(args.chains) if args.chains else None
     if chained is not None:
         say(f"chains {args.chains}: {len(chained)} registers")
+    edits = read_edits(args.edits) if args.edits else None
+    if edits is not None:
+        say(f"edits {args.edits}: {len(edits)} rows")
 
     # Read the layout
     layout = read_def(args.def_file)
@@ -547,6 +606,12 @@ def check(args):
         tie_roles[value] = role
 
     # Check the ties and open outputs
+    # A spare that the table of edits names is judged by its rows below, and only its pins without a row here.
+    used = set()
+    if edits is not None:
+        used = {instance for instance, pin in edits if instance in spares and SPARE_NAME.match(instance)}
+    tie_owner = {}
+    planned_tie = {}
     flops = []
     for cluster in order:
         cells = clusters[cluster]
@@ -559,26 +624,39 @@ def check(args):
                 continue
             outputs = master.pins_of("OUTPUT")
             tie_nets[value] = net_of.get((tie, outputs[0])) if outputs else None
+            if tie_nets[value] is not None:
+                tie_owner[tie_nets[value]] = cluster
         for role, name in cells.items():
             master = master_of(name)
             if master is None or mix[role][1] == "-":
                 continue
             value = mix[role][1]
+            planned_tie[name] = tie_nets.get(value)
             if master.pins_of("INPUT", clock=True):
                 flops.append((cluster, role, name))
+            if name in used:
+                check_used_spare(name, master, value, tie_nets, edits, net_of, layout, misses)
+                continue
             for pin in master.pins_of("INPUT", clock=False):
                 net_name = net_of.get((name, pin))
                 if net_name is None:
                     misses.add("ties", f"{name} pin {pin} is open, it must be tied {value}")
                 elif net_name != tie_nets.get(value):
                     source = driver(net_name)
-                    misses.add("ties", f"{name} pin {pin} is on net {net_name} driven by {source or 'nothing'}, "
-                                       f"not by the tie {value} cell of cluster {cluster}")
+                    if edits is not None and net_name not in tie_nets.values():
+                        misses.add("edits", f"{name} is used but not listed: pin {pin} is on net {net_name} "
+                                            f"driven by {source or 'nothing'}")
+                    else:
+                        misses.add("ties", f"{name} pin {pin} is on net {net_name} driven by {source or 'nothing'}, "
+                                           f"not by the tie {value} cell of cluster {cluster}")
             for pin in master.pins_of("OUTPUT"):
                 net_name = net_of.get((name, pin))
                 others = [f"{instance} {other}" for instance, other in layout.nets.get(net_name, ())
                           if (instance, other) != (name, pin)]
-                if others:
+                if others and edits is not None:
+                    misses.add("edits", f"{name} is used but not listed: output {pin} drives net {net_name}, "
+                                        f"which also holds {others[0]}")
+                elif others:
                     misses.add("ties", f"{name} output {pin} is not open: net {net_name} also holds {others[0]}")
         for value, net_name in tie_nets.items():
             if net_name is None:
@@ -588,10 +666,75 @@ def check(args):
                     continue
                 role = SPARE_NAME.match(instance).group(2) if instance in members else None
                 master = master_of(instance)
+                held = (instance in used and instance in members and (instance, pin) in edits
+                        and edits[(instance, pin)].to_net == net_name)
+                if held and master is not None and pin in master.pins_of("INPUT", clock=False):
+                    continue
                 if (role is None or mix[role][1] != value or master is None
                         or pin not in master.pins_of("INPUT", clock=False)):
                     misses.add("ties", f"tie {value} net {net_name} of cluster {cluster} also holds {instance} {pin}")
     say(f"ties: {misses.count('ties')} misses")
+
+    # Check every row of the table on the layout
+    used_roles = {}
+    if edits is not None:
+        for edit in sorted(edits.values(), key=lambda row: row.number):
+            where = f"table line {edit.number} ({edit.instance} {edit.pin})"
+            if edit.instance not in index_of:
+                misses.add("edits", f"{where}: no placed component {edit.instance} in the layout")
+                continue
+            master = master_of(edit.instance)
+            if master is None:
+                continue
+            if edit.pin not in master.pins:
+                misses.add("edits", f"{where}: {master.name} has no pin {edit.pin}")
+                continue
+            if edit.to_net not in layout.nets:
+                misses.add("edits", f"{where}: net {edit.to_net} is not in the layout")
+                continue
+            net_name = net_of.get((edit.instance, edit.pin))
+            if net_name != edit.to_net:
+                misses.add("edits", f"{where}: the pin is on {net_name or 'no net'}, the table gives {edit.to_net}")
+            owner = tie_owner.get(edit.to_net)
+            matched = SPARE_NAME.match(edit.instance)
+            if owner is not None and (edit.instance not in used or matched.group(1) != owner):
+                misses.add("edits", f"{where}: {edit.to_net} is the tie net of cluster {owner}")
+            if edit.instance in used and edit.instance in planned_tie:
+                direction, use = master.pins[edit.pin]
+                if direction == "OUTPUT" and edit.from_net != "-":
+                    misses.add("edits", f"{where}: a spare output is open at release 1.2, the table gives "
+                                        f"from_net {edit.from_net}")
+                elif direction == "INPUT" and use != "CLOCK" and edit.from_net != planned_tie[edit.instance]:
+                    misses.add("edits", f"{where}: the pin was on tie net {planned_tie[edit.instance]} at release "
+                                        f"1.2, the table gives from_net {edit.from_net}")
+
+        # Check the new nets
+        new_nets = {edit.to_net for edit in edits.values() if edit.to_net.startswith(NEW_NET)}
+        new_nets.update(name for name in layout.nets if name.startswith(NEW_NET))
+        for net_name in sorted(new_nets & set(layout.nets)):
+            drivers = 0
+            for instance, pin in layout.nets[net_name]:
+                master = master_of(instance)
+                if master is not None and master.pins.get(pin, ("",))[0] == "OUTPUT":
+                    drivers += 1
+                row = edits.get((instance, pin))
+                if row is None or row.to_net != net_name:
+                    listed = "used but not listed, " if instance in spares else ""
+                    misses.add("edits", f"new net {net_name} holds {instance} {pin}, {listed}which no row gives")
+            if drivers != 1:
+                misses.add("edits", f"new net {net_name} has {drivers} drivers")
+
+        # Count the used and unused cells of each cluster
+        for cluster in order:
+            roles = [role for role in mix if role in clusters[cluster] and mix[role][1] != "-"]
+            used_roles[cluster] = [role for role in roles if clusters[cluster][role] in used]
+            if used_roles[cluster]:
+                unused = [role for role in roles if role not in used_roles[cluster]]
+                say(f"cluster {cluster}: used {', '.join(used_roles[cluster])}; {len(unused)} unused "
+                    f"({', '.join(unused) or 'none'})")
+        say(f"edits: {len(edits)} rows, {len(used)} spares used in "
+            f"{sum(1 for roles in used_roles.values() if roles)} clusters, {len(new_nets)} new nets, "
+            f"{misses.count('edits')} misses")
 
     # Keep the spares off the scan chains
     if chained is not None:
@@ -769,7 +912,8 @@ def check(args):
 
     # Write the hand-off table
     if args.table:
-        lines = ["cluster\tcentre_x_um\tcentre_y_um\tcells\tmasters\tclock_leaves"]
+        lines = ["cluster\tcentre_x_um\tcentre_y_um\tcells\tmasters\tclock_leaves"
+                 + ("\tused\tunused" if edits is not None else "")]
         for cluster in order:
             cells_of = clusters[cluster]
             listed = [(role, cells_of[role]) for role in mix if role in cells_of]
@@ -777,7 +921,11 @@ def check(args):
             leaf_list = ",".join(f"{role}={leaves[name][0]}:{leaves[name][1]:.3f}"
                                  for role, name in listed if name in leaves)
             centre = centre_of[cluster]
-            lines.append(f"{cluster}\t{centre[0]:.3f}\t{centre[1]:.3f}\t{len(cells_of)}\t{roles}\t{leaf_list or '-'}")
+            line = f"{cluster}\t{centre[0]:.3f}\t{centre[1]:.3f}\t{len(cells_of)}\t{roles}\t{leaf_list or '-'}"
+            if edits is not None:
+                unused = [role for role, name in listed if mix[role][1] != "-" and role not in used_roles[cluster]]
+                line += f"\t{','.join(used_roles[cluster]) or '-'}\t{','.join(unused) or '-'}"
+            lines.append(line)
         try:
             Path(args.table).write_text("\n".join(lines) + "\n")
         except OSError as error:
@@ -787,6 +935,11 @@ def check(args):
     # Report the figures and the verdict
     say(f"clusters {len(order)}")
     say(f"spare cells {len(spares)}")
+    if edits is not None:
+        logic_cells = sum(len(cells_of) - sum(1 for role in cells_of if mix[role][1] == "-")
+                          for cells_of in clusters.values())
+        say(f"used spare cells {sum(len(roles) for roles in used_roles.values())}")
+        say(f"unused spare cells {logic_cells - sum(len(roles) for roles in used_roles.values())}")
     say(f"cells judged for reach {len(cells)}")
     say(f"channels {len(channels)}")
     say(f"worst reach {worst_reach[0]:.3f} um at {worst_reach[1]}")

@@ -137,3 +137,98 @@ def test_cases_match_their_generator(tmp_path):
     assert written
     for name in written:
         assert filecmp.cmp(tmp_path / name, CASES / name, shallow=False), name
+
+
+# Release 1.3: the spares that the table of edits uses
+
+def run_edits(layout, edits, table=None):
+    command = [sys.executable, str(SCRIPT), str(CASES / f"{layout}.def"), "--lef", str(CASES / "cells.lef"),
+               "--lef", str(CASES / "macros.lef"), "--settings", str(CASES / "settings.tcl"),
+               "--mix", str(CASES / "mix.tsv"), "--chains", str(CASES / "chains.txt"), "--edits", str(edits)]
+    if table:
+        command += ["--table", str(table)]
+    result = subprocess.run(command, capture_output=True, text=True)
+    print(result.stdout, result.stderr)
+    return result
+
+
+def test_good_change_passes(tmp_path):
+    table = tmp_path / "clusters.tsv"
+    result = run_edits("eco_good", CASES / "edits_good.tsv", table)
+    assert result.returncode == 0
+    lines = result.stdout.splitlines()
+    assert lines[-1] == "check_spare: PASS"
+    for figure in (f"edits {CASES / 'edits_good.tsv'}: 9 rows",
+                   "cluster 02: used nor2_0; 3 unused (nand2_0, inv_0, flop_0)",
+                   "cluster 03: used flop_0; 3 unused (nand2_0, nor2_0, inv_0)",
+                   "edits: 9 rows, 2 spares used in 2 clusters, 2 new nets, 0 misses",
+                   "clusters 3", "spare cells 18", "used spare cells 2", "unused spare cells 10",
+                   "cells judged for reach 13", "worst flop to leaf 2.430 um at spare_01_flop_0"):
+        assert f"check_spare: {figure}" in lines, figure
+    header, *rows = [line.split("\t") for line in table.read_text().splitlines()]
+    assert header[-2:] == ["used", "unused"]
+    assert [row[-2:] for row in rows] == [["-", "nand2_0,nor2_0,inv_0,flop_0"], ["nor2_0", "nand2_0,inv_0,flop_0"],
+                                          ["flop_0", "nand2_0,nor2_0,inv_0"]]
+
+
+def test_change_keeps_the_figures_of_release_1_2(tmp_path):
+    before = run(CASES / "good.def", table=tmp_path / "before.tsv")
+    after = run_edits("eco_good", CASES / "edits_good.tsv", tmp_path / "after.tsv")
+    for figure in ("worst reach", "worst open end", "worst flop to leaf", "cells judged for reach"):
+        assert ([line for line in before.stdout.splitlines() if figure in line]
+                == [line for line in after.stdout.splitlines() if figure in line]), figure
+    assert ([row.split("\t")[:6] for row in (tmp_path / "before.tsv").read_text().splitlines()]
+            == [row.split("\t")[:6] for row in (tmp_path / "after.tsv").read_text().splitlines()])
+
+
+@pytest.mark.parametrize("layout, edits, expected", [
+    ("eco_good", "edits_left_tied", ["spare_01_inv_0 is a used spare left tied: every input is still on its tie "
+                                     "low net spare_01_lo and its output is open"]),
+    ("eco_unlisted", "edits_good", ["spare_01_inv_0 is used but not listed: pin A is on net n_0 driven by "
+                                    "u_logic_0"]),
+    ("eco_good", "edits_row_dropped", ["spare_02_nor2_0 pin A is on net n_2: used but not listed"]),
+    ("eco_good", "edits_wrong_net", ["table line 5 (u_reg_1 D): the pin is on eco2_n2b, the table gives eco2_q",
+                                     "new net eco2_n2b holds u_reg_1 D, which no row gives"]),
+    ("eco_good", "edits_missing_cell", ["table line 11 (spare_04_inv_0 A): no placed component spare_04_inv_0 "
+                                        "in the layout"]),
+])
+def test_bad_change_fails_for_its_reason(layout, edits, expected):
+    result = run_edits(layout, CASES / f"{edits}.tsv")
+    assert result.returncode == 1
+    assert result.stdout.splitlines()[-len(expected) - 1] == f"check_spare: FAIL: {len(expected)} misses " \
+                                                             f"(edits {len(expected)})"
+    assert misses(result) == [f"edits: {text}" for text in expected]
+
+
+def test_release_1_2_layout_fails_the_change():
+    result = run_edits("good", CASES / "edits_good.tsv")
+    assert result.returncode == 1
+    found = misses(result)
+    assert "edits: spare_02_nor2_0 is a used spare left tied: every input is still on its tie high net " \
+           "spare_02_hi and its output is open" in found
+    assert "edits: table line 4 (spare_02_nor2_0 Y): net eco2_n2b is not in the layout" in found
+
+
+def test_tie_held_without_a_row_fails(tmp_path):
+    edits = tmp_path / "edits.tsv"
+    edits.write_text("".join(line + "\n" for line in (CASES / "edits_good.tsv").read_text().splitlines()
+                             if not line.startswith("spare_02_nor2_0\tB\t")))
+    result = run_edits("eco_good", edits)
+    assert result.returncode == 1
+    assert misses(result) == ["ties: tie low net spare_02_lo of cluster 02 also holds spare_02_nor2_0 B",
+                              "edits: spare_02_nor2_0 pin B is on its tie net spare_02_lo, which no row gives"]
+
+
+def test_unlisted_spares_stay_as_at_release_1_2():
+    result = run(CASES / "eco_good.def")
+    assert result.returncode == 1
+    assert {miss.split(": ", 1)[0] for miss in misses(result)} == {"ties"}
+    assert "ties: spare_02_nor2_0 output Y is not open: net eco2_n2b also holds u_reg_1 D" in misses(result)
+
+
+def test_unparsed_edit_row_fails():
+    result = run_edits("eco_good", CASES / "edits_unparsed.tsv")
+    assert result.returncode == 2
+    assert (f"check_spare: error: {CASES / 'edits_unparsed.tsv'}:11: unparsed edit row (instance, pin, from_net, "
+            "to_net and reason separated by tabs): u_reg_0 D n_0 eco2_n0 written with spaces") in result.stdout
+    assert result.stdout.splitlines()[-1] == "check_spare: FAIL"

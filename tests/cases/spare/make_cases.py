@@ -238,6 +238,48 @@ def variants():
     return cases
 
 
+# Release 1.3: a NOR2 and a flop of the spares take part in a change
+EDITS = [
+    ("spare_02_nor2_0", "A", "spare_02_hi", "n_2", "term input"),
+    ("spare_02_nor2_0", "B", "spare_02_hi", "spare_02_lo", "held low, so the NOR2 inverts A"),
+    ("spare_02_nor2_0", "Y", "-", "eco2_n2b", "inverted n_2"),
+    ("u_reg_1", "D", "n_2", "eco2_n2b", "the register takes the inverted term"),
+    ("spare_03_flop_0", "D", "spare_03_lo", "n_3", "a cycle of delay on n_3"),
+    ("spare_03_flop_0", "SI", "spare_03_lo", "spare_03_lo", "held low"),
+    ("spare_03_flop_0", "SE", "spare_03_lo", "spare_03_lo", "held low"),
+    ("spare_03_flop_0", "QN", "-", "eco2_q", "delayed n_3"),
+    ("u_logic_2", "B", "n_2", "eco2_q", "the gate takes the delayed bit"),
+]
+
+
+def apply_edits(design, edits):
+    for instance, pin, from_net, to_net, reason in edits:
+        if from_net != "-":
+            design.disconnect(instance, pin)
+        else:
+            for net in [net for net, connections in design.nets.items() if connections == [(instance, pin)]]:
+                del design.nets[net]
+        design.connect(to_net, instance, pin)
+    return design
+
+
+def eco_variants():
+    cases = {"eco_good": apply_edits(good(), EDITS)}
+
+    design = apply_edits(good(), EDITS)
+    design.disconnect("spare_01_inv_0", "A")
+    design.connect("n_0", "spare_01_inv_0", "A")
+    cases["eco_unlisted"] = design
+    return cases
+
+
+def write_edits(path, edits, junk=None):
+    lines = ["# instance\tpin\tfrom_net\tto_net\treason"] + ["\t".join(row) for row in edits]
+    if junk:
+        lines.append(junk)
+    path.write_text("\n".join(lines) + "\n")
+
+
 def write_def(design, path, nets_section=True, junk=None):
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN spare_case ;",
              f"UNITS DISTANCE MICRONS {UNITS} ;", "DIEAREA ( 0 0 ) ( 64800 23760 ) ;"]
@@ -322,6 +364,17 @@ def main(folder):
     base = good()
     write_def(base, folder / "unparsed.def", junk="      ( u_logic_0 Y ) stray text")
     write_def(base, folder / "no_nets.def", nets_section=False)
+    for name, design in eco_variants().items():
+        write_def(design, folder / f"{name}.def")
+    write_edits(folder / "edits_good.tsv", EDITS)
+    write_edits(folder / "edits_left_tied.tsv",
+                EDITS + [("spare_01_inv_0", "A", "spare_01_lo", "spare_01_lo", "held low for a later use")])
+    write_edits(folder / "edits_row_dropped.tsv", EDITS[1:])
+    wrong = [row if row[0] != "u_reg_1" else row[:3] + ("eco2_q",) + row[4:] for row in EDITS]
+    write_edits(folder / "edits_wrong_net.tsv", wrong)
+    write_edits(folder / "edits_missing_cell.tsv",
+                EDITS + [("spare_04_inv_0", "A", "spare_04_lo", "n_1", "a cluster that is not there")])
+    write_edits(folder / "edits_unparsed.tsv", EDITS, junk="u_reg_0 D n_0 eco2_n0 written with spaces")
     write_cells_lef(folder / "cells.lef")
     write_macro_lef(folder / "macros.lef")
     write_macro_lef(folder / "macros_two_edges.lef", east_pin="dout")
