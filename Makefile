@@ -16,7 +16,8 @@ LATE_SCRIPTS := flow/scan.tcl flow/corners.tcl flow/cts.tcl flow/global_route.tc
   flow/eco.tcl flow/finish.tcl flow/timing.tcl
 STAGE_LOGS = $(addprefix $(FLOW_DIR)/,1_floorplan.log 2_place.log 3_scan.log 4_cts.log 5_1_groute.log 5_route.log \
   5_2_eco.log final.log)
-FLOW_SCRIPTS = $(filter-out $(LATE_SCRIPTS) flow/handoff%.tcl flow/eco1%.tcl flow/spare%.tcl,$(wildcard flow/*.tcl)) $(FLOW_SDC)
+FLOW_SCRIPTS = $(filter-out $(LATE_SCRIPTS) flow/handoff%.tcl flow/eco1%.tcl flow/spare%.tcl flow/metal%.tcl,\
+  $(wildcard flow/*.tcl)) $(FLOW_SDC)
 
 # Release 1.1: the meter profile read, a functional ECO on release 1.0's routed layout
 ECO_DIR := build/eco1
@@ -35,6 +36,16 @@ SPARE_FLOW_DIR := $(SPARE_DIR)/flow
 SPARE_PLAN := $(SPARE_DIR)/spare_plan.tsv
 SPARE_CONFIG := signoff/hogfish_cmr_spare.toml
 SPARE_STAGE_LOGS = $(addprefix $(SPARE_FLOW_DIR)/,spare_2_route.log final.log)
+# Release 1.3: revision 2, a metal-only change with the release 1.2 spares
+ECO2_DIR := build/eco2
+ECO2_SRC := $(ECO2_DIR)/src
+ECO2_STAMP := $(ECO2_SRC)/.patched
+ECO2_PATCHES := eco/eco2/rtl.patch eco/eco2/tb.patch
+ECO2_SYNTH_DIR := $(ECO2_DIR)/synth
+ECO2_NETLIST := $(ECO2_SYNTH_DIR)/hogfish_cmr.v
+METAL_FLOW_DIR := $(ECO2_DIR)/flow
+ECO2_CONFIG := signoff/hogfish_cmr_eco2.toml
+METAL_STAGE_LOGS = $(addprefix $(METAL_FLOW_DIR)/,metal_1_route.log final.log)
 KIT_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeram7_128x64.lef)
 
@@ -79,8 +90,21 @@ FLOORPLAN_ARGS := --floorplan $(FLOW_DIR)/1_floorplan.def
 CHECKS_DIR := $(SPARE_DIR)/checks
 HANDOFF_DIR ?= build/handoff_spare
 EQUIVALENCE_TARGET := equivalence-spare
+else ifeq ($(RELEASE),1.3)
+LAYOUT_DIR := $(METAL_FLOW_DIR)
+LAYOUT_NAME := hogfish_cmr_eco2
+LAYOUT_CONFIG := $(ECO2_CONFIG)
+SOURCE_ROOT := $(ECO2_SRC)
+SOURCE_STAMP := $(ECO2_STAMP)
+LAYOUT_STAGE_LOGS = $(METAL_STAGE_LOGS)
+ROUTE_SUMMARY := $(METAL_FLOW_DIR)/reports/metal_1_route_summary.txt
+FLOORPLAN_DEF := $(METAL_FLOW_DIR)/final.def
+FLOORPLAN_ARGS := --floorplan $(FLOW_DIR)/1_floorplan.def
+CHECKS_DIR := $(ECO2_DIR)/checks
+HANDOFF_DIR ?= build/handoff_eco2
+EQUIVALENCE_TARGET := equivalence-eco2
 else
-$(error RELEASE is 1.0, 1.1 or 1.2)
+$(error RELEASE is 1.0, 1.1, 1.2 or 1.3)
 endif
 SIGNOFF_OUT := build/signoff/$(LAYOUT_NAME)
 
@@ -91,7 +115,8 @@ include tools/verification.mk
 
 .PHONY: all signoff signoff-release views synth floorplan place scan cts groute route eco finish timing check-scan check-clock \
   check-gating check-vt check-logs check-route ir-map power-ratio bumps early check-floorplan bench model test lock clean \
-  eco1-src eco1-synth eco1-patch eco1 spare-plan spare check-spare check-spare-dropped
+  eco1-src eco1-synth eco1-patch eco1 spare-plan spare check-spare check-spare-dropped eco2-src eco2-synth eco2 eco2-reason \
+  base-digests check-masks check-masks-bad check-base-moved check-spare-unlisted
 
 all: place
 
@@ -218,7 +243,13 @@ test: lock bench
 # with the patched RTL; then release 1.2: the spare stage on the ECO's
 # layout, its logs and route check with the unconstrained endpoints, the own
 # spare check with its failure on a cluster removed, and the netlist's
-# equivalence with the patched RTL
+# equivalence with the patched RTL; then release 1.3: the bench's reason on
+# the release 1.2 RTL, the metal stage on the spare layout after its digest
+# check, its logs and route check with the unconstrained endpoints, the mask
+# check with its failures on release 1.1 and on a moved cell, the spare check
+# with the table of edits and its failure on a row taken out, the sign-off
+# command's source checks on the release 1.3 copy, and the netlist's
+# equivalence with the release 1.3 RTL
 ci:
 	$(PYTHON) -m pytest -q model tests tools
 	$(SIGNOFF) validate $(CONFIG)
@@ -247,6 +278,15 @@ ci:
 	$(MAKE) check-spare RELEASE=1.2
 	$(MAKE) check-spare-dropped RELEASE=1.2
 	$(MAKE) equivalence-spare RELEASE=1.2
+	$(SIGNOFF) validate $(ECO2_CONFIG)
+	tests/eco2_reason.sh rtl
+	$(MAKE) $(METAL_FLOW_DIR)/final.gds
+	$(PYTHON) tools/check_logs.py $(METAL_STAGE_LOGS)
+	$(PYTHON) scripts/check_route.py $(METAL_FLOW_DIR)/reports/metal_1_route_summary.txt --pending signoff/pending
+	$(MAKE) check-masks check-masks-bad check-base-moved RELEASE=1.3
+	$(MAKE) check-spare check-spare-unlisted RELEASE=1.3
+	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench --out build/signoff_ci_eco2
+	$(MAKE) equivalence-eco2 RELEASE=1.3
 
 # Own static IR map at 1.25 times the virus power, by rail, from the sign-off
 # command's last whole run
@@ -256,7 +296,10 @@ ir-map:
 # Standard-cell power of the virus run against the workload's, over their
 # traffic windows, judged at TT and reported at FF
 POWER_VARS = -D flow=$(LAYOUT_DIR) -D design=$(POWER_DESIGN) -D synth=$(POWER_SYNTH)
-ifneq ($(RELEASE),1.0)
+ifeq ($(RELEASE),1.3)
+POWER_DESIGN := eco/eco2/design.json
+POWER_SYNTH := $(ECO2_NETLIST)
+else ifneq ($(RELEASE),1.0)
 POWER_DESIGN := eco/eco1/design.json
 POWER_SYNTH := $(ECO_NETLIST)
 else
@@ -288,28 +331,50 @@ check-logs: $(LAYOUT_DIR)/final.gds
 check-route: $(LAYOUT_DIR)/final.gds
 	$(PYTHON) scripts/check_route.py $(ROUTE_SUMMARY) --pending signoff/pending
 
-# Sign-off: both releases from the committed files, each with the flow to GDS,
-# the project's own checks, the sign-off command on its routed layout, and the
-# checks that read that command's output. Every check runs; the target fails
-# at the end if any failed.
+# Sign-off: every release from the committed files, each with the flow to
+# GDS, the project's own checks, the sign-off command on its routed layout,
+# and the checks that read that command's output. Every check runs; the
+# target fails at the end if any failed.
 OWN_CHECKS = check-floorplan check-vt check-logs check-route check-scan check-clock check-gating four-state \
-  $(EQUIVALENCE_TARGET) $(if $(filter 1.2,$(RELEASE)),check-spare check-spare-dropped)
+  $(EQUIVALENCE_TARGET) $(if $(filter 1.2 1.3,$(RELEASE)),check-spare check-spare-dropped) \
+  $(if $(filter 1.3,$(RELEASE)),check-spare-unlisted check-masks check-masks-bad check-base-moved)
 LATE_CHECKS := ir-map power-ratio
+
+# The layouts are built first, one after another, since each release starts
+# from the routed database of the one before. The releases are then judged in
+# two lanes side by side, each with LANE_THREADS threads. Releases 1.1 and 1.2
+# share the release 1.1 patched copy and its work folders, so they go in one
+# lane, and 1.0 and 1.3 in the other. Each release writes its own log.
+SIGNOFF_RELEASES := 1.0 1.1 1.2 1.3
+SIGNOFF_LOGS := build/signoff_logs
+LANE_THREADS ?= 7
 signoff:
-	@failed=""; \
-	for release in 1.0 1.1 1.2; do \
-	  echo "==== release $$release"; \
-	  $(MAKE) --no-print-directory signoff-release RELEASE=$$release || failed="$$failed $$release"; \
+	$(MAKE) --no-print-directory views $(METAL_FLOW_DIR)/final.gds $(ECO2_NETLIST) $(EQUIV_DIR)/synth/hogfish_cmr.v
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
+	lane() { \
+	  for release in "$$@"; do \
+	    echo "==== release $$release started, log $(SIGNOFF_LOGS)/release_$$release.log"; \
+	    $(MAKE) --no-print-directory signoff-release RELEASE=$$release THREADS=$(LANE_THREADS) \
+	      > $(SIGNOFF_LOGS)/release_$$release.log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOGS)/release_$$release.status; \
+	    echo "==== release $$release ended: $$(tail -n 1 $(SIGNOFF_LOGS)/release_$$release.log)"; \
+	  done; \
+	}; \
+	lane 1.0 1.3 & lane 1.1 1.2 & wait; \
+	failed=""; \
+	for release in $(SIGNOFF_RELEASES); do \
+	  echo "==== release $$release"; cat $(SIGNOFF_LOGS)/release_$$release.log; \
+	  [ "$$(cat $(SIGNOFF_LOGS)/release_$$release.status 2>/dev/null)" = 0 ] || failed="$$failed $$release"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL in release$$failed"; exit 1; fi; \
-	echo "make signoff: releases 1.0, 1.1 and 1.2 passed"
+	echo "make signoff: releases 1.0, 1.1, 1.2 and 1.3 passed"
 
 signoff-release: views timing $(SOURCE_STAMP)
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== make $$check (release $(RELEASE))"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	echo "== signoff run $(LAYOUT_CONFIG)"; $(SIGNOFF) run $(LAYOUT_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	echo "== signoff run $(LAYOUT_CONFIG)"; $(SIGNOFF) run $(LAYOUT_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	for check in $(LATE_CHECKS); do \
 	  echo "== make $$check (release $(RELEASE))"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
@@ -319,6 +384,104 @@ signoff-release: views timing $(SOURCE_STAMP)
 	if [ "$$verdict" = "PASS" ]; then echo "make signoff: release $(RELEASE): every check passed, SIGNOFF PASS"; \
 	else echo "make signoff: release $(RELEASE): every own check passed; sign-off verdict $$verdict" \
 	  "(what is open stands in signoff/pending)"; fi
+
+# Release 1.3 sources: the release 1.1 patched copy with the revision 2
+# patches on top. Every patch must apply exactly.
+eco2-src: $(ECO2_STAMP)
+
+$(ECO2_STAMP): $(RTL) rtl/files.f $(wildcard rtl/macros/*.v tb/* tools/*) constraints/func.sdc $(ECO_PATCHES) \
+  $(ECO2_PATCHES)
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r rtl tb constraints tools $(ECO2_SRC)/
+	for patch_file in $(ECO_PATCHES) $(ECO2_PATCHES); do \
+	  echo "eco2-src: applying $$patch_file"; \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO2_SRC) -i "$$(realpath $$patch_file)" > $(ECO2_SRC)/patch.log 2>&1; \
+	  status=$$?; cat $(ECO2_SRC)/patch.log; \
+	  if [ $$status -ne 0 ] || grep -qiE 'offset|fuzz|reject|ignoring' $(ECO2_SRC)/patch.log; then \
+	    echo "eco2-src: FAIL: $$patch_file does not apply cleanly"; exit 1; fi; \
+	done
+	touch $@
+
+# Synthesis of the release 1.3 patched RTL, which chooses the spares' terms
+# and which the sign-off equivalence reads
+eco2-synth: $(ECO2_NETLIST)
+
+$(ECO2_NETLIST): $(ECO2_STAMP) tools/synth.tcl
+	$(call run_synthesis_in,$(ECO2_SRC),$(ECO2_SYNTH_DIR))
+	$(PYTHON) scripts/cell_summary.py $(ECO2_NETLIST) --out $(ECO2_SYNTH_DIR)/cells.rpt
+
+# The rebuilt release 1.2 layout must be the released base: its routed DEF
+# and each GDS layer against the digests recorded from the signed-off run
+ECO2_DIGESTS := eco/eco2/base_digests.tsv
+ECO2_EDITS := eco/eco2/edits.tsv
+ECO2_CHECKS_DIR := $(ECO2_DIR)/checks
+# The GDS merge writes the DEF's placement blockages on 31/0, which the kit's
+# layer map does not name
+MASK_LAYERS := --layer 31/0=PLACEMENT_BLK
+
+$(ECO2_DIR)/base_checked: $(SPARE_FLOW_DIR)/final.gds $(ECO2_DIGESTS) scripts/check_masks.py
+	mkdir -p $(ECO2_DIR)
+	$(PYTHON) scripts/check_masks.py base --def $(SPARE_FLOW_DIR)/final.def --gds $(SPARE_FLOW_DIR)/final.gds \
+	  $(MASK_LAYERS) --digests $(ECO2_DIGESTS)
+	touch $@
+
+# Digests of the released 1.2 DEF and GDS layers, kept in eco/eco2/. No rule
+# makes the file itself, so that a rebuilt release 1.2 is recorded again only
+# when this target is named.
+base-digests: $(SPARE_FLOW_DIR)/final.gds scripts/check_masks.py
+	$(PYTHON) scripts/check_masks.py digest --def $(SPARE_FLOW_DIR)/final.def --gds $(SPARE_FLOW_DIR)/final.gds \
+	  $(MASK_LAYERS) --out $(ECO2_DIGESTS)
+
+# Release 1.3 changes the signal metals M1 to M7 and vias V1 to V6 only
+check-masks: $(METAL_FLOW_DIR)/final.gds scripts/check_masks.py $(ECO2_DIGESTS)
+	mkdir -p $(ECO2_CHECKS_DIR)
+	$(PYTHON) scripts/check_masks.py masks --gds $(METAL_FLOW_DIR)/final.gds $(MASK_LAYERS) --digests $(ECO2_DIGESTS) \
+	  | tee $(ECO2_CHECKS_DIR)/masks.log; test $${PIPESTATUS[0]} -eq 0
+
+# The mask check must fail on release 1.1, whose base layers the spares changed
+check-masks-bad: $(ECO_FLOW_DIR)/final.gds scripts/check_masks.py $(ECO2_DIGESTS)
+	mkdir -p $(ECO2_CHECKS_DIR)
+	@$(PYTHON) scripts/check_masks.py masks --gds $(ECO_FLOW_DIR)/final.gds $(MASK_LAYERS) --digests $(ECO2_DIGESTS) \
+	  > $(ECO2_CHECKS_DIR)/masks_bad.log 2>&1; status=$$?; cat $(ECO2_CHECKS_DIR)/masks_bad.log; \
+	if [ $$status -ne 1 ] || ! grep -q "BASE CHANGED" $(ECO2_CHECKS_DIR)/masks_bad.log; then \
+	  echo "check-masks-bad: FAIL, no base layer change found on release 1.1"; exit 1; fi; \
+	echo "check-masks-bad: PASS, the check finds base layers of release 1.1 changed"
+
+# The base check must fail on the release 1.2 DEF with one component moved one site
+check-base-moved: $(SPARE_FLOW_DIR)/final.gds scripts/check_masks.py tests/move_component.py $(ECO2_DIGESTS)
+	mkdir -p $(ECO2_CHECKS_DIR)
+	$(PYTHON) tests/move_component.py $(SPARE_FLOW_DIR)/final.def $(ECO2_CHECKS_DIR)/moved.def
+	@$(PYTHON) scripts/check_masks.py base --def $(ECO2_CHECKS_DIR)/moved.def --gds $(SPARE_FLOW_DIR)/final.gds \
+	  $(MASK_LAYERS) --digests $(ECO2_DIGESTS) > $(ECO2_CHECKS_DIR)/base_moved.log 2>&1; status=$$?; \
+	cat $(ECO2_CHECKS_DIR)/base_moved.log; \
+	if [ $$status -ne 1 ] || ! grep -q "DIFFERS DEF" $(ECO2_CHECKS_DIR)/base_moved.log; then \
+	  echo "check-base-moved: FAIL, the moved component is not found"; exit 1; fi; \
+	echo "check-base-moved: PASS, the base check finds the DEF changed"
+
+# The metal-only change on the routed release 1.2 database: the table's
+# edits on spare cells, the changed nets routed on the signal layers, then
+# the final views without refill, and timing in every mode
+eco2: $(METAL_FLOW_DIR)/final.gds
+	$(MAKE) --no-print-directory timing RELEASE=1.3
+
+$(METAL_FLOW_DIR)/metal_1_route.def: $(ECO2_DIR)/base_checked $(ECO2_EDITS) flow/metal.tcl flow/route_summary.tcl \
+  flow/corners.tcl flow/settings.tcl tools/router_hooks.tcl tools/eco_hooks.tcl $(FLOW_SDC)
+	$(call run_stage_in,$(METAL_FLOW_DIR),metal,metal_1_route,$(SPARE_FLOW_DIR)/final.odb,EDITS=$(ECO2_EDITS))
+	cp $(SPARE_FLOW_DIR)/scan_chains.txt $(METAL_FLOW_DIR)/scan_chains.txt
+
+$(METAL_FLOW_DIR)/final.gds: $(METAL_FLOW_DIR)/metal_1_route.def flow/metal_finish.tcl flow/merge_gds.py \
+  flow/corners.tcl flow/settings.tcl flow/metal_picture.py
+	$(call run_stage_in,$(METAL_FLOW_DIR),metal_finish,final,$(METAL_FLOW_DIR)/metal_1_route.odb)
+	$(call run_gds_merge,$(METAL_FLOW_DIR))
+	klayout -zz -r flow/metal_picture.py -rd def=$(METAL_FLOW_DIR)/final.def \
+	  -rd cells=$(METAL_FLOW_DIR)/reports/metal_cells.txt -rd png=$(METAL_FLOW_DIR)/metal.png
+
+# The reason for release 1.3: the patched bench's two new checks must fail on
+# the release 1.2 RTL and on its routed netlist
+eco2-reason: $(ECO_STAMP) $(SPARE_FLOW_DIR)/final.gds
+	tests/eco2_reason.sh rtl
+	tests/eco2_reason.sh netlist
 
 # Release 1.1 sources: the frozen RTL, testbench, constraints and tool scripts
 # copied, with the ECO's patches applied. A patch must apply exactly, with no
@@ -402,32 +565,60 @@ $(SPARE_FLOW_DIR)/final.gds: $(SPARE_FLOW_DIR)/spare_2_route.def flow/finish.tcl
 	klayout -zz -r flow/eco1_picture.py -rd def=$(SPARE_FLOW_DIR)/final.def \
 	  -rd cells=$(SPARE_FLOW_DIR)/reports/spare_cells.txt -rd png=$(SPARE_FLOW_DIR)/spare.png
 
+# Spare layout under check: release 1.2, or release 1.3 with its table of
+# edits. The scan chains are those of release 1.2 in both, since a metal-only
+# change keeps them.
+ifeq ($(RELEASE),1.3)
+SPARE_CHECK_FLOW := $(METAL_FLOW_DIR)
+SPARE_CHECK_DIR := $(ECO2_CHECKS_DIR)
+SPARE_CHECK_EDITS := --edits $(ECO2_EDITS)
+else
+SPARE_CHECK_FLOW := $(SPARE_FLOW_DIR)
+SPARE_CHECK_DIR := $(SPARE_DIR)/checks
+SPARE_CHECK_EDITS :=
+endif
+SPARE_CHECK_ARGS = $(addprefix --lef ,$(KIT_LEFS)) --settings flow/settings.tcl --mix flow/spare_mix.tsv \
+  --chains $(SPARE_FLOW_DIR)/scan_chains.txt
+
 # Own check of the spares: reach, mix, ties and clock leaves, with the
-# cluster table
-check-spare: $(SPARE_FLOW_DIR)/final.gds scripts/check_spare.py flow/spare_mix.tsv
-	mkdir -p $(SPARE_DIR)/checks
-	$(PYTHON) scripts/check_spare.py $(SPARE_FLOW_DIR)/final.def $(addprefix --lef ,$(KIT_LEFS)) \
-	  --settings flow/settings.tcl --mix flow/spare_mix.tsv --chains $(SPARE_FLOW_DIR)/scan_chains.txt \
-	  --table $(SPARE_DIR)/checks/spare_clusters.tsv
+# cluster table, and at release 1.3 every row of the table of edits
+check-spare: $(SPARE_CHECK_FLOW)/final.gds scripts/check_spare.py flow/spare_mix.tsv $(if $(SPARE_CHECK_EDITS),$(ECO2_EDITS))
+	mkdir -p $(SPARE_CHECK_DIR)
+	$(PYTHON) scripts/check_spare.py $(SPARE_CHECK_FLOW)/final.def $(SPARE_CHECK_ARGS) \
+	  --table $(SPARE_CHECK_DIR)/spare_clusters.tsv $(SPARE_CHECK_EDITS)
 
 # The same check must find a reach miss on the layout with its first cluster
 # removed
-check-spare-dropped: $(SPARE_FLOW_DIR)/final.gds scripts/check_spare.py tests/drop_cluster.py
-	mkdir -p $(SPARE_DIR)/checks
-	$(PYTHON) tests/drop_cluster.py $(SPARE_FLOW_DIR)/final.def $(SPARE_DIR)/checks/dropped.def --cluster 0
-	@$(PYTHON) scripts/check_spare.py $(SPARE_DIR)/checks/dropped.def $(addprefix --lef ,$(KIT_LEFS)) \
-	  --settings flow/settings.tcl --mix flow/spare_mix.tsv > $(SPARE_DIR)/checks/dropped.log 2>&1; status=$$?; \
-	cat $(SPARE_DIR)/checks/dropped.log; \
-	if [ $$status -ne 1 ] || ! grep -q "MISS reach:" $(SPARE_DIR)/checks/dropped.log; then \
+check-spare-dropped: $(SPARE_CHECK_FLOW)/final.gds scripts/check_spare.py tests/drop_cluster.py
+	mkdir -p $(SPARE_CHECK_DIR)
+	$(PYTHON) tests/drop_cluster.py $(SPARE_CHECK_FLOW)/final.def $(SPARE_CHECK_DIR)/dropped.def --cluster 0
+	@$(PYTHON) scripts/check_spare.py $(SPARE_CHECK_DIR)/dropped.def $(addprefix --lef ,$(KIT_LEFS)) \
+	  --settings flow/settings.tcl --mix flow/spare_mix.tsv > $(SPARE_CHECK_DIR)/dropped.log 2>&1; status=$$?; \
+	cat $(SPARE_CHECK_DIR)/dropped.log; \
+	if [ $$status -ne 1 ] || ! grep -q "MISS reach:" $(SPARE_CHECK_DIR)/dropped.log; then \
 	  echo "check-spare-dropped: FAIL, no reach miss with cluster 0 removed"; exit 1; fi; \
 	echo "check-spare-dropped: PASS, the check finds a reach miss with cluster 0 removed"
 
+# The spare check must fail on release 1.3 with the table's first spare row
+# taken out
+check-spare-unlisted: $(METAL_FLOW_DIR)/final.gds scripts/check_spare.py flow/spare_mix.tsv $(ECO2_EDITS)
+	mkdir -p $(ECO2_CHECKS_DIR)
+	awk -F'\t' '/^#/ || NF == 0 {print; next} !dropped && $$1 ~ /^spare_/ {dropped = 1; next} {print}' \
+	  $(ECO2_EDITS) > $(ECO2_CHECKS_DIR)/edits_unlisted.tsv
+	@$(PYTHON) scripts/check_spare.py $(METAL_FLOW_DIR)/final.def $(SPARE_CHECK_ARGS) \
+	  --edits $(ECO2_CHECKS_DIR)/edits_unlisted.tsv > $(ECO2_CHECKS_DIR)/spare_unlisted.log 2>&1; status=$$?; \
+	cat $(ECO2_CHECKS_DIR)/spare_unlisted.log; \
+	if [ $$status -ne 1 ] || ! grep -qE "MISS edits: .*(used but not listed|used spare left tied)" \
+	  $(ECO2_CHECKS_DIR)/spare_unlisted.log; then \
+	  echo "check-spare-unlisted: FAIL, no unlisted spare found with a row taken out"; exit 1; fi; \
+	echo "check-spare-unlisted: PASS, the check finds the spare that the table no longer lists"
+
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(ECO_DIR) $(SPARE_DIR) build/signoff_lock build/equiv
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(ECO_DIR) $(SPARE_DIR) $(ECO2_DIR) build/signoff_lock build/equiv
 
 # Hand-off views of the routed block
 # Further hand-off targets, which handoff runs first
-HANDOFF_EXTRA := handoff-ir handoff-activity $(if $(filter 1.2,$(RELEASE)),handoff-spare)
+HANDOFF_EXTRA := handoff-ir handoff-activity $(if $(filter 1.2 1.3,$(RELEASE)),handoff-spare)
 HANDOFF_MODES := func shift capture
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_VIEWS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/hogfish_cmr_$(mode)_$(corner).lib))
@@ -473,13 +664,13 @@ $(HANDOFF_DIR)/hogfish_cmr_%.sdc: $(HANDOFF_DIR)/hogfish_cmr_ss.spef constraints
 
 .PHONY: handoff-ir handoff-activity handoff-spare
 
-# Spare cluster table of release 1.2: place, cells and clock leaf of each
-# cluster, measured on the layout by the own spare check
-handoff-spare: $(SPARE_FLOW_DIR)/final.gds scripts/check_spare.py flow/spare_mix.tsv
+# Spare cluster table: place, cells and clock leaf of each cluster, measured
+# on the layout by the own spare check, and at release 1.3 the used and
+# unused cells of each cluster
+handoff-spare: $(SPARE_CHECK_FLOW)/final.gds scripts/check_spare.py flow/spare_mix.tsv
 	mkdir -p $(HANDOFF_DIR)
-	$(PYTHON) scripts/check_spare.py $(SPARE_FLOW_DIR)/final.def $(addprefix --lef ,$(KIT_LEFS)) \
-	  --settings flow/settings.tcl --mix flow/spare_mix.tsv --chains $(SPARE_FLOW_DIR)/scan_chains.txt \
-	  --table $(HANDOFF_DIR)/hogfish_cmr_spare_clusters.tsv
+	$(PYTHON) scripts/check_spare.py $(SPARE_CHECK_FLOW)/final.def $(SPARE_CHECK_ARGS) \
+	  --table $(HANDOFF_DIR)/hogfish_cmr_spare_clusters.tsv $(SPARE_CHECK_EDITS)
 
 # IR maps and node tables at 1.25 times the virus power, with the lane rows,
 # from the sign-off command's last whole run
