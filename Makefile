@@ -618,7 +618,8 @@ clean:
 
 # Hand-off views of the routed block
 # Further hand-off targets, which handoff runs first
-HANDOFF_EXTRA := handoff-ir handoff-activity $(if $(filter 1.2 1.3,$(RELEASE)),handoff-spare)
+HANDOFF_EXTRA := handoff-ir handoff-activity $(if $(filter 1.2 1.3,$(RELEASE)),handoff-spare) \
+  $(if $(filter 1.3,$(RELEASE)),handoff-compare)
 HANDOFF_MODES := func shift capture
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_VIEWS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/hogfish_cmr_$(mode)_$(corner).lib))
@@ -684,3 +685,31 @@ handoff-activity:
 	$(PYTHON) scripts/virus_activity.py --netlist $(LAYOUT_DIR)/final.v --signoff $(SIGNOFF_OUT) \
 	  --window-power $(CHECKS_DIR)/power_virus --work build/handoff_work/activity --out $(HANDOFF_DIR)/activity --repeat
 
+# Release 1.3 against release 1.2: the abstract byte for byte, each timing
+# view arc by arc with its port slack, and the list of changed masks
+.PHONY: handoff-compare handoff-base
+ifeq ($(RELEASE),1.3)
+HANDOFF_BASE_DIR := build/handoff_spare
+HANDOFF_BASE_FILES = $(patsubst $(HANDOFF_DIR)/%,$(HANDOFF_BASE_DIR)/%,$(HANDOFF_DIR)/hogfish_cmr.lef $(HANDOFF_VIEWS))
+
+# Build the release 1.2 abstract and views
+# The pattern rules follow HANDOFF_DIR and the layout of the release in hand,
+# so a make of release 1.2 builds them and judges whether they are current.
+handoff-base:
+	$(MAKE) RELEASE=1.2 HANDOFF_DIR=$(HANDOFF_BASE_DIR) $(HANDOFF_BASE_FILES)
+
+handoff-compare: $(HANDOFF_DIR)/hogfish_cmr.lef $(HANDOFF_VIEWS) handoff-base $(LAYOUT_DIR)/final.gds \
+  scripts/check_handoff.py scripts/check_masks.py $(ECO2_DIGESTS)
+	cmp $(HANDOFF_BASE_DIR)/hogfish_cmr.lef $(HANDOFF_DIR)/hogfish_cmr.lef
+	@echo "handoff-compare: $(HANDOFF_DIR)/hogfish_cmr.lef is byte for byte release 1.2's"
+	@failed=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  $(PYTHON) scripts/check_handoff.py compare $(HANDOFF_BASE_DIR)/hogfish_cmr_$${mode}_$$corner.lib \
+	    $(HANDOFF_DIR)/hogfish_cmr_$${mode}_$$corner.lib --reports $(HANDOFF_BASE_DIR)/reports $(HANDOFF_DIR)/reports \
+	    || failed=1; \
+	done; done; exit $$failed
+	$(PYTHON) scripts/check_masks.py masks --gds $(LAYOUT_DIR)/final.gds $(MASK_LAYERS) --digests $(ECO2_DIGESTS) \
+	  | tee $(HANDOFF_DIR)/hogfish_cmr_masks.txt; test $${PIPESTATUS[0]} -eq 0
+else
+handoff-compare:
+	@echo "handoff-compare: compares release 1.3 with release 1.2, run it with RELEASE=1.3"; exit 1
+endif

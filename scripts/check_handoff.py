@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import math
 import re
 import sys
 from pathlib import Path
@@ -25,6 +26,12 @@ REQUIRED_PORTS = {
     "shift": ("scan_in[0]", "scan_out[0]", "pkt_hit_index[0]"),
     "capture": ("pkt_hit_index[0]", "cfg_in_data[0]", "color_value[0]", "scan_out[0]"),
 }
+# A release that touches no port path must keep each view's arcs and port
+# slack within this, well above the tables' 0.01 ps rounding.
+BOUND_PS = 1.0
+# Pin capacitance may move by this much. At SS it moves the specified port
+# driver (BUFx2_ASAP7_75t_R, about 3.5 ps/fF) by under 0.4 ps.
+BOUND_FF = 0.1
 OBSTRUCTED_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
 POWER_LAYERS = ("M8", "M9")
 
@@ -812,6 +819,300 @@ def check_slack(args, judge):
                     f"view {view:.1f} ps, block {block:.1f} ps, difference {view - block:+.1f} ps")
 
 
+# One release's views against another's
+
+TIME_TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition", "rise_constraint", "fall_constraint")
+CAPACITANCE_ATTRIBUTES = ("capacitance", "rise_capacitance", "fall_capacitance", "max_capacitance",
+                          "min_capacitance")
+CAPACITANCE_RANGES = ("rise_capacitance_range", "fall_capacitance_range")
+TIME_ATTRIBUTES = ("max_transition", "min_transition")
+
+
+class View:
+    """A Liberty view read for comparison: its pins, their attributes and their arcs."""
+
+    def __init__(self, path):
+        say(f"reading {path}")
+        self.path = path
+        library = parse_liberty(path)
+        self.name = library.name
+        self.to_ps, self.to_ff = liberty_units(library, path)
+        self.templates = {group.name: group for group in library.children("lu_table_template")}
+        self.defined = {args[0] for args in library.complex.get("define", []) if args[1:] == ["pin", "string"]}
+        cell = liberty_cell(library, path)
+        self.cell = cell.name
+        self.ports = liberty_ports(library, cell, path)
+        self.pins = {}
+        for _, _, bits in self.ports.values():
+            for group in bits.values():
+                self.pins[group.name] = group
+        self.arcs = {name: self.read_arcs(group) for name, group in self.pins.items()}
+
+    def read_arcs(self, pin):
+        arcs = {}
+        for timing in pin.children("timing"):
+            label = timing.simple.get("timing_type", "combinational")
+            if "related_pin" in timing.simple:
+                label += f" from {timing.simple['related_pin']}"
+            if "timing_sense" in timing.simple:
+                label += f" {timing.simple['timing_sense']}"
+            if "sdf_cond" in timing.simple:
+                label += f" when {timing.simple['sdf_cond']}"
+            if label in arcs:
+                raise Unreadable(f"{self.path}: pin {pin.name} has two arcs {label}")
+            tables = {}
+            for child in timing.groups:
+                if child.kind not in TIME_TABLES:
+                    raise Unreadable(f"{self.path}: table {child.kind} of {pin.name} {label} is not compared")
+                if child.kind in tables:
+                    raise Unreadable(f"{self.path}: {pin.name} {label} has two {child.kind} tables")
+                tables[child.kind] = Table(child, self.templates, self.path)
+            if not tables:
+                raise Unreadable(f"{self.path}: {pin.name} {label} has no table")
+            arcs[label] = tables
+        return arcs
+
+    def scale(self, variable):
+        return self.to_ff if "capacitance" in variable else self.to_ps
+
+    def pin_values(self, name):
+        """A pin's times in ps, capacitances in fF and its other attributes as written."""
+        pin = self.pins[name]
+        times, capacitances, others = {}, {}, {}
+        try:
+            for key, value in pin.simple.items():
+                if key in CAPACITANCE_ATTRIBUTES:
+                    capacitances[key] = float(value) * self.to_ff
+                elif key in TIME_ATTRIBUTES:
+                    times[key] = float(value) * self.to_ps
+                elif key in self.defined:
+                    # The timing-model writer adds a pin attribute of its own on
+                    # ports with a path port to port: a count and a figure that
+                    # falls from SS to FF like a delay. Compare the count exactly
+                    # and the figure as a time in the library's unit.
+                    for number, word in enumerate(value.split()):
+                        if re.fullmatch(r"-?\d+", word):
+                            others[f"{key}[{number}]"] = word
+                        else:
+                            times[f"{key}[{number}]"] = float(word) * self.to_ps
+                else:
+                    others[key] = value
+            for key in CAPACITANCE_RANGES:
+                for number, value in enumerate(pin.complex.get(key, [[]])[0]):
+                    capacitances[f"{key}[{number}]"] = float(value) * self.to_ff
+        except ValueError:
+            raise Unreadable(f"{self.path}: pin {name} has an attribute that is not a number")
+        return times, capacitances, others
+
+
+def table_points(table):
+    if not table.indices:
+        yield (), table.values[0][0]
+    elif len(table.indices) == 1:
+        yield from (((place,), value) for place, value in zip(table.indices[0], table.values))
+    else:
+        for first, row in zip(table.indices[0], table.values):
+            yield from (((first, second), value) for second, value in zip(table.indices[1], row))
+
+
+def table_change(base, base_view, new, new_view):
+    """Largest change in ps over the base table's points, with the point, both values and whether the indices moved."""
+    if base.variables != new.variables:
+        return None
+    moved = any([at * base_view.scale(variable) for at in index] != [at * new_view.scale(variable) for at in other]
+                for variable, index, other in zip(base.variables, base.indices, new.indices))
+    new_points = dict(table_points(new))
+    largest = (-1.0, (), 0.0, 0.0)
+    for place, value in table_points(base):
+        if moved:
+            # Read the new table at the base table's points
+            point = {variable: at * base_view.scale(variable) / new_view.scale(variable)
+                     for variable, at in zip(base.variables, place)}
+            other = new.lookup(**point)
+        else:
+            other = new_points[place]
+        before, after = value * base_view.to_ps, other * new_view.to_ps
+        if abs(after - before) > largest[0]:
+            largest = (abs(after - before), place, before, after)
+    return (*largest, moved)
+
+
+def describe_place(table, place, view):
+    return ", ".join(f"{variable} {at * view.scale(variable):g} {'fF' if 'capacitance' in variable else 'ps'}"
+                     for variable, at in zip(table.variables, place))
+
+
+def describe_change(largest, unit, bound, digits):
+    change, where, before, after = largest
+    if round(change, digits) == 0:
+        return f"no change ({bound})"
+    return (f"largest change {change:.{digits}f} {unit} ({bound}) at {where}, "
+            f"{before:.{digits}f} to {after:.{digits}f} {unit}")
+
+
+def compare_pins(base, new, label, args, judge):
+    missing = sorted(set(base.pins) - set(new.pins))
+    extra = sorted(set(new.pins) - set(base.pins))
+    changed = []
+    capacitance = (0.0, "", 0.0, 0.0)
+    time = (0.0, "", 0.0, 0.0)
+    for name in sorted(set(base.pins) & set(new.pins)):
+        base_times, base_capacitances, base_others = base.pin_values(name)
+        new_times, new_capacitances, new_others = new.pin_values(name)
+        keys = {key for key in set(base_others) | set(new_others) if base_others.get(key) != new_others.get(key)}
+        keys |= (set(base_times) ^ set(new_times)) | (set(base_capacitances) ^ set(new_capacitances))
+        if keys:
+            changed.append(f"{name} {', '.join(sorted(keys))}")
+        for key in sorted(set(base_capacitances) & set(new_capacitances)):
+            change = abs(new_capacitances[key] - base_capacitances[key])
+            if change > capacitance[0]:
+                capacitance = (change, f"{name} {key}", base_capacitances[key], new_capacitances[key])
+        for key in sorted(set(base_times) & set(new_times)):
+            change = abs(new_times[key] - base_times[key])
+            if change > time[0]:
+                time = (change, f"{name} {key}", base_times[key], new_times[key])
+
+    judge.check(f"{label} pins", not missing and not extra and not changed,
+                f"{len(new.pins)} in the new view, {len(base.pins)} in the base"
+                + (f"; missing {', '.join(missing[:8])}" if missing else "")
+                + (f"; not in the base {', '.join(extra[:8])}" if extra else "")
+                + (f"; attributes changed: {'; '.join(changed[:8])}" if changed else ""))
+    judge.check(f"{label} pin capacitance", capacitance[0] <= args.bound_ff,
+                describe_change(capacitance, "fF", f"bound {args.bound_ff:g} fF", 4))
+    judge.check(f"{label} pin times", time[0] <= args.bound_ps,
+                describe_change(time, "ps", f"bound {args.bound_ps:g} ps", 3))
+
+
+def compare_arcs(base, new, label, args, judge):
+    missing, extra, reshaped = [], [], []
+    largest = (0.0, "", 0.0, 0.0)
+    arcs = points = moved = 0
+    for pin in sorted(set(base.pins) & set(new.pins)):
+        base_arcs, new_arcs = base.arcs[pin], new.arcs[pin]
+        missing += [f"{pin} {arc}" for arc in sorted(set(base_arcs) - set(new_arcs))]
+        extra += [f"{pin} {arc}" for arc in sorted(set(new_arcs) - set(base_arcs))]
+        for arc in sorted(set(base_arcs) & set(new_arcs)):
+            arcs += 1
+            base_tables, new_tables = base_arcs[arc], new_arcs[arc]
+            if set(base_tables) != set(new_tables):
+                reshaped.append(f"{pin} {arc} has tables {', '.join(sorted(new_tables))} for "
+                                f"{', '.join(sorted(base_tables))}")
+            for kind in sorted(set(base_tables) & set(new_tables)):
+                found = table_change(base_tables[kind], base, new_tables[kind], new)
+                if found is None:
+                    reshaped.append(f"{pin} {arc} {kind} has variables {', '.join(new_tables[kind].variables)} for "
+                                    f"{', '.join(base_tables[kind].variables)}")
+                    continue
+                change, place, before, after, reindexed = found
+                points += sum(1 for _ in table_points(base_tables[kind]))
+                moved += reindexed
+                if change > largest[0]:
+                    where = describe_place(base_tables[kind], place, base)
+                    largest = (change, f"{pin} {arc} {kind}" + (f" at {where}" if where else ""), before, after)
+
+    judge.check(f"{label} arcs", not missing and not extra and not reshaped,
+                f"{arcs} arcs in both"
+                + (f"; missing {'; '.join(missing[:6])}" if missing else "")
+                + (f"; not in the base {'; '.join(extra[:6])}" if extra else "")
+                + (f"; {'; '.join(reshaped[:4])}" if reshaped else ""))
+    judge.check(f"{label} arc values", arcs > 0 and largest[0] <= args.bound_ps,
+                f"{points} table points, {moved} tables read at the base's indices; "
+                + describe_change(largest, "ps", f"bound {args.bound_ps:g} ps", 2))
+
+
+def half_step(seconds):
+    """Half the last digit, in ps, of a path report figure, which has four significant digits."""
+    return 0.5 * 10 ** (math.floor(math.log10(abs(seconds))) - 3) * 1e12 if seconds else 0.0
+
+
+def port_slacks(view, reports, module):
+    """{(setup or hold, port): slack figures in ps} and the budgets' reference pins, from one release's reports."""
+    found = re.fullmatch(rf"{re.escape(module)}_(\w+)", view.name)
+    if not found:
+        raise Unreadable(f"{view.path}: library {view.name} does not name a mode and corner after {module}")
+    paths = Path(reports) / f"{found.group(1)}_paths.json"
+    sdc = Path(reports) / f"{found.group(1)}_view.sdc"
+    say(f"reading {paths} and {sdc}")
+    clocks, early, late = read_sdc_context(sdc)
+    references = sorted({braced or bare for braced, bare in
+                         re.findall(r"-reference_pin \[get_pins (?:\{([^}]+)\}|(\S+?))\]", read_text(sdc))})
+    slacks = {}
+    for check in read_paths(paths):
+        try:
+            side = {"max": "setup", "min": "hold"}[check["path_type"]]
+            port = check["startpoint"] if check["type"] == "check" else check["endpoint"]
+            block = check["slack"] * 1e12
+            estimate = view_slack(check, view.ports, view.templates, clocks, (early, late),
+                                  (view.to_ps, view.to_ff), paths)
+            crpr = check.get("crpr", 0.0)
+        except (KeyError, IndexError, TypeError) as error:
+            raise Unreadable(f"{paths}: a path report lacks {error}")
+        if (side, port) in slacks:
+            raise Unreadable(f"{paths}: two {side} paths at {port}")
+        # The reports give the reconvergence credit positive on setup paths and
+        # negative on hold paths, and count it into the slack either way
+        credit = crpr * 1e12 if side == "setup" else -crpr * 1e12
+        slacks[(side, port)] = {"block": block - credit, "view": estimate - credit, "reported": block,
+                                "credit": credit, "rounding": half_step(check["slack"]) + half_step(crpr)}
+    if not slacks:
+        raise Unreadable(f"{paths}: no port path")
+    return slacks, references
+
+
+def compare_slack(base, new, label, args, judge):
+    base_slacks, base_references = port_slacks(base, args.reports[0], args.module)
+    new_slacks, new_references = port_slacks(new, args.reports[1], args.module)
+    missing = sorted(f"{side} {port}" for side, port in set(base_slacks) - set(new_slacks))
+    extra = sorted(f"{side} {port}" for side, port in set(new_slacks) - set(base_slacks))
+    judge.check(f"{label} port paths", not missing and not extra,
+                f"{len(new_slacks)} in the new reports, {len(base_slacks)} in the base"
+                + (f"; missing {', '.join(missing[:8])}" if missing else "")
+                + (f"; not in the base {', '.join(extra[:8])}" if extra else ""))
+    if base_references != new_references:
+        say(f"{label}: the port budgets refer to {', '.join(new_references) or 'no pin'} "
+            f"for {', '.join(base_references) or 'no pin'} in the base")
+
+    # Compare the slack without the reconvergence credit, which follows the
+    # budgets' reference register and not the port path. Each path is also
+    # allowed the rounding of its report figures, which carry four significant
+    # digits, so 1 ps for a slack of some nanoseconds.
+    common = sorted(set(base_slacks) & set(new_slacks))
+    for source in ("block", "view"):
+        largest = (0.0, "", 0.0, 0.0)
+        over = []
+        for key in common:
+            before, after = base_slacks[key][source], new_slacks[key][source]
+            change = abs(after - before)
+            if change > largest[0]:
+                largest = (change, " ".join(key), before, after)
+            if change > args.bound_ps + base_slacks[key]["rounding"] + new_slacks[key]["rounding"]:
+                over.append(" ".join(key))
+        judge.check(f"{label} {source} port slack", not over,
+                    f"{len(common)} paths, without the reconvergence credit; "
+                    + describe_change(largest, "ps", f"bound {args.bound_ps:g} ps and the rounding", 1)
+                    + (f"; over the bound at {', '.join(over[:6])}" if over else ""))
+
+    reported = max(((abs(new_slacks[key]["reported"] - base_slacks[key]["reported"]), key) for key in common),
+                   default=(0.0, None))
+    if reported[0]:
+        key = reported[1]
+        say(f"{label}: reported slack with the credit changed by up to {reported[0]:.1f} ps, at {' '.join(key)} "
+            f"({base_slacks[key]['reported']:.1f} to {new_slacks[key]['reported']:.1f} ps), where the credit went "
+            f"from {base_slacks[key]['credit']:.1f} to {new_slacks[key]['credit']:.1f} ps")
+
+
+def check_compare(args, judge):
+    base = View(args.base)
+    new = View(args.new)
+    label = Path(args.new).name
+    judge.check(f"{label} library", base.name == new.name and base.cell == new.cell,
+                f"library {new.name}, cell {new.cell}; base library {base.name}, cell {base.cell}")
+    compare_pins(base, new, label, args, judge)
+    compare_arcs(base, new, label, args, judge)
+    if args.reports:
+        compare_slack(base, new, label, args, judge)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -833,11 +1134,22 @@ def main():
     slack.add_argument("--pessimism", type=float, default=PESSIMISM_PS,
                        help="ps that a view's port slack may fall below the block's")
     slack.add_argument("--ports", nargs="*", help="ports that must have a setup path compared, in place of the mode's")
+    compare = commands.add_parser("compare", help="a Liberty view against the same mode and corner of another release")
+    compare.add_argument("base", help="the earlier release's view")
+    compare.add_argument("new")
+    compare.add_argument("--reports", nargs=2, metavar=("BASE", "NEW"),
+                         help="each release's view report folder, to compare the port paths' slack as well")
+    compare.add_argument("--module", default="hogfish_cmr")
+    compare.add_argument("--bound-ps", type=float, default=BOUND_PS,
+                         help="ps that any arc value, pin time or port slack may change by")
+    compare.add_argument("--bound-ff", type=float, default=BOUND_FF,
+                         help="fF that any pin capacitance may change by")
     args = parser.parse_args()
 
     judge = Judge()
     try:
-        {"lef": check_lef, "liberty": check_liberty, "slack": check_slack}[args.command](args, judge)
+        {"lef": check_lef, "liberty": check_liberty, "slack": check_slack,
+         "compare": check_compare}[args.command](args, judge)
     except Unreadable as error:
         say(f"FAIL {error}")
         return 1

@@ -1,5 +1,6 @@
 # Hand-off view checks
 
+import json
 import re
 import subprocess
 import sys
@@ -174,3 +175,152 @@ def test_missing_report_cannot_pass(tmp_path):
                  CASES / "func_ss_view.sdc", tmp_path / "period.txt")
     assert result.returncode == 1
     assert "No such file" in result.stdout
+
+
+# One release's views against another's
+
+def compare(new, *extra, base="func_ss.lib"):
+    return run("compare", CASES / base, new if isinstance(new, Path) else CASES / new, *extra)
+
+
+def edit_paths(text, side, port, drop=False, **changes):
+    """The path reports with one path left out or its figures moved by the given seconds."""
+    decoder = json.JSONDecoder()
+    documents = []
+    position = 0
+    while text[position:].strip():
+        document, end = decoder.raw_decode(text, text.index("{", position))
+        position = end
+        kept = []
+        for check in document["checks"]:
+            found = check["endpoint"] if check["type"] == "output_delay" else check["startpoint"]
+            if check["path_type"] == side and found == port:
+                if drop:
+                    continue
+                for key, change in changes.items():
+                    check[key] += change
+            kept.append(check)
+        documents.append(json.dumps({**document, "checks": kept}, indent=2))
+    return "\n".join(documents) + "\n"
+
+
+def new_reports(tmp_path, paths_text):
+    reports = tmp_path / "reports"
+    reports.mkdir()
+    (reports / "func_ss_paths.json").write_text(paths_text)
+    (reports / "func_ss_view.sdc").write_text((CASES / "func_ss_view.sdc").read_text())
+    return reports
+
+
+def test_rerouted_view_matches():
+    result = compare("func_ss_rerouted.lib")
+    assert result.returncode == 0
+    assert not failed(result)
+    assert "arcs: 14 arcs in both" in result.stdout
+    assert re.search(r"arc values: 1142 table points, 0 tables read at the base's indices; largest change 0\.44 ps "
+                     r"\(bound 1 ps\) at color_value\[1\] rising_edge from clk when 1'b1 cell_rise", result.stdout)
+    assert "pin capacitance: largest change 0.0017 fF (bound 0.1 fF) at pkt_valid capacitance" in result.stdout
+    assert "check_handoff: PASS compare: 6 passed" in result.stdout
+
+
+def test_changed_arc_value_fails():
+    result = compare("func_ss_slower_arc.lib")
+    assert result.returncode == 1
+    assert failed(result) == ["func_ss_slower_arc.lib arc values"]
+    assert re.search(r"largest change 2\.40 ps \(bound 1 ps\) at color_value\[0\] rising_edge from clk cell_fall "
+                     r"at input_net_transition 40 ps, total_output_net_capacitance 5\.76 fF, 361\.22 to 363\.62 ps",
+                     result.stdout)
+
+
+def test_missing_arc_fails():
+    result = compare("func_ss_missing_arc.lib")
+    assert result.returncode == 1
+    assert failed(result) == ["func_ss_missing_arc.lib arcs"]
+    assert "missing pkt_hit_index[0] hold_rising from clk" in result.stdout
+
+
+def test_bounds_bind():
+    result = compare("func_ss_rerouted.lib", "--bound-ps", "0.4", "--bound-ff", "0.001")
+    assert result.returncode == 1
+    assert failed(result) == ["func_ss_rerouted.lib pin capacitance", "func_ss_rerouted.lib arc values"]
+
+
+def test_missing_pin_fails():
+    result = compare("missing_port.lib")
+    assert result.returncode == 1
+    assert failed(result) == ["missing_port.lib pins"]
+    assert "5 in the new view, 6 in the base; missing pkt_valid" in result.stdout
+
+
+def test_view_of_another_corner_differs():
+    result = compare("func_ff.lib")
+    assert result.returncode == 1
+    assert failed(result) == ["func_ff.lib library", "func_ff.lib pin capacitance", "func_ff.lib arc values"]
+    assert "library hogfish_cmr_func_ff, cell hogfish_cmr; base library hogfish_cmr_func_ss" in result.stdout
+
+
+def test_own_pin_attribute_compared(tmp_path):
+    define = "  define (same_signal, pin, string);\n"
+    text = (CASES / "func_ss.lib").read_text().replace(define, define + "  define (through_ports, pin, string);\n")
+    text = text.replace("      direction : input;\n      capacitance : 0.8714;",
+                        '      direction : input;\n      through_ports : "1 331.57733";\n      capacitance : 0.8714;')
+    (tmp_path / "base.lib").write_text(text)
+    (tmp_path / "close.lib").write_text(text.replace("1 331.57733", "1 331.57980"))
+    (tmp_path / "more.lib").write_text(text.replace("1 331.57733", "2 331.57733"))
+    result = run("compare", tmp_path / "base.lib", tmp_path / "close.lib")
+    assert result.returncode == 0
+    assert "pin times: largest change 0.002 ps (bound 1 ps) at pkt_valid through_ports[1]" in result.stdout
+    result = run("compare", tmp_path / "base.lib", tmp_path / "more.lib")
+    assert result.returncode == 1
+    assert failed(result) == ["more.lib pins"]
+    assert "attributes changed: pkt_valid through_ports[0]" in result.stdout
+
+
+def test_unreadable_view_cannot_pass(tmp_path):
+    lib = tmp_path / "func_ss.lib"
+    lib.write_text((CASES / "func_ss.lib").read_text().rstrip()[:-1])
+    result = compare(lib)
+    assert result.returncode == 1
+    assert "is not closed" in result.stdout
+    result = compare(tmp_path / "func_tt.lib")
+    assert result.returncode == 1
+    assert "No such file" in result.stdout
+
+
+def test_port_slack_matches():
+    result = compare("func_ss_rerouted.lib", "--reports", CASES, CASES)
+    assert result.returncode == 0
+    assert not failed(result)
+    assert "port paths: 10 in the new reports, 10 in the base" in result.stdout
+    assert "block port slack: 10 paths, without the reconvergence credit; no change" in result.stdout
+    assert re.search(r"view port slack: 10 paths, without the reconvergence credit; largest change 0\.3 ps "
+                     r"\(bound 1 ps and the rounding\) at setup pkt_valid, 45\.8 to 45\.5 ps", result.stdout)
+    assert "check_handoff: PASS compare: 9 passed" in result.stdout
+
+
+def test_changed_port_slack_fails(tmp_path):
+    text = edit_paths((CASES / "func_ss_paths.json").read_text(), "max", "pkt_hit_index[1]", slack=2.5e-12)
+    result = compare("func_ss.lib", "--reports", CASES, new_reports(tmp_path, text))
+    assert result.returncode == 1
+    assert failed(result) == ["func_ss.lib block port slack"]
+    assert "largest change 2.5 ps (bound 1 ps and the rounding) at setup pkt_hit_index[1], 56.8 to 59.2 ps" \
+        in result.stdout
+
+
+def test_reconvergence_credit_set_apart(tmp_path):
+    text = edit_paths((CASES / "func_ss_paths.json").read_text(), "max", "color_value[1]",
+                     crpr=5e-12, slack=5e-12, required_time=5e-12)
+    result = compare("func_ss.lib", "--reports", CASES, new_reports(tmp_path, text))
+    assert result.returncode == 0
+    assert not failed(result)
+    assert "view port slack: 10 paths, without the reconvergence credit; no change" in result.stdout
+    assert "reported slack with the credit changed by up to 5.0 ps, at setup color_value[1] (170.2 to 175.2 ps), " \
+        "where the credit went from 5.5 to 10.5 ps" in result.stdout
+
+
+def test_missing_port_path_fails(tmp_path):
+    text = edit_paths((CASES / "func_ss_paths.json").read_text(), "max", "color_value[0]", drop=True)
+    result = compare("func_ss.lib", "--reports", CASES, new_reports(tmp_path, text))
+    assert result.returncode == 1
+    assert failed(result) == ["func_ss.lib port paths"]
+    assert "missing setup color_value[0]" in result.stdout
