@@ -219,6 +219,17 @@ reached that stage.
      - 0
      - 25,986
      - 60,372
+   * - `r20 <r20_metal.rst>`_
+     - c67c887 (working tree, rebuilt layouts of releases 1.0 to 1.2 under it)
+     - 10
+     - release 1.3 metal stage on the release 1.2 layout; 7 spares used, 0 cells added, removed, moved or resized, 20 nets rerouted, M1 to M7 and V1 to V6 changed; every sign-off check passed but the record, which had no row yet
+     - +9.5
+     - 0
+     - +9.1 (sign-off, all modes and corners)
+     - 0
+     - 0
+     - 25,986
+     - 60,372
 
 The release bars were also run early on the r08 layout
 (`r08_release.rst <r08_release.rst>`_). Excerpts of the sign-off output of

@@ -13,7 +13,10 @@ signed off, and release 1.1, which adds a read-back of the meter profiles as
 a functional ECO on release 1.0's routed layout, is signed off on top of it.
 Release 1.2, which adds 79 clusters of spare cells to release 1.1's routed
 layout so that a later fix can be made in the metal layers alone, is signed
-off on top of both.
+off on top of both. Release 1.3 sets the block's revision to 2 (`IDCODE`
+version and a status result field) as a metal-only change with seven of those
+spares; its first layout passes every sign-off check, and it is not yet
+named (see Release 1.3).
 
 ![Routed layout, run r11 (r12 and r13 rebuilt it byte for byte)](runs/layout_small.png)
 
@@ -272,6 +275,57 @@ against release 1.2 (r18), `make timing`:
 | `shift` | +2,335.4 / +2,336.5 ps | +20.4 / +20.2 ps | +2,662.5 / +2,662.6 ps | +9.3 / +9.3 ps |
 | `capture` | +510.2 / +511.0 ps | +20.4 / +20.2 ps | +745.1 / +745.5 ps | +9.3 / +9.3 ps |
 
+## Release 1.3
+
+Release 1.3 sets the block's revision to 2: `IDCODE` reads `32'h20C3_A001`
+and the status result carries 2 in bits [27:24], so that a test program and
+a driver can tell the releases apart (doc/interface.rst, doc/integration.rst,
+Release 1.3). It is the block's first metal-only change (doc/plan.rst,
+Revision 2 as a metal-only change). The RTL and bench changes are patches in
+`eco/eco2/` on top of release 1.1's, and `make eco2-reason` shows the reason:
+the patched bench's two new checks fail on the release 1.2 RTL and routed
+netlist. `make eco2` checks that the rebuilt release 1.2 DEF and every GDS
+layer match the digests recorded in `eco/eco2/base_digests.tsv`, then wires
+seven spares of clusters 33 and 14 from the table `eco/eco2/edits.tsv`
+(23 pin edits, 7 new nets), routes the changed nets on M2 to M7 with no
+repair, and writes the views without refill. Its configuration is
+`signoff/hogfish_cmr_eco2.toml`: the same locked limits, the 1.3 patched
+copy, `[frozen]` on the release 1.2 layout (ports, pins, pin order, outline,
+base layers, clock tree, and the power layers M8, M9, V7 and V8 held equal)
+and goals of no cell added, removed, moved or resized. The first layout is
+run r20 ([runs/r20_metal.rst](runs/r20_metal.rst)); its picture, with the
+used spares in red, is [runs/r20_metal.png](runs/r20_metal.png).
+
+Release 1.3 is not yet named: the release procedure's record run and the
+plain `make signoff` on a clean clone of the commit holding that record are
+the steps that name it. Figures below come from run r20, in the working tree
+at `c67c887`, where `signoff run signoff/hogfish_cmr_eco2.toml` passed 31
+checks and failed only `record`, which had no row for the new configuration
+([runs/signoff/eco2_r20.txt](runs/signoff/eco2_r20.txt)).
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Core clock at SS | 709 ps | setup slack +9.5 ps over all modes and corners | r20, sign-off |
+| Hold | met at every corner | +9.1 ps (FF) | r20, sign-off |
+| `cells_added`, `cells_removed`, `cells_moved`, `cells_resized` (goals) | 0 | 0, 0, 0 and 0; 20 nets rerouted | r20, sign-off goals and frozen |
+| Frozen ports, pins, pin order, outline, base layers, clock tree, M8, M9, V7, V8 | unchanged | 10 of 10 items pass, no exception | r20, sign-off frozen |
+| Masks | only M1 to M7 and V1 to V6 change | M1 to M7 and V1 to V6 changed, 30 layers unchanged; fails on the release 1.1 GDS (16 base layers) and the base check on a cell moved one site | r20, `make check-masks`, `check-masks-bad`, `check-base-moved` |
+| Revision at the ports | `IDCODE` `32'h20C3_A001`, status [27:24] = 2 | bench passes on the 1.3 RTL and routed netlist; both checks fail on release 1.2 | r20, sign-off bench; `make eco2-reason` |
+| Equivalence with the 1.3 RTL | proved | PASS, own proof and sign-off `equiv` and `rtl` | r20, `make equivalence-eco2` |
+| Spares at 1.3 | mix and reach over used and unused cells, used as the table lists, unused still tied | 79 clusters, reach 14.45 um, 7 used in 2 clusters, 0 misses; fails with a row taken out | r20, `make check-spare RELEASE=1.3`, `check-spare-unlisted` |
+| Scan | 16 balanced chains | 16 chains of 583 and 584; the shift simulation passes 16 of 16 | r20, `make check-scan RELEASE=1.3` |
+| Clock skew and insertion | 30 ps, memories within 15 ps, 300 ps latest | 26.3 ps, +8.7 ps, 228.8 ps at SS | r20, `make check-clock RELEASE=1.3` |
+| SLVT share | at most 25% | 7.4% | r20, `make check-vt RELEASE=1.3` |
+| Static IR drop at the virus power | 2.4% | 1.39% VDD, 1.18% VSS at 129.1 mW | r20, sign-off |
+| IR at 1.25 x virus power, own map | 3% per rail | 1.74% VDD, 1.48% VSS | r20, `make ir-map RELEASE=1.3` |
+| Mutants, coverage | 26 of 30; lines and branches | 26 of 30 (the four survivors of release 1.0); 99.7% and 99.4% | r20, sign-off |
+| Hand-off | LEF byte for byte 1.2's, port slack compared | LEF identical; largest arc change 0.21 ps; port slack without the reconvergence credit within 0.3 ps (1.0 ps in reports of four digits) | r20 working tree, `check_handoff.py compare` |
+
+In the flow's own extracted timing (`make timing`), the worst slack of every
+mode and corner is the same at 1.2 and 1.3 (r20). In the stage's own timing,
+`result_q[25]`, the changed `clk` register, went from +54.8 to +16.1 ps of
+setup at SS.
+
 ## Closed
 
 - Specification, review table, integration notes and IR hot-spot record, and
@@ -328,7 +382,41 @@ against release 1.2 (r18), `make timing`:
 
 No release has a sign-off item open: `signoff/pending` is empty, and run r19
 gave `SIGNOFF PASS` on releases 1.0, 1.1 and 1.2 from a clean clone of
-`66da08c`. What stays open are the weaknesses below.
+`66da08c`. Release 1.3 is open until the release procedure names it (see
+Release 1.3). What stays open besides are the weaknesses below.
+
+Weaknesses of release 1.3, listed for the record:
+
+- The status load and the Capture-DR terms were found with a one-off
+  truth-table script over the routed release 1.2 netlist, which is not kept.
+  The table names the synthesized nets (`net11272`, `_26540_`, `_26541_` and
+  the registers' old next-state nets), which hold only on that layout; the
+  digest gate stops the stage on any other base, and the stage checks every
+  row's start net.
+- `eco1_dp_348`, the AO22 that drove `result_q[25]`, is left on the layout
+  driving nothing, because no cell may be removed. Its inputs now load both
+  it and the spare AOI22.
+- The status load is made 85 um from cluster 33, so its net runs that far.
+  `result_q[25]` kept +16.1 ps of setup at SS in the stage's own timing,
+  above the block's worst path, against +54.8 ps before.
+- The digests were written from the rebuild of release 1.2 in run r20, not
+  from run r19's layout, which was not kept. Releases 1.0 to 1.2 rebuilt byte
+  for byte twice in r20; the release 1.2 record judges the rebuild in a plain
+  `make signoff`.
+- The GDS merge writes the DEF's placement blockages on layer 31/0, which the
+  kit's layer map does not name; the mask check names it by hand (`--layer
+  31/0=PLACEMENT_BLK`). The layer digests are strict about how shapes are
+  stored, so a merge that writes the same shapes otherwise fails the check.
+- The spare check at 1.3 does not read the release 1.2 DEF, so it cannot
+  confirm the start net of a pin of a register; the stage checks that.
+- At SS and TT the hand-off views' port budgets count from another register
+  at 1.3, because the mean clock arrival moved; the reconvergence credit of
+  some port paths changed by up to 15.0 ps while the paths' own delays moved
+  by at most 0.3 ps.
+- The reason's gate-level runs cover `reset_tap` and `config` from a zero
+  start only.
+- `make signoff` runs four releases, in two lanes after the layouts are
+  built.
 
 Weaknesses of release 1.2, listed for the record:
 
@@ -420,14 +508,16 @@ described in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: unit tests, sign-off's lock, design, bench, coverage and mutant checks, the gating bench, synthesis and the flow at full size through detailed routing and the ECO stage, the early sign-off check on the placed DEF, the floorplan, stage-log and route checks, the goals on the routed layout, and the equivalence of the routed netlist with the RTL; then release 1.1's ECO, its stage-log and route checks, the lock, design and bench checks on the patched copy, the equivalence of the ECO netlist with the patched RTL, and the gating bench on the patched copy; then release 1.2's spare stage, its stage-log and route checks with the unconstrained endpoints, the own spare check and its failure with a cluster removed, and the proof of its netlist |
-| `make signoff` | for releases 1.0, 1.1 and 1.2 in turn: the flow to GDS (with the ECO and the spare stage), every own check, the whole sign-off command, then the IR map and the power ratio; fails at the end if any failed, and names each sign-off verdict (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv); `make signoff-release RELEASE=1.2` does one release |
+| `make ci` | the test command: unit tests, sign-off's lock, design, bench, coverage and mutant checks, the gating bench, synthesis and the flow at full size through detailed routing and the ECO stage, the early sign-off check on the placed DEF, the floorplan, stage-log and route checks, the goals on the routed layout, and the equivalence of the routed netlist with the RTL; then release 1.1's ECO, its stage-log and route checks, the lock, design and bench checks on the patched copy, the equivalence of the ECO netlist with the patched RTL, and the gating bench on the patched copy; then release 1.2's spare stage, its stage-log and route checks with the unconstrained endpoints, the own spare check and its failure with a cluster removed, and the proof of its netlist; then release 1.3: the reason on the release 1.2 RTL, the metal stage after its digest check, its stage-log and route checks, the mask check with its two failures, the spare check with the table of edits and its failure with a row taken out, the lock, design and bench checks on the 1.3 copy, and the proof of its netlist |
+| `make signoff` | the flow to GDS of every release (with the ECO, the spare stage and the metal stage), then for releases 1.0 to 1.3, in two lanes side by side (1.0 then 1.3, 1.1 then 1.2; `LANE_THREADS` threads each, 7 by default): every own check, the whole sign-off command, then the IR map and the power ratio, each release into `build/signoff_logs/`; fails at the end if any failed, and names each sign-off verdict (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv); `make signoff-release RELEASE=1.3` does one release |
 | `make eco1-src`, `make eco1-synth`, `make eco1-patch`, `make eco1` | release 1.1: the patched copy, its synthesis, the patch of the routed netlist, and the ECO on the routed release 1.0 database to GDS, into `build/eco1/` |
 | `make equivalence-eco1` | the proof of the ECO netlist against the patched RTL |
 | `make spare-plan`, `make spare` | release 1.2: the cluster plan from the release 1.1 layout, and the spare stage on the routed release 1.1 database to GDS, into `build/spare/` |
 | `make check-spare`, `make check-spare-dropped`, `make equivalence-spare` | the own spare check (reach, mix, ties, clock leaves) with the cluster table, the same check seen to fail with cluster 0 removed, and the proof of the spare layout's netlist against the patched RTL |
-| `RELEASE=1.1`, `RELEASE=1.2` | point `timing`, the `check-*` targets, `four-state`, `ir-map`, `power-ratio` and `handoff` at the ECO's or the spare layout and the patched copy |
-| `make handoff` | the hand-off views, IR maps and virus activity into `build/handoff/` (`build/handoff_eco1/` with `RELEASE=1.1`, `build/handoff_spare/` with the spare cluster table with `RELEASE=1.2`), each view checked against the layout |
+| `make eco2-src`, `make eco2-synth`, `make eco2-reason`, `make eco2` | release 1.3: the patched copy, its synthesis, the patched bench's two checks failing on release 1.2, and the metal stage on the routed release 1.2 database to GDS with timing, into `build/eco2/` |
+| `make check-masks`, `make check-masks-bad`, `make check-base-moved`, `make check-spare-unlisted`, `make equivalence-eco2`, `make base-digests` | the 1.3 masks against the recorded release 1.2 digests, the mask check seen to fail on release 1.1 and the base check on a moved cell, the spare check seen to fail with a row of the table taken out, the proof of the 1.3 netlist, and (by name only) the digests written again from the release 1.2 layout |
+| `RELEASE=1.1`, `RELEASE=1.2`, `RELEASE=1.3` | point `timing`, the `check-*` targets, `four-state`, `ir-map`, `power-ratio` and `handoff` at the ECO's, the spare or the metal layout and its patched copy |
+| `make handoff` | the hand-off views, IR maps and virus activity into `build/handoff/` (`build/handoff_eco1/` with `RELEASE=1.1`, `build/handoff_spare/` with the spare cluster table with `RELEASE=1.2`, `build/handoff_eco2/` with `RELEASE=1.3`, which adds the used spares to the cluster table, the LEF compared byte for byte and the views compared with release 1.2's, and the list of changed masks), each view checked against the layout |
 | `make bench` | every testbench run in Verilator (`tb/run_bench.sh simulator` for the team's simulator) |
 | `make model` | the Murphi models |
 | `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make groute`, `make route`, `make eco`, `make finish` | the flow stages, into `build/` |
