@@ -178,8 +178,12 @@ port budgets, drivers and loads are the same.
 The revision enters the request parser's result register, not the response
 output register that ``cfg_out_ready`` enables, and the ``IDCODE`` bits
 enter the test access port's shift register on ``tck``. No port path gains a
-gate. The hand-off compares the port slack of each timing view with that of
-release 1.2's view of the same mode and corner.
+gate. The hand-off compares each timing view, arc by arc, and the port
+slack with that of release 1.2's view of the same mode and corner. In run
+r20 the largest change of any arc was 0.21 ps (``cfg_in_valid`` setup at
+SS). At SS and TT the register nearest the mean clock arrival, which the
+hand-off SDC names as the budgets' reference pin, is another one at 1.3, so
+take the SDC of release 1.3 with its views.
 
 The scan chains are those of release 1.2, because the change adds no
 register and uses no spare flop. The next state of the parser's result
@@ -196,11 +200,11 @@ Masks
 ~~~~~
 
 The masks that change from release 1.2 to release 1.3 are the signal metals
-and vias, M1 to M7 and V1 to V6 at most. The list that the run measured
-stands in runs/ (run r20). The well, implant, active, gate, contact (V0),
-M8, M9 and V7 to V9 masks are those of release 1.2, and ``make
-check-masks`` fails if any of them differs from the digests recorded for
-the release 1.2 layout.
+and vias M1 to M7 and V1 to V6, all thirteen of them in run r20. The well,
+implant, active, gate, contact (V0), threshold, M8, M9 and V7 to V9 masks
+are those of release 1.2, and ``make check-masks`` fails if any of them
+differs from the digests recorded for the release 1.2 layout. ``make
+handoff RELEASE=1.3`` writes the list as ``hogfish_cmr_masks.txt``.
 
 Clocks
 ------
