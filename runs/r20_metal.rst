@@ -213,6 +213,9 @@ equivalence-eco2``) passed.
    * - own spare check: reach to cells, clusters
      - 14.45 um, 79
      - 14.45 um, 79 (7 cells used in clusters 14 and 33)
+   * - virus against workload cell power, TT / FF
+     - 1.337 / 1.341
+     - 1.337 / 1.341 (58.495 against 43.739 mW at TT)
    * - mutants, lines, branches
      - 26 of 30, 99.7%, 99.4%
      - 26 of 30, 99.7%, 99.4%
@@ -221,8 +224,10 @@ Every own check of release 1.2 passed on the 1.3 layout: the floorplan, the
 threshold mix (SLVT 7.4%), the stage logs, the route check, the shift
 simulation through all 16 chains, the clock check, the lane clock gating
 bench of the 1.3 copy, the four-state run, the spare check with the table of
-edits and its two failures (a cluster removed, a row taken out), and the IR
-map at 1.25 times.
+edits and its two failures (a cluster removed, a row taken out), the IR
+map at 1.25 times and the power ratio. The whole ``make signoff-release
+RELEASE=1.3`` took 54 min 39 s, beside other runs, and ended ``FAIL:
+signoff`` on the record alone.
 
 Hand-off views
 --------------
@@ -243,4 +248,4 @@ Not run on this layout
 
 The hand-off SDC, SPEF and IR and activity views of release 1.3 were not
 built in this run. The clock slew and power ratio figures of release 1.2
-come from its record and run r19.
+come from runs r17 to r19.

@@ -318,6 +318,7 @@ checks and failed only `record`, which had no row for the new configuration
 | SLVT share | at most 25% | 7.4% | r20, `make check-vt RELEASE=1.3` |
 | Static IR drop at the virus power | 2.4% | 1.39% VDD, 1.18% VSS at 129.1 mW | r20, sign-off |
 | IR at 1.25 x virus power, own map | 3% per rail | 1.74% VDD, 1.48% VSS | r20, `make ir-map RELEASE=1.3` |
+| Virus vs workload cell power | at least 1.3 | 1.337 at TT (58.495 mW against 43.739 mW), 1.341 at FF | r20, `make power-ratio RELEASE=1.3` |
 | Mutants, coverage | 26 of 30; lines and branches | 26 of 30 (the four survivors of release 1.0); 99.7% and 99.4% | r20, sign-off |
 | Hand-off | LEF byte for byte 1.2's, port slack compared | LEF identical; largest arc change 0.21 ps; port slack without the reconvergence credit within 0.3 ps (1.0 ps in reports of four digits) | r20 working tree, `check_handoff.py compare` |
 
