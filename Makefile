@@ -279,6 +279,7 @@ ci:
 	$(MAKE) check-spare-dropped RELEASE=1.2
 	$(MAKE) equivalence-spare RELEASE=1.2
 	$(SIGNOFF) validate $(ECO2_CONFIG)
+	$(MAKE) eco2-src
 	tests/eco2_reason.sh rtl
 	$(MAKE) $(METAL_FLOW_DIR)/final.gds
 	$(PYTHON) tools/check_logs.py $(METAL_STAGE_LOGS)
