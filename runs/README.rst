@@ -230,6 +230,17 @@ reached that stage.
      - 0
      - 25,986
      - 60,372
+   * - `r21 <r21_record.rst>`_
+     - daa26db (clean clone, ``make signoff-release RELEASE=1.3`` with ``--record``)
+     - 10
+     - release 1.3 record; the four layouts byte for byte those of r20; the base check passed on the rebuild; every own check passed; SIGNOFF PASS with the record written
+     - +9.5
+     - 0
+     - +9.1 (sign-off, all modes and corners)
+     - 0
+     - 0
+     - 25,986
+     - 60,372
 
 The release bars were also run early on the r08 layout
 (`r08_release.rst <r08_release.rst>`_). Excerpts of the sign-off output of

@@ -31,6 +31,22 @@ hogfish_cmr_eco1,setup_slack_ns,0.008993
 hogfish_cmr_eco1,synth_cells,51802
 hogfish_cmr_eco1,timed_endpoints,63131
 hogfish_cmr_eco1,wire_length_um,492834
+hogfish_cmr_eco2,bench_packets_per_cycle,1
+hogfish_cmr_eco2,bench_traffic_end_ns,1196
+hogfish_cmr_eco2,bench_traffic_start_ns,194.9
+hogfish_cmr_eco2,cell_area_um2,8718.97
+hogfish_cmr_eco2,core_area_um2,24572.8
+hogfish_cmr_eco2,die_area_um2,25985.5
+hogfish_cmr_eco2,excepted_endpoints,289
+hogfish_cmr_eco2,exceptions,37
+hogfish_cmr_eco2,hold_slack_ns,0.009099
+hogfish_cmr_eco2,max_delays_ns,29.709
+hogfish_cmr_eco2,period_ns,0.709
+hogfish_cmr_eco2,power_mw,129.104
+hogfish_cmr_eco2,setup_slack_ns,0.009472
+hogfish_cmr_eco2,synth_cells,51403
+hogfish_cmr_eco2,timed_endpoints,63131
+hogfish_cmr_eco2,wire_length_um,494533
 hogfish_cmr_spare,bench_packets_per_cycle,1
 hogfish_cmr_spare,bench_traffic_end_ns,1196
 hogfish_cmr_spare,bench_traffic_start_ns,194.9
