@@ -296,12 +296,19 @@ and goals of no cell added, removed, moved or resized. The first layout is
 run r20 ([runs/r20_metal.rst](runs/r20_metal.rst)); its picture, with the
 used spares in red, is [runs/r20_metal.png](runs/r20_metal.png).
 
-Release 1.3 is not yet named: the release procedure's record run and the
-plain `make signoff` on a clean clone of the commit holding that record are
-the steps that name it. Figures below come from run r20, in the working tree
-at `c67c887`, where `signoff run signoff/hogfish_cmr_eco2.toml` passed 31
-checks and failed only `record`, which had no row for the new configuration
-([runs/signoff/eco2_r20.txt](runs/signoff/eco2_r20.txt)).
+Release 1.3 is not yet named. Its record was made by run r21,
+`make signoff-release RELEASE=1.3 SIGNOFF_FLAGS=--record` on a clean clone of
+`daa26db`, which rebuilt all four layouts byte for byte those of r20 (the
+base check passing on the rebuilt release 1.2), passed every own check and
+gave `SIGNOFF PASS` in 63 min 50 s ([runs/r21_record.rst](runs/r21_record.rst),
+[runs/signoff/make_signoff_r21.txt](runs/signoff/make_signoff_r21.txt)); the
+record is commit `951ec1a`. The plain `make signoff` on a clean clone of
+that commit, with `--release` on its layout, is the step that names it.
+Figures below come from run r20, in the working tree at `c67c887`, where
+`signoff run signoff/hogfish_cmr_eco2.toml` passed 31 checks and failed only
+`record`, which had no row for the new configuration
+([runs/signoff/eco2_r20.txt](runs/signoff/eco2_r20.txt)); r21 gave the same
+figures.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -377,7 +384,11 @@ setup at SS.
   `fab5e98` and 899 s on one of `87c29ae` (with the gating bench on the
   patched copy); with release 1.2's spare stage, own spare check and proof
   added, 1,306 s on a clean clone of `21e4b64` and 951 s on one of
-  `5679e52`.
+  `5679e52`; with release 1.3's reason, metal stage, mask, spare and proof
+  checks and the sign-off lock, design and bench checks on its copy added,
+  1,610 s on a clean clone of `5499304` (beside the r21 run; the run before
+  it, on `daa26db`, failed at those sign-off checks because nothing had
+  written the 1.3 copy yet, which `5499304` fixed).
 
 ## Open, and why
 
