@@ -291,17 +291,18 @@ release 1.3 they are findings 17 to 20.
      - From release 1.3 ``IDCODE`` reads ``32'h20C3_A001`` (version 2) and
        the status result carries the revision, 4'h2, in bits [27:24]. The
        change is made in the metal layers alone, with spares of release 1.2.
-     - ``tests/eco2_reason.sh rtl`` and ``netlist``: the patched bench fails
-       both new checks on the release 1.2 RTL and routed netlist (run record
-       in runs/) and passes on the release 1.3 copy, on the RTL and on the
-       routed netlist
+     - ``make eco2-reason`` (``tests/eco2_reason.sh rtl`` and ``netlist``):
+       the patched bench fails both new checks on the release 1.2 RTL and
+       routed netlist (runs r20 and r21), and the sign-off bench check
+       passes on the release 1.3 RTL and routed netlist (r20, r21)
    * - 22
      - The ``layers`` key of ``[frozen]`` names the layers held equal to the
        start. Listing the signal layers there fails the frozen check at the
        first rerouted net, and leaves M8, M9, V7 and V8 unchecked.
      - high
      - ``layers`` lists M8, M9, V7 and V8 only.
-     - the sign-off frozen check on the release 1.3 layout
+     - the sign-off frozen check on the release 1.3 layout: 10 of 10 items
+       pass with 20 nets rerouted and no exception (r20, r21)
    * - 23
      - The stage, ``[frozen]`` and the mask check all start from a rebuild of
        release 1.2. A later tool version that moves one cell in the rebuild
@@ -314,7 +315,8 @@ release 1.3 they are findings 17 to 20.
      - ``make check-masks`` on the release 1.3 GDS, and ``make
        check-masks-bad`` on the release 1.1 GDS, which must fail; ``make
        check-base-moved``, which must fail on a release 1.2 DEF with one
-       cell a site away
+       cell a site away; the base check passed on the rebuild of a clean
+       clone (r21)
    * - 24
      - Using a cluster's only AOI22 (with an inverter) for the status term
        leaves that cluster without an unused AOI22, so the release 1.2 spare
@@ -326,4 +328,5 @@ release 1.3 they are findings 17 to 20.
        ``eco/eco2/edits.tsv`` and every unused one for its ties, and reports
        each cluster's unused cells.
      - ``make check-spare RELEASE=1.3``; ``make check-spare-unlisted``, which
-       removes a row of the table and must see that check fail
+       removes a row of the table and must see that check fail (r20, r21).
+       Release 1.3 uses cluster 33's only AOI22, and the check passes
