@@ -196,6 +196,10 @@ The hand-off gives the cluster table again, with the spares that release 1.3
 uses marked, so that a later change can see which cells are left in each
 cluster.
 
+Release 1.3 is commit ``951ec1a``. Run r22 built and checked these views on
+a clean clone of that commit, with the LEF byte for byte release 1.2's and
+every view compared with release 1.2's.
+
 Masks
 ~~~~~
 

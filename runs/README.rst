@@ -241,6 +241,17 @@ reached that stage.
      - 0
      - 25,986
      - 60,372
+   * - `r22 <r22_release.rst>`_
+     - 951ec1a (clean clone, plain ``make signoff`` of the four releases, ``--release`` on the release 1.3 layout and ``make handoff RELEASE=1.3``)
+     - 10
+     - release 1.3 named; the four DEFs of r20 byte for byte; record judged on every configuration; SIGNOFF PASS on all four
+     - +9.5
+     - 0
+     - +9.1 (sign-off, all modes and corners)
+     - 0
+     - 0
+     - 25,986
+     - 60,372
 
 The release bars were also run early on the r08 layout
 (`r08_release.rst <r08_release.rst>`_). Excerpts of the sign-off output of

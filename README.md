@@ -15,8 +15,7 @@ Release 1.2, which adds 79 clusters of spare cells to release 1.1's routed
 layout so that a later fix can be made in the metal layers alone, is signed
 off on top of both. Release 1.3 sets the block's revision to 2 (`IDCODE`
 version and a status result field) as a metal-only change with seven of those
-spares; its first layout passes every sign-off check, and it is not yet
-named (see Release 1.3).
+spares, and is signed off on top of all three.
 
 ![Routed layout, run r11 (r12 and r13 rebuilt it byte for byte)](runs/layout_small.png)
 
@@ -296,19 +295,31 @@ and goals of no cell added, removed, moved or resized. The first layout is
 run r20 ([runs/r20_metal.rst](runs/r20_metal.rst)); its picture, with the
 used spares in red, is [runs/r20_metal.png](runs/r20_metal.png).
 
-Release 1.3 is not yet named. Its record was made by run r21,
+Release 1.3 is commit `951ec1a`. Its record was made by run r21,
 `make signoff-release RELEASE=1.3 SIGNOFF_FLAGS=--record` on a clean clone of
 `daa26db`, which rebuilt all four layouts byte for byte those of r20 (the
 base check passing on the rebuilt release 1.2), passed every own check and
 gave `SIGNOFF PASS` in 63 min 50 s ([runs/r21_record.rst](runs/r21_record.rst),
-[runs/signoff/make_signoff_r21.txt](runs/signoff/make_signoff_r21.txt)); the
-record is commit `951ec1a`. The plain `make signoff` on a clean clone of
-that commit, with `--release` on its layout, is the step that names it.
+[runs/signoff/make_signoff_r21.txt](runs/signoff/make_signoff_r21.txt)).
+Run r22, a plain `make THREADS=8 signoff` (no flags) on a clean clone of
+`951ec1a`, rebuilt all four releases byte for byte and gave `SIGNOFF PASS` on
+all four configurations with the record judged and every own check passing
+on every layout (130 min 3 s, the layouts first and then two lanes); then
+`signoff run signoff/hogfish_cmr_eco2.toml --release` passed every bar on the
+release 1.3 layout (26 min 12 s), and `make handoff RELEASE=1.3` built and
+checked every view, with the LEF byte for byte release 1.2's, every view
+compared with release 1.2's, the list of changed masks and the cluster table
+with the used spares (4 min 48 s). See
+[runs/r22_release.rst](runs/r22_release.rst),
+[runs/signoff/make_signoff_r22.txt](runs/signoff/make_signoff_r22.txt) and
+[runs/signoff/release_r22.txt](runs/signoff/release_r22.txt). The commits
+after `951ec1a` change documents only.
+
 Figures below come from run r20, in the working tree at `c67c887`, where
 `signoff run signoff/hogfish_cmr_eco2.toml` passed 31 checks and failed only
 `record`, which had no row for the new configuration
-([runs/signoff/eco2_r20.txt](runs/signoff/eco2_r20.txt)); r21 gave the same
-figures.
+([runs/signoff/eco2_r20.txt](runs/signoff/eco2_r20.txt)); runs r21 and r22
+built the same layout and held them (record check).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -327,7 +338,7 @@ figures.
 | IR at 1.25 x virus power, own map | 3% per rail | 1.74% VDD, 1.48% VSS | r20, `make ir-map RELEASE=1.3` |
 | Virus vs workload cell power | at least 1.3 | 1.337 at TT (58.495 mW against 43.739 mW), 1.341 at FF | r20, `make power-ratio RELEASE=1.3` |
 | Mutants, coverage | 26 of 30; lines and branches | 26 of 30 (the four survivors of release 1.0); 99.7% and 99.4% | r20, sign-off |
-| Hand-off | LEF byte for byte 1.2's, port slack compared | LEF identical; largest arc change 0.21 ps; port slack without the reconvergence credit within 0.3 ps (1.0 ps in reports of four digits) | r20 working tree, `check_handoff.py compare` |
+| Hand-off | LEF byte for byte 1.2's, port slack compared | LEF identical; largest arc change 0.21 ps; port slack without the reconvergence credit within 0.3 ps (1.0 ps in reports of four digits) | r20 working tree, `check_handoff.py compare`; r22 `make handoff RELEASE=1.3` (LEF 15, Liberty 27, port slack 552 to 617 paths a view passed) |
 
 In the flow's own extracted timing (`make timing`), the worst slack of every
 mode and corner is the same at 1.2 and 1.3 (r20). In the stage's own timing,
@@ -352,7 +363,22 @@ setup at SS.
   at the release bars, on one layout from a clean checkout, with the record
   judged (r13 on `710341f`, release 1.0; r16 on `5ff6fcd`, release 1.1 and
   release 1.0 again; r19 on `66da08c`, release 1.2 and both earlier releases
-  again). The release procedure is written above.
+  again; r22 on `951ec1a`, release 1.3 and the three earlier releases again).
+  The release procedure is written above.
+- Release 1.3's specification (`IDCODE` version 2 and the status revision in
+  doc/interface.rst, each from 1.3), plan (doc/plan.rst, Revision 2 as a
+  metal-only change), review rows 21 to 24 and integration notes (how to
+  tell every release apart, the masks that change); the RTL and bench patches
+  in `eco/eco2/` with the reason shown on release 1.2 (`make eco2-reason`);
+  the metal stage on the routed release 1.2 database after its digest check
+  (`make eco2`), with the table of edits, seven spares and no cell added,
+  removed, moved or resized; its sign-off configuration with `[frozen]`
+  (base layers, clock tree, M8, M9, V7, V8) and zero goals; the mask check,
+  the spare check at 1.3 and their failures on bad inputs; the proof of its
+  netlist; every own check of release 1.2 on its layout; and the 1.3 hand-off
+  compared with release 1.2's (runs r20 to r22); release 1.3 named as
+  `951ec1a` (run r22).
+- The hand-off test views' header line no longer names the router.
 - Release 1.2's plan (doc/plan.rst, Spare cells), review rows 18 to 20 and
   integration notes; the spare plan, the spare stage on the routed release
   1.1 database (`make spare`), its sign-off configuration with `[frozen]` and
@@ -392,10 +418,9 @@ setup at SS.
 
 ## Open, and why
 
-No release has a sign-off item open: `signoff/pending` is empty, and run r19
-gave `SIGNOFF PASS` on releases 1.0, 1.1 and 1.2 from a clean clone of
-`66da08c`. Release 1.3 is open until the release procedure names it (see
-Release 1.3). What stays open besides are the weaknesses below.
+No release has a sign-off item open: `signoff/pending` is empty, and run r22
+gave `SIGNOFF PASS` on releases 1.0, 1.1, 1.2 and 1.3 from a clean clone of
+`951ec1a`. What stays open are the weaknesses below.
 
 Weaknesses of release 1.3, listed for the record:
 
@@ -428,7 +453,9 @@ Weaknesses of release 1.3, listed for the record:
 - The reason's gate-level runs cover `reset_tap` and `config` from a zero
   start only.
 - `make signoff` runs four releases, in two lanes after the layouts are
-  built.
+  built (130 min here in r22). Two whole sign-off runs at once fit this
+  machine's 47 GB; a third, started beside them in r22, was stopped by the
+  out-of-memory killer, so run `--release` apart from the lanes.
 
 Weaknesses of release 1.2, listed for the record:
 
