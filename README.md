@@ -414,7 +414,8 @@ setup at SS.
   checks and the sign-off lock, design and bench checks on its copy added,
   1,610 s on a clean clone of `5499304` (beside the r21 run; the run before
   it, on `daa26db`, failed at those sign-off checks because nothing had
-  written the 1.3 copy yet, which `5499304` fixed).
+  written the 1.3 copy yet, which `5499304` fixed) and 1,428 s on one of
+  `c45bd7d`, the commit that names release 1.3.
 
 ## Open, and why
 
