@@ -62,3 +62,15 @@ equivalence-eco2: $(METAL_FLOW_DIR)/final.gds $(ECO2_NETLIST)
 	  --top hogfish_cmr --parameter LANES=$(LANES) $(addprefix --liberty ,$(EQUIV_LIBERTY)) \
 	  --clock clk --clock tb_clk --clock tck --constant scan_en=0 --constant scan_mode=0 \
 	  --remove-port scan_out --threads $(THREADS) --budget $(EQUIV_BUDGET)
+
+.PHONY: equivalence-grade
+
+# Prove the 1.5 GHz grade's routed netlist, spares in and scan off, against
+# the release 1.3 patched RTL, with the stages of the grade's own synthesis
+equivalence-grade: $(GRADE_SPARE_DIR)/final.gds $(GRADE_NETLIST)
+	cd $(ECO2_SRC) && SYNTHESIS="$(SYNTHESIS)" EQUIVALENCE="$(EQUIVALENCE)" $(PYTHON) tools/equivalence.py \
+	  --netlist $(abspath $(GRADE_SPARE_DIR))/final.v --stages $(abspath $(GRADE_SYNTH_DIR))/stages \
+	  --synthesized $(abspath $(GRADE_NETLIST)) --work $(abspath $(GRADE_DIR))/equiv --files rtl/files.f \
+	  --top hogfish_cmr --parameter LANES=$(LANES) $(addprefix --liberty ,$(EQUIV_LIBERTY)) \
+	  --clock clk --clock tb_clk --clock tck --constant scan_en=0 --constant scan_mode=0 \
+	  --remove-port scan_out --threads $(THREADS) --budget $(EQUIV_BUDGET)

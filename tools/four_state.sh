@@ -10,7 +10,8 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=${FOUR_STATE_BUILD:-build/four_state}
-period_ns=0.709
+# PERIOD_NS sets the core clock period, such as a speed grade's
+period_ns=${PERIOD_NS:-0.709}
 run_timeout=300
 mkdir -p "$build"
 

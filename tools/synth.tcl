@@ -55,7 +55,10 @@ set_dont_touch [get_cells {u_core_reset u_time_base_reset u_tap_reset}]
 # Keep the test clock mux as its two kit cells
 set_dont_touch [get_cells u_time_base_clock]
 
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# SYNTH_SDC names another functional SDC, such as a speed grade's; the
+# default is the release constraints
+set sdc_file [expr {[info exists env(SYNTH_SDC)] && $env(SYNTH_SDC) ne "" ? $env(SYNTH_SDC) : "constraints/func.sdc"}]
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # Cut clk to tb_clk. Synthesis carries clk through the time base clock mux
 # although the constraints hold scan_mode low, and would then time the time

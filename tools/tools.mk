@@ -18,11 +18,12 @@ endef
 
 # Synthesis of a patched copy
 # $(1) is the copy's root, which holds rtl/ and constraints/, and $(2) the output folder; the
-# inner stages that guide the equivalence check go into $(2)/stages.
+# inner stages that guide the equivalence check go into $(2)/stages. $(3) adds variables to the
+# environment, such as SYNTH_SDC for a speed grade's constraints.
 define run_synthesis_in
 	rm -rf $(2)
 	mkdir -p $(2)
-	cd $(1) && SYNTH_DIR=$(abspath $(2)) SYNTH_STAGES=$(abspath $(2))/stages THREADS=$(THREADS) LANES=$(LANES) \
+	cd $(1) && SYNTH_DIR=$(abspath $(2)) SYNTH_STAGES=$(abspath $(2))/stages THREADS=$(THREADS) LANES=$(LANES) $(3) \
 	  $(SYNTHESIS) --run-record $(abspath $(2))/run.json $(abspath tools/synth.tcl) 2>&1 | tee $(abspath $(2))/synth.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 endef
