@@ -51,8 +51,8 @@ with the cluster table::
      - 2 min 18 s
      - every view built and checked
 
-The figures of release 1.2 are those of r18 (README, Release 1.2): the
-layout is the same, and the record check held them within 2%. CI passed on a
+The figures of release 1.2 are those of r18 (release notes, Release 1.2):
+the layout is the same, and the record check held them within 2%. CI passed on a
 clean clone of ``21e4b64`` (the named commit and the README) in 1,306 s, with
 the spare stage, its logs, route check, own check, failing check with a
 cluster removed and equivalence.

@@ -70,8 +70,8 @@ had ended its sign-off run, beside release 1.2's only. The two lanes of
 ``make signoff`` never ran more than two sign-off runs at once, and neither
 was stopped.
 
-The figures of release 1.3 are those of r20 and r21 (README, Release 1.3):
-the layout is the same, and the record check held them. CI passed on a clean
+The figures of release 1.3 are those of r20 and r21 (release notes,
+Release 1.3): the layout is the same, and the record check held them. CI passed on a clean
 clone of ``5499304`` in 1,610 s, with the release 1.3 steps.
 
 Release 1.3 is named as commit ``951ec1a``.
