@@ -182,6 +182,7 @@ def main():
     parser.add_argument("--floorplan", help="floorplan DEF, by default 1_floorplan.def beside the placed DEF")
     parser.add_argument("--settings", default=ROOT / "flow/settings.tcl")
     parser.add_argument("--spec", default=ROOT / "doc/interface.rst")
+    parser.add_argument("--pins", help="DEF whose signal pins the placed DEF must repeat exactly (a speed grade's slot)")
     args = parser.parse_args()
     floorplan_path = args.floorplan or Path(args.placed).with_name("1_floorplan.def")
 
@@ -329,6 +330,20 @@ def main():
                   or abs((signal_pins[name][1][0] + signal_pins[name][1][2]) / 2.0 - middle) > settings["clock_pin_window"]]
     report.check("clock and reset mid south", not off_middle,
                  f"within {settings['clock_pin_window']} um of x = {middle:.2f}" + (f", not {off_middle}" if off_middle else ""))
+
+    # Pins of another layout
+    # Layer and shape of every signal pin must match, so that the block fits
+    # the other layout's slot.
+    if args.pins:
+        reference = {name: pin for name, pin in read_def(args.pins)["pins"].items()
+                     if pin is None or pin[2] not in ("POWER", "GROUND")}
+        differ = sorted(name for name in set(reference) | set(signal_pins)
+                        if reference.get(name) is None or signal_pins.get(name) is None
+                        or reference[name][0] != signal_pins[name][0]
+                        or any(abs(a - b) > 1e-4 for a, b in zip(reference[name][1], signal_pins[name][1])))
+        report.check("pins as the reference layout", bool(reference) and not differ,
+                     f"{len(signal_pins)} pins against {len(reference)} of {args.pins}"
+                     + (f", differ {differ[:4]} ({len(differ)} in all)" if differ else ""))
 
     # Supply layers
     top = layer_number(settings["top_signal_layer"])

@@ -9,7 +9,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CLOCK = "clk"
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture")
 CORNERS = ("ss", "ff")
 # 2 x LANES + 8 at LANES = 10
 MEMORIES = 28
@@ -196,7 +196,15 @@ def main():
     parser.add_argument("--memories", type=int, default=MEMORIES)
     parser.add_argument("--settings", default=ROOT / "flow/settings.tcl")
     parser.add_argument("--constraints", default=ROOT / "constraints", help="folder of the modes' SDC files")
+    parser.add_argument("--sdc", action="append", default=[], metavar="MODE=PATH",
+                        help="SDC of one mode outside that folder, such as a speed grade's functional constraints")
     args = parser.parse_args()
+    sdc_paths = {}
+    for item in args.sdc:
+        mode, separator, path = item.partition("=")
+        if not separator or not mode or not path:
+            raise SystemExit(f"check_clock: --sdc {item} is not MODE=PATH")
+        sdc_paths[mode] = Path(path)
     judge = Judge()
 
     # Limits
@@ -209,7 +217,7 @@ def main():
     skew = read_setting(args.settings, "clock_max_skew")
     limits = {}
     for mode in args.modes.split(","):
-        early, late = read_derates(Path(args.constraints) / f"{mode}.sdc")
+        early, late = read_derates(sdc_paths.get(mode, Path(args.constraints) / f"{mode}.sdc"))
         limits[mode] = {"skew": skew, "offset": skew / 2, "insertion": skew / (late - early)}
         print(f"check_clock: {mode} limits: skew {skew:.1f} ps, memory offset +/-{skew / 2:.1f} ps, "
               f"insertion {limits[mode]['insertion']:.1f} ps (derates {early} and {late})", flush=True)

@@ -1113,6 +1113,34 @@ def check_compare(args, judge):
         compare_slack(base, new, label, args, judge)
 
 
+def check_abstract(args, judge):
+    """Outline and pins of an abstract against another release's, obstructions aside"""
+    base_macros = read_lef(args.base)
+    new_macros = read_lef(args.new)
+    label = Path(args.new).name
+    if args.macro not in base_macros or args.macro not in new_macros:
+        raise Unreadable(f"macro {args.macro} is missing from {args.base if args.macro not in base_macros else args.new}")
+    base = base_macros[args.macro]
+    new = new_macros[args.macro]
+    judge.check(f"{label} outline", base["size"] is not None and base["size"] == new["size"],
+                f"{new['size'][0]:.3f} x {new['size'][1]:.3f} um; base {base['size'][0]:.3f} x {base['size'][1]:.3f} um"
+                if base["size"] and new["size"] else "no SIZE")
+    missing = sorted(set(base["pins"]) - set(new["pins"]))
+    added = sorted(set(new["pins"]) - set(base["pins"]))
+    judge.check(f"{label} pin names", not missing and not added and bool(base["pins"]),
+                f"{len(new['pins'])} pins; base {len(base['pins'])}"
+                + (f", missing {missing[:4]}" if missing else "") + (f", added {added[:4]}" if added else ""))
+    differ = []
+    for name in sorted(set(base["pins"]) & set(new["pins"])):
+        old, now = base["pins"][name], new["pins"][name]
+        if old["direction"] != now["direction"] or old["use"] != now["use"] \
+                or sorted(old["shapes"]) != sorted(now["shapes"]):
+            differ.append(name)
+    judge.check(f"{label} pin shapes", not differ and bool(base["pins"]),
+                f"{len(base['pins']) - len(differ)} of {len(base['pins'])} pins with the same direction, use, "
+                "layers and shapes" + (f", differ {differ[:4]} ({len(differ)} in all)" if differ else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -1144,12 +1172,16 @@ def main():
                          help="ps that any arc value, pin time or port slack may change by")
     compare.add_argument("--bound-ff", type=float, default=BOUND_FF,
                          help="fF that any pin capacitance may change by")
+    abstract = commands.add_parser("abstract", help="an abstract's outline and pins against another release's")
+    abstract.add_argument("base", help="the other release's LEF")
+    abstract.add_argument("new")
+    abstract.add_argument("--macro", default="hogfish_cmr")
     args = parser.parse_args()
 
     judge = Judge()
     try:
         {"lef": check_lef, "liberty": check_liberty, "slack": check_slack,
-         "compare": check_compare}[args.command](args, judge)
+         "compare": check_compare, "abstract": check_abstract}[args.command](args, judge)
     except Unreadable as error:
         say(f"FAIL {error}")
         return 1

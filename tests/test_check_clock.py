@@ -107,3 +107,35 @@ def test_constraints_without_derates_fail(tmp_path):
     result = run(BALANCED, extra=("--constraints", str(tmp_path)))
     assert result.returncode != 0
     assert "no design-wide -early derate" in result.stdout + result.stderr
+
+
+def test_capture_report_required_by_default():
+    shift = write_mode(BALANCED, "shift")
+    result = subprocess.run([sys.executable, str(SCRIPT), str(BALANCED), str(shift)], capture_output=True, text=True)
+    print(result.stdout, result.stderr)
+    assert result.returncode == 1
+    assert failed(result) == ["capture report"]
+
+
+def test_mode_sdc_outside_the_folder(tmp_path):
+    sdc = tmp_path / "grade_func.sdc"
+    sdc.write_text("set_timing_derate -early 0.96\nset_timing_derate -late 1.04\n")
+    result = run(BALANCED, extra=("--sdc", f"func={sdc}"))
+    assert result.returncode == 0
+    assert "func limits: skew 30.0 ps, memory offset +/-15.0 ps, insertion 375.0 ps (derates 0.96 and 1.04)" \
+        in result.stdout
+
+
+def test_mode_sdc_malformed():
+    result = run(BALANCED, extra=("--sdc", "func"))
+    assert result.returncode != 0
+    assert "--sdc func is not MODE=PATH" in result.stderr
+
+
+def write_mode(report, mode):
+    """The report given under another mode, in a temporary folder of its own"""
+    import tempfile
+    folder = Path(tempfile.mkdtemp())
+    path = folder / f"clock_{mode}.rpt"
+    path.write_text(report.read_text().replace("mode func", f"mode {mode}", 1))
+    return path

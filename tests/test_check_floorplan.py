@@ -100,9 +100,9 @@ def good_die():
     return int(match.group(1)) / UNITS, int(match.group(2)) / UNITS
 
 
-def run_check(tmp_path, text):
+def run_check(tmp_path, text, pins=None):
     """Run the check with the project's settings, the fixed outline replaced by
-    the good layout's die"""
+    the good layout's die, and with pins compared to the DEF text pins if given"""
     width, height = good_die()
     settings = (ROOT / "flow/settings.tcl").read_text()
     settings = re.sub(r"^set die_width \S+$", f"set die_width {width:.3f}", settings, flags=re.M)
@@ -111,8 +111,13 @@ def run_check(tmp_path, text):
     settings_path.write_text(settings)
     path = tmp_path / "2_place.def"
     path.write_text(text)
+    extra = []
+    if pins is not None:
+        pins_path = tmp_path / "reference.def"
+        pins_path.write_text(pins)
+        extra = ["--pins", str(pins_path)]
     result = subprocess.run([sys.executable, str(ROOT / "flow/check_floorplan.py"), str(path),
-                             "--floorplan", str(path), "--settings", str(settings_path)],
+                             "--floorplan", str(path), "--settings", str(settings_path), *extra],
                             capture_output=True, text=True)
     print(result.stdout, result.stderr)
     return result
@@ -163,3 +168,25 @@ def test_broken_layout_fails(tmp_path, case):
     assert result.returncode != 0
     assert re.search(rf"^FAIL {re.escape(check)}:", result.stdout, re.M)
 
+
+
+def test_same_pins_pass(tmp_path):
+    result = run_check(tmp_path, layout(), pins=layout())
+    assert result.returncode == 0
+    assert re.search(r"^PASS pins as the reference layout:", result.stdout, re.M)
+
+
+@pytest.mark.parametrize("change", ["moved", "layer", "missing"])
+def test_other_pins_fail(tmp_path, change):
+    text = layout()
+    if change == "moved":
+        reference = re.sub(r"(- pkt_valid .*?PLACED \( \d+ )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 144),
+                           text)
+    elif change == "layer":
+        reference = re.sub(r"(- pkt_valid .*?LAYER )M4", r"\g<1>M6", text)
+    else:
+        reference = re.sub(r"^- pkt_valid [^\n]*\n", "", text, flags=re.M)
+    assert reference != text
+    result = run_check(tmp_path, text, pins=reference)
+    assert result.returncode != 0
+    assert re.search(r"^FAIL pins as the reference layout: .*differ \['pkt_valid'\]", result.stdout, re.M)

@@ -324,3 +324,31 @@ def test_missing_port_path_fails(tmp_path):
     assert result.returncode == 1
     assert failed(result) == ["func_ss.lib port paths"]
     assert "missing setup color_value[0]" in result.stdout
+
+
+# Abstract against another release's abstract
+
+def test_same_abstract_passes():
+    result = run("abstract", CASES / "block.lef", CASES / "covered_pins.lef")
+    assert result.returncode == 0
+    assert "PASS abstract: 3 passed" in result.stdout
+
+
+ABSTRACT_CHANGES = {
+    "pin moved": ("block.lef pin shapes", lambda t: t.replace("RECT 0.0000 5.0400 0.0840 5.0640", "RECT 0.0000 5.1360 0.0840 5.1600")),
+    "pin layer": ("block.lef pin shapes", lambda t: t.replace("LAYER M5 ;\n        RECT 9.9880", "LAYER M7 ;\n        RECT 9.9880")),
+    "outline": ("block.lef outline", lambda t: t.replace("SIZE 20.0000 BY 10.0000", "SIZE 20.0000 BY 10.2700")),
+    "pin missing": ("block.lef pin names", lambda t: re.sub(r"  PIN pkt_valid\n.*?  END pkt_valid\n", "", t, flags=re.S)),
+}
+
+
+def test_changed_abstract_fails(tmp_path):
+    for case, (check, change) in ABSTRACT_CHANGES.items():
+        text = (CASES / "block.lef").read_text()
+        changed = change(text)
+        assert changed != text, case
+        lef = tmp_path / "block.lef"
+        lef.write_text(changed)
+        result = run("abstract", CASES / "block.lef", lef)
+        assert result.returncode == 1, case
+        assert failed(result) == [check], case
