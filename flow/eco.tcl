@@ -34,6 +34,13 @@ set block [ord::get_db_block]
 source $env(ROUTER_HOOKS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Take a higher setup margin where SETUP_MARGIN_ECO asks for one
+# The 1.5 GHz grade's packet inputs read about 7 ps less slack in the final
+# extraction than on these routes, so the grade repairs to a wider margin.
+if {[info exists env(SETUP_MARGIN_ECO)]} {
+  set setup_margin_eco $env(SETUP_MARGIN_ECO)
+}
+
 # Time the routes as they stand
 extract_parasitics -for_timing
 foreach corner {ss ff} {
@@ -98,7 +105,10 @@ dict for {scene slacks} $capture_before {
 # Repair capture where it misses
 # The repair sees the scenes of both modes, and func already meets its margins
 # wherever it can, so new cells go onto capture paths. Their wires can still
-# cost func slack, so the repair is undone if any func figure falls.
+# cost func slack, so the repair is undone if any func figure falls by more
+# than CAPTURE_LOSS_PS (none unless set). A new extraction alone can move a
+# figure by a few tenths of a picosecond, which the 1.5 GHz grade allows for.
+set capture_loss [expr {[info exists env(CAPTURE_LOSS_PS)] ? $env(CAPTURE_LOSS_PS) : 0.0}]
 if {$capture_misses} {
   set func_before [mode_figures {ss ff}]
   start_trial
@@ -108,7 +118,7 @@ if {$capture_misses} {
   set losses {}
   dict for {scene slacks} $func_after {
     foreach kind {setup hold} after $slacks before [dict get $func_before $scene] {
-      if {$after < $before} {
+      if {$after < $before - $capture_loss} {
         lappend losses [format "%s %s %.1f ps from %.1f ps" $scene $kind $after $before]
       }
     }

@@ -236,7 +236,13 @@ if {$untapped > 0} {
 }
 
 # Place the pins
-source $flow_dir/pins.tcl
+# PINS_DEF, where set, names a layout whose pins are copied instead (the
+# 1.5 GHz grade); unset, the pins are placed afresh
+if {[info exists env(PINS_DEF)]} {
+  source $flow_dir/grade_pins.tcl
+} else {
+  source $flow_dir/pins.tcl
+}
 
 # Save the floorplan
 write_db $out_db

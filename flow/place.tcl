@@ -174,7 +174,13 @@ puts "place: [buffer_bare_ports $block] port buffers added"
 # A first pass without the pins lets them follow their registers, then the
 # timing-driven pass places everything against the clock.
 global_placement -skip_io -density $place_density
-source $flow_dir/pins.tcl
+# PINS_DEF, where set, names a layout whose pins are copied instead (the
+# 1.5 GHz grade); unset, the pins are placed afresh
+if {[info exists env(PINS_DEF)]} {
+  source $flow_dir/grade_pins.tcl
+} else {
+  source $flow_dir/pins.tcl
+}
 global_placement -timing_driven -density $place_density
 puts "place: [place_port_buffers $block] port buffers moved beside their pins"
 
