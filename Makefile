@@ -16,7 +16,7 @@ LATE_SCRIPTS := flow/scan.tcl flow/corners.tcl flow/cts.tcl flow/global_route.tc
   flow/eco.tcl flow/finish.tcl flow/timing.tcl
 STAGE_LOGS = $(addprefix $(FLOW_DIR)/,1_floorplan.log 2_place.log 3_scan.log 4_cts.log 5_1_groute.log 5_route.log \
   5_2_eco.log final.log)
-FLOW_SCRIPTS = $(filter-out $(LATE_SCRIPTS) flow/handoff%.tcl flow/eco1%.tcl flow/spare%.tcl flow/metal%.tcl,\
+FLOW_SCRIPTS = $(filter-out $(LATE_SCRIPTS) flow/handoff%.tcl flow/eco1%.tcl flow/spare%.tcl flow/metal%.tcl flow/grade%.tcl,\
   $(wildcard flow/*.tcl)) $(FLOW_SDC)
 
 # Release 1.1: the meter profile read, a functional ECO on release 1.0's routed layout
@@ -46,6 +46,23 @@ ECO2_NETLIST := $(ECO2_SYNTH_DIR)/hogfish_cmr.v
 METAL_FLOW_DIR := $(ECO2_DIR)/flow
 ECO2_CONFIG := signoff/hogfish_cmr_eco2.toml
 METAL_STAGE_LOGS = $(addprefix $(METAL_FLOW_DIR)/,metal_1_route.log final.log)
+# Release 2.0: the 1.5 GHz grade, the release 1.3 function laid out afresh at
+# 666 ps in the release 1.0 outline, bands, grid and pins, with the release
+# 1.2 spare clusters placed on its own routed layout
+GRADE_DIR := build/g1500
+GRADE_SDC := constraints/g1500/func.sdc
+GRADE_SYNTH_DIR := $(GRADE_DIR)/synth
+GRADE_NETLIST := $(GRADE_SYNTH_DIR)/hogfish_cmr.v
+GRADE_FLOW_DIR := $(GRADE_DIR)/flow
+GRADE_SPARE_DIR := $(GRADE_DIR)/spare
+GRADE_SPARE_PLAN := $(GRADE_DIR)/spare_plan.tsv
+GRADE_CONFIG := signoff/hogfish_cmr_1500.toml
+GRADE_PINS_DEF := $(FLOW_DIR)/2_place.def
+GRADE_VARS = NETLIST=$(GRADE_NETLIST) SDC=$(GRADE_SDC) PINS_DEF=$(GRADE_PINS_DEF) CAPTURE_LOSS_PS=0.5 \
+  SETUP_MARGIN_ECO=14
+GRADE_FLOW_LOGS = $(addprefix $(GRADE_FLOW_DIR)/,1_floorplan.log 2_place.log 3_scan.log 4_cts.log 5_1_groute.log \
+  5_route.log 5_2_eco.log 5_3_enable.log final.log)
+GRADE_STAGE_LOGS = $(GRADE_FLOW_LOGS) $(addprefix $(GRADE_SPARE_DIR)/,spare_2_route.log final.log)
 KIT_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeram7_128x64.lef)
 
@@ -103,9 +120,27 @@ FLOORPLAN_ARGS := --floorplan $(FLOW_DIR)/1_floorplan.def
 CHECKS_DIR := $(ECO2_DIR)/checks
 HANDOFF_DIR ?= build/handoff_eco2
 EQUIVALENCE_TARGET := equivalence-eco2
+else ifeq ($(RELEASE),2.0)
+LAYOUT_DIR := $(GRADE_SPARE_DIR)
+LAYOUT_NAME := hogfish_cmr_1500
+LAYOUT_CONFIG := $(GRADE_CONFIG)
+SOURCE_ROOT := $(ECO2_SRC)
+SOURCE_STAMP := $(ECO2_STAMP)
+LAYOUT_STAGE_LOGS = $(GRADE_STAGE_LOGS)
+ROUTE_SUMMARY := $(GRADE_SPARE_DIR)/reports/spare_2_route_summary.txt
+FLOORPLAN_DEF := $(GRADE_FLOW_DIR)/2_place.def
+FLOORPLAN_ARGS := --pins $(GRADE_PINS_DEF)
+CHECKS_DIR := $(GRADE_DIR)/checks
+HANDOFF_DIR ?= build/handoff_g1500
+EQUIVALENCE_TARGET := equivalence-grade
+FUNC_SDC := $(GRADE_SDC)
+CLOCK_PERIOD_NS := 0.666
 else
-$(error RELEASE is 1.0, 1.1, 1.2 or 1.3)
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3 or 2.0)
 endif
+# The functional constraints and core clock period of the layout under check
+FUNC_SDC ?= constraints/func.sdc
+CLOCK_PERIOD_NS ?= 0.709
 SIGNOFF_OUT := build/signoff/$(LAYOUT_NAME)
 
 include tools/tools.mk
@@ -186,7 +221,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/5_2_eco.def flow/finish.tcl flow/merge_gds.py
 
 # Routed timing with extracted parasitics, in each mode at both corners
 timing: $(LAYOUT_DIR)/final.gds flow/timing.tcl
-	$(call run_timing,func,constraints/func.sdc)
+	$(call run_timing,func,$(FUNC_SDC))
 	$(call run_timing,shift,constraints/shift.sdc)
 	$(call run_timing,capture,constraints/capture.sdc)
 
@@ -199,11 +234,14 @@ check-scan: $(LAYOUT_DIR)/final.gds tools/simulate_netlist.sh
 check-gating: $(SOURCE_STAMP)
 	$(SOURCE_ROOT)/tools/simulate_gating.sh
 
-# Clock skew and insertion delay at every register and memory clock pin
+# Clock skew and insertion delay at every register and memory clock pin, in
+# each mode with its own constraints
 check-clock: $(LAYOUT_DIR)/final.gds flow/clock_report.tcl scripts/check_clock.py
-	$(call run_clock_report,func,constraints/func.sdc)
+	$(call run_clock_report,func,$(FUNC_SDC))
 	$(call run_clock_report,shift,constraints/shift.sdc)
-	$(PYTHON) scripts/check_clock.py $(LAYOUT_DIR)/reports/clock_func.rpt $(LAYOUT_DIR)/reports/clock_shift.rpt
+	$(call run_clock_report,capture,constraints/capture.sdc)
+	$(PYTHON) scripts/check_clock.py $(LAYOUT_DIR)/reports/clock_func.rpt $(LAYOUT_DIR)/reports/clock_shift.rpt \
+	  $(LAYOUT_DIR)/reports/clock_capture.rpt --sdc func=$(FUNC_SDC)
 
 # Memory views for sign-off: the kit's Liberty without internal power
 views: build/views/fakeregfile_128x64.lib
@@ -223,6 +261,8 @@ lock:
 	$(SIGNOFF) run $(CONFIG) --only lock,design --out build/signoff_lock
 	$(SIGNOFF) validate $(ECO_CONFIG)
 	$(SIGNOFF) validate $(SPARE_CONFIG)
+	$(SIGNOFF) validate $(ECO2_CONFIG)
+	$(SIGNOFF) validate $(GRADE_CONFIG)
 
 bench:
 	tb/run_bench.sh
@@ -232,72 +272,82 @@ model:
 
 test: lock bench
 
-# Continuous integration: unit tests, sign-off's source checks, coverage and
-# mutants, the flow at full size through detailed routing and its repair, the
-# early check on the placed DEF, the floorplan check, the stage logs'
-# constraint check, the route check against signoff/pending, the goals on the
-# routed layout (the outline's area is measured there, the throughput by the
-# bench), and the equivalence of the routed netlist with the RTL; then release
-# 1.1: the ECO on the routed layout, its logs and route check, the sign-off
-# command's source checks on the patched copy, and the ECO netlist's equivalence
-# with the patched RTL; then release 1.2: the spare stage on the ECO's
-# layout, its logs and route check with the unconstrained endpoints, the own
-# spare check with its failure on a cluster removed, and the netlist's
-# equivalence with the patched RTL; then release 1.3: the bench's reason on
-# the release 1.2 RTL, the metal stage on the spare layout after its digest
-# check, its logs and route check with the unconstrained endpoints, the mask
-# check with its failures on release 1.1 and on a moved cell, the spare check
-# with the table of edits and its failure on a row taken out, the sign-off
-# command's source checks on the release 1.3 copy, and the netlist's
-# equivalence with the release 1.3 RTL
+# Continuous integration
+# Unit tests and the sign-off command's source checks come first. The layouts
+# are then built side by side in two jobs with the thread count pinned: the
+# release chain (1.0, the ECO of 1.1, the spares of 1.2 and the metal stage of
+# 1.3 after its digest check) and the 1.5 GHz grade, which waits only for the
+# placed release 1.0 layout whose pins it copies. Each layout's checks follow:
+# release 1.0's early check, floorplan, stage logs, route check, goals and
+# proof; release 1.1's logs, route check, source checks and proof; release
+# 1.2's logs, route check, spare check with its failure on a cluster removed
+# and proof; release 1.3's reason on the release 1.2 RTL, logs, route check,
+# mask checks with their two failures, spare check with its failure on a row
+# taken out, source checks and proof; and the grade's logs, route checks with
+# the unconstrained endpoints, floorplan and pin check, scan check, early check
+# on its placed DEF, source checks on its configuration and proof against the
+# release 1.3 RTL.
+CI_THREADS ?= 7
 ci:
 	$(PYTHON) -m pytest -q model tests tools
 	$(SIGNOFF) validate $(CONFIG)
+	$(SIGNOFF) validate $(ECO_CONFIG)
+	$(SIGNOFF) validate $(SPARE_CONFIG)
+	$(SIGNOFF) validate $(ECO2_CONFIG)
+	$(SIGNOFF) validate $(GRADE_CONFIG)
 	$(MAKE) views
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	$(MAKE) check-gating
-	$(MAKE) place
+	$(MAKE) eco2-src
+	tests/eco2_reason.sh rtl
+	$(MAKE) -j 2 THREADS=$(CI_THREADS) $(METAL_FLOW_DIR)/final.gds $(GRADE_SPARE_DIR)/final.gds
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/2_place.def
 	$(PYTHON) flow/check_floorplan.py $(FLOW_DIR)/2_place.def
-	$(MAKE) finish
 	$(PYTHON) tools/check_logs.py $(STAGE_LOGS)
 	$(PYTHON) scripts/check_route.py $(FLOW_DIR)/reports/5_2_eco_summary.txt --pending signoff/pending
 	$(SIGNOFF) run $(CONFIG) --only bench,placement,goals --out build/signoff_ci_goals
-	$(MAKE) equivalence
-	$(SIGNOFF) validate $(ECO_CONFIG)
-	$(MAKE) eco1
+	$(MAKE) equivalence THREADS=$(CI_THREADS)
 	$(PYTHON) tools/check_logs.py $(ECO_STAGE_LOGS)
 	$(PYTHON) scripts/check_route.py $(ECO_FLOW_DIR)/reports/eco1_3_repair_summary.txt --pending signoff/pending
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff_ci_eco1
-	$(MAKE) equivalence-eco1
+	$(MAKE) equivalence-eco1 THREADS=$(CI_THREADS)
 	$(MAKE) check-gating RELEASE=1.1
-	$(SIGNOFF) validate $(SPARE_CONFIG)
-	$(MAKE) spare
 	$(PYTHON) tools/check_logs.py $(SPARE_STAGE_LOGS)
 	$(PYTHON) scripts/check_route.py $(SPARE_FLOW_DIR)/reports/spare_2_route_summary.txt --pending signoff/pending
 	$(MAKE) check-spare RELEASE=1.2
 	$(MAKE) check-spare-dropped RELEASE=1.2
-	$(MAKE) equivalence-spare RELEASE=1.2
-	$(SIGNOFF) validate $(ECO2_CONFIG)
-	$(MAKE) eco2-src
-	tests/eco2_reason.sh rtl
-	$(MAKE) $(METAL_FLOW_DIR)/final.gds
+	$(MAKE) equivalence-spare RELEASE=1.2 THREADS=$(CI_THREADS)
 	$(PYTHON) tools/check_logs.py $(METAL_STAGE_LOGS)
 	$(PYTHON) scripts/check_route.py $(METAL_FLOW_DIR)/reports/metal_1_route_summary.txt --pending signoff/pending
 	$(MAKE) check-masks check-masks-bad check-base-moved RELEASE=1.3
 	$(MAKE) check-spare check-spare-unlisted RELEASE=1.3
 	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench --out build/signoff_ci_eco2
-	$(MAKE) equivalence-eco2 RELEASE=1.3
+	$(MAKE) equivalence-eco2 RELEASE=1.3 THREADS=$(CI_THREADS)
+	$(PYTHON) tools/check_logs.py $(GRADE_STAGE_LOGS)
+	$(PYTHON) scripts/check_route.py $(GRADE_FLOW_DIR)/reports/5_3_enable_summary.txt --pending signoff/pending
+	$(PYTHON) scripts/check_route.py $(GRADE_SPARE_DIR)/reports/spare_2_route_summary.txt --pending signoff/pending
+	$(PYTHON) flow/check_floorplan.py $(GRADE_FLOW_DIR)/2_place.def --pins $(GRADE_PINS_DEF)
+	$(MAKE) check-scan RELEASE=2.0
+	$(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE_FLOW_DIR)/2_place.def
+	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff_ci_grade
+	$(MAKE) equivalence-grade RELEASE=2.0 THREADS=$(CI_THREADS)
 
 # Own static IR map at 1.25 times the virus power, by rail, from the sign-off
 # command's last whole run
 ir-map:
-	$(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT) --out $(CHECKS_DIR)/ir_map --sources signoff/hogfish_cmr.power.toml
+	$(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT) --out $(CHECKS_DIR)/ir_map --sources $(POWER_SOURCES)
 
 # Standard-cell power of the virus run against the workload's, over their
 # traffic windows, judged at TT and reported at FF
 POWER_VARS = -D flow=$(LAYOUT_DIR) -D design=$(POWER_DESIGN) -D synth=$(POWER_SYNTH)
-ifeq ($(RELEASE),1.3)
+POWER_CONFIG := signoff/workload_power.toml
+POWER_SOURCES := signoff/hogfish_cmr.power.toml
+ifeq ($(RELEASE),2.0)
+POWER_DESIGN := g1500/design.json
+POWER_SYNTH := $(GRADE_NETLIST)
+POWER_CONFIG := signoff/workload_power_1500.toml
+POWER_SOURCES := signoff/hogfish_cmr_1500.power.toml
+else ifeq ($(RELEASE),1.3)
 POWER_DESIGN := eco/eco2/design.json
 POWER_SYNTH := $(ECO2_NETLIST)
 else ifneq ($(RELEASE),1.0)
@@ -308,14 +358,14 @@ POWER_DESIGN := design.json
 POWER_SYNTH := $(NETLIST)
 endif
 power-ratio: views $(LAYOUT_DIR)/final.gds $(SOURCE_STAMP)
-	$(SIGNOFF) run signoff/workload_power.toml --only power -j $(THREADS) $(POWER_VARS) -D run=test=virus \
+	$(SIGNOFF) run $(POWER_CONFIG) --only power -j $(THREADS) $(POWER_VARS) -D run=test=virus \
 	  --out $(CHECKS_DIR)/power_virus
-	$(SIGNOFF) run signoff/workload_power.toml --only power -j $(THREADS) $(POWER_VARS) \
+	$(SIGNOFF) run $(POWER_CONFIG) --only power -j $(THREADS) $(POWER_VARS) \
 	  --out $(CHECKS_DIR)/power_workload
 	$(PYTHON) scripts/power_ratio.py --virus $(CHECKS_DIR)/power_virus --workload $(CHECKS_DIR)/power_workload
-	$(SIGNOFF) run signoff/workload_power.toml --only power -j $(THREADS) $(POWER_VARS) -D run=test=virus \
+	$(SIGNOFF) run $(POWER_CONFIG) --only power -j $(THREADS) $(POWER_VARS) -D run=test=virus \
 	  -D corner=FF --out $(CHECKS_DIR)/power_virus_ff
-	$(SIGNOFF) run signoff/workload_power.toml --only power -j $(THREADS) $(POWER_VARS) -D corner=FF \
+	$(SIGNOFF) run $(POWER_CONFIG) --only power -j $(THREADS) $(POWER_VARS) -D corner=FF \
 	  --out $(CHECKS_DIR)/power_workload_ff
 	$(PYTHON) scripts/power_ratio.py --virus $(CHECKS_DIR)/power_virus_ff --workload $(CHECKS_DIR)/power_workload_ff \
 	  --corner FF --figure-only
@@ -337,38 +387,43 @@ check-route: $(LAYOUT_DIR)/final.gds
 # and the checks that read that command's output. Every check runs; the
 # target fails at the end if any failed.
 OWN_CHECKS = check-floorplan check-vt check-logs check-route check-scan check-clock check-gating four-state \
-  $(EQUIVALENCE_TARGET) $(if $(filter 1.2 1.3,$(RELEASE)),check-spare check-spare-dropped) \
+  $(EQUIVALENCE_TARGET) $(if $(filter 1.2 1.3 2.0,$(RELEASE)),check-spare check-spare-dropped) \
   $(if $(filter 1.3,$(RELEASE)),check-spare-unlisted check-masks check-masks-bad check-base-moved)
 LATE_CHECKS := ir-map power-ratio
 
-# The layouts are built first, one after another, since each release starts
-# from the routed database of the one before. The releases are then judged in
-# two lanes side by side, each with LANE_THREADS threads. Releases 1.1 and 1.2
-# share the release 1.1 patched copy and its work folders, so they go in one
-# lane, and 1.0 and 1.3 in the other. Each release writes its own log.
-SIGNOFF_RELEASES := 1.0 1.1 1.2 1.3
+# The layouts are built first: the release chain, in which each release
+# starts from the routed database of the one before, beside the 1.5 GHz
+# grade. The releases are then judged in two lanes side by side, each with
+# LANE_THREADS threads, since two whole sign-off runs at once is what this
+# machine's memory allows. Releases 1.1 and 1.2 share the release 1.1 patched
+# copy and its work folders, so they go in one lane; 1.3 and the grade share
+# the release 1.3 copy, which their fault checks rebuild, so they go in the
+# other, after 1.0. Each release writes its own log.
+SIGNOFF_RELEASES := 1.0 1.1 1.2 1.3 2.0
 SIGNOFF_LOGS := build/signoff_logs
 LANE_THREADS ?= 7
 signoff:
-	$(MAKE) --no-print-directory views $(METAL_FLOW_DIR)/final.gds $(ECO2_NETLIST) $(EQUIV_DIR)/synth/hogfish_cmr.v
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory -j 2 THREADS=$(LANE_THREADS) $(METAL_FLOW_DIR)/final.gds $(GRADE_SPARE_DIR)/final.gds
+	$(MAKE) --no-print-directory $(ECO2_NETLIST) $(EQUIV_DIR)/synth/hogfish_cmr.v
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
 	lane() { \
 	  for release in "$$@"; do \
-	    echo "==== release $$release started, log $(SIGNOFF_LOGS)/release_$$release.log"; \
+	    echo "==== release $$release started $$(date +%H:%M:%S), log $(SIGNOFF_LOGS)/release_$$release.log"; \
 	    $(MAKE) --no-print-directory signoff-release RELEASE=$$release THREADS=$(LANE_THREADS) \
 	      > $(SIGNOFF_LOGS)/release_$$release.log 2>&1; \
 	    echo $$? > $(SIGNOFF_LOGS)/release_$$release.status; \
-	    echo "==== release $$release ended: $$(tail -n 1 $(SIGNOFF_LOGS)/release_$$release.log)"; \
+	    echo "==== release $$release ended $$(date +%H:%M:%S): $$(tail -n 1 $(SIGNOFF_LOGS)/release_$$release.log)"; \
 	  done; \
 	}; \
-	lane 1.0 1.3 & lane 1.1 1.2 & wait; \
+	lane 1.0 1.3 2.0 & lane 1.1 1.2 & wait; \
 	failed=""; \
 	for release in $(SIGNOFF_RELEASES); do \
 	  echo "==== release $$release"; cat $(SIGNOFF_LOGS)/release_$$release.log; \
 	  [ "$$(cat $(SIGNOFF_LOGS)/release_$$release.status 2>/dev/null)" = 0 ] || failed="$$failed $$release"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL in release$$failed"; exit 1; fi; \
-	echo "make signoff: releases 1.0, 1.1, 1.2 and 1.3 passed"
+	echo "make signoff: releases 1.0, 1.1, 1.2, 1.3 and 2.0 passed"
 
 signoff-release: views timing $(SOURCE_STAMP)
 	@failed=""; \
@@ -573,13 +628,20 @@ ifeq ($(RELEASE),1.3)
 SPARE_CHECK_FLOW := $(METAL_FLOW_DIR)
 SPARE_CHECK_DIR := $(ECO2_CHECKS_DIR)
 SPARE_CHECK_EDITS := --edits $(ECO2_EDITS)
+SPARE_CHECK_CHAINS := $(SPARE_FLOW_DIR)/scan_chains.txt
+else ifeq ($(RELEASE),2.0)
+SPARE_CHECK_FLOW := $(GRADE_SPARE_DIR)
+SPARE_CHECK_DIR := $(GRADE_DIR)/checks
+SPARE_CHECK_EDITS :=
+SPARE_CHECK_CHAINS := $(GRADE_SPARE_DIR)/scan_chains.txt
 else
 SPARE_CHECK_FLOW := $(SPARE_FLOW_DIR)
 SPARE_CHECK_DIR := $(SPARE_DIR)/checks
 SPARE_CHECK_EDITS :=
+SPARE_CHECK_CHAINS := $(SPARE_FLOW_DIR)/scan_chains.txt
 endif
 SPARE_CHECK_ARGS = $(addprefix --lef ,$(KIT_LEFS)) --settings flow/settings.tcl --mix flow/spare_mix.tsv \
-  --chains $(SPARE_FLOW_DIR)/scan_chains.txt
+  --chains $(SPARE_CHECK_CHAINS)
 
 # Own check of the spares: reach, mix, ties and clock leaves, with the
 # cluster table, and at release 1.3 every row of the table of edits
@@ -615,12 +677,12 @@ check-spare-unlisted: $(METAL_FLOW_DIR)/final.gds scripts/check_spare.py flow/sp
 	echo "check-spare-unlisted: PASS, the check finds the spare that the table no longer lists"
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(ECO_DIR) $(SPARE_DIR) $(ECO2_DIR) build/signoff_lock build/equiv
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(ECO_DIR) $(SPARE_DIR) $(ECO2_DIR) $(GRADE_DIR) build/signoff_lock build/equiv
 
 # Hand-off views of the routed block
 # Further hand-off targets, which handoff runs first
-HANDOFF_EXTRA := handoff-ir handoff-activity $(if $(filter 1.2 1.3,$(RELEASE)),handoff-spare) \
-  $(if $(filter 1.3,$(RELEASE)),handoff-compare)
+HANDOFF_EXTRA := handoff-ir handoff-activity $(if $(filter 1.2 1.3 2.0,$(RELEASE)),handoff-spare) \
+  $(if $(filter 1.3 2.0,$(RELEASE)),handoff-compare)
 HANDOFF_MODES := func shift capture
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_VIEWS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/hogfish_cmr_$(mode)_$(corner).lib))
@@ -648,9 +710,9 @@ $(HANDOFF_DIR)/hogfish_cmr.lef: $(LAYOUT_DIR)/final.gds flow/handoff.tcl flow/se
 $(HANDOFF_DIR)/hogfish_cmr_%.spef: $(LAYOUT_DIR)/final.gds flow/handoff_spef.tcl flow/handoff_corner.tcl
 	$(call run_handoff_spef,$*)
 
-$(HANDOFF_DIR)/hogfish_cmr_func_%.lib: $(HANDOFF_DIR)/hogfish_cmr_%.spef constraints/func.sdc flow/handoff_timing.tcl \
+$(HANDOFF_DIR)/hogfish_cmr_func_%.lib: $(HANDOFF_DIR)/hogfish_cmr_%.spef $(FUNC_SDC) flow/handoff_timing.tcl \
   flow/handoff_corner.tcl
-	$(call run_handoff_view,func,$*,constraints/func.sdc)
+	$(call run_handoff_view,func,$*,$(FUNC_SDC))
 
 $(HANDOFF_DIR)/hogfish_cmr_shift_%.lib: $(HANDOFF_DIR)/hogfish_cmr_%.spef constraints/shift.sdc flow/handoff_timing.tcl \
   flow/handoff_corner.tcl
@@ -659,6 +721,10 @@ $(HANDOFF_DIR)/hogfish_cmr_shift_%.lib: $(HANDOFF_DIR)/hogfish_cmr_%.spef constr
 $(HANDOFF_DIR)/hogfish_cmr_capture_%.lib: $(HANDOFF_DIR)/hogfish_cmr_%.spef constraints/capture.sdc \
   flow/handoff_timing.tcl flow/handoff_corner.tcl
 	$(call run_handoff_view,capture,$*,constraints/capture.sdc)
+
+$(HANDOFF_DIR)/hogfish_cmr_func.sdc: $(HANDOFF_DIR)/hogfish_cmr_ss.spef $(FUNC_SDC) flow/handoff_sdc.tcl \
+  flow/handoff_corner.tcl
+	$(call run_handoff_sdc,func,$(FUNC_SDC))
 
 $(HANDOFF_DIR)/hogfish_cmr_%.sdc: $(HANDOFF_DIR)/hogfish_cmr_ss.spef constraints/%.sdc flow/handoff_sdc.tcl \
   flow/handoff_corner.tcl
@@ -677,7 +743,7 @@ handoff-spare: $(SPARE_CHECK_FLOW)/final.gds scripts/check_spare.py flow/spare_m
 # IR maps and node tables at 1.25 times the virus power, with the lane rows,
 # from the sign-off command's last whole run
 handoff-ir:
-	$(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT) --out $(HANDOFF_DIR)/ir --sources signoff/hogfish_cmr.power.toml --tables
+	$(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT) --out $(HANDOFF_DIR)/ir --sources $(POWER_SOURCES) --tables
 	$(PYTHON) scripts/hotspots.py $(SIGNOFF_OUT) --def $(LAYOUT_DIR)/final.def --csv $(HANDOFF_DIR)/ir/lanes.csv \
 	  --rst $(HANDOFF_DIR)/ir/lanes.rst
 
@@ -710,7 +776,92 @@ handoff-compare: $(HANDOFF_DIR)/hogfish_cmr.lef $(HANDOFF_VIEWS) handoff-base $(
 	done; done; exit $$failed
 	$(PYTHON) scripts/check_masks.py masks --gds $(LAYOUT_DIR)/final.gds $(MASK_LAYERS) --digests $(ECO2_DIGESTS) \
 	  | tee $(HANDOFF_DIR)/hogfish_cmr_masks.txt; test $${PIPESTATUS[0]} -eq 0
+else ifeq ($(RELEASE),2.0)
+HANDOFF_BASE_DIR := build/handoff_eco2
+
+# Build the release 1.3 abstract
+handoff-base:
+	$(MAKE) RELEASE=1.3 HANDOFF_DIR=$(HANDOFF_BASE_DIR) $(HANDOFF_BASE_DIR)/hogfish_cmr.lef
+
+# The grade's abstract must have release 1.3's outline and pins, so that it
+# takes the same slot
+handoff-compare: $(HANDOFF_DIR)/hogfish_cmr.lef handoff-base scripts/check_handoff.py
+	$(PYTHON) scripts/check_handoff.py abstract $(HANDOFF_BASE_DIR)/hogfish_cmr.lef $(HANDOFF_DIR)/hogfish_cmr.lef
 else
 handoff-compare:
-	@echo "handoff-compare: compares release 1.3 with release 1.2, run it with RELEASE=1.3"; exit 1
+	@echo "handoff-compare: compares release 1.3 with release 1.2 or the grade with release 1.3;" \
+	  "run it with RELEASE=1.3 or RELEASE=2.0"; exit 1
 endif
+
+# Release 2.0, the 1.5 GHz grade
+# Synthesis of the release 1.3 patched copy against the grade's constraints
+.PHONY: grade grade-synth grade-place grade-route
+grade-synth: $(GRADE_NETLIST)
+
+$(GRADE_NETLIST): $(ECO2_STAMP) tools/synth.tcl $(GRADE_SDC)
+	$(call run_synthesis_in,$(ECO2_SRC),$(GRADE_SYNTH_DIR),SYNTH_SDC=$(abspath $(GRADE_SDC)))
+	$(PYTHON) scripts/cell_summary.py $(GRADE_NETLIST) --out $(GRADE_SYNTH_DIR)/cells.rpt
+
+# The stages of release 1.0 in the grade's folder, with its netlist and
+# constraints, and the pins copied from the placed release 1.0 layout
+$(GRADE_FLOW_DIR)/1_floorplan.def: $(GRADE_NETLIST) $(FLOW_SCRIPTS) flow/grade_pins.tcl $(GRADE_SDC) $(GRADE_PINS_DEF)
+	$(call run_stage_in,$(GRADE_FLOW_DIR),floorplan,1_floorplan,,$(GRADE_VARS))
+
+grade-place: $(GRADE_FLOW_DIR)/2_place.def
+
+$(GRADE_FLOW_DIR)/2_place.def: $(GRADE_FLOW_DIR)/1_floorplan.def $(FLOW_SCRIPTS) flow/grade_pins.tcl $(GRADE_SDC)
+	$(call run_stage_in,$(GRADE_FLOW_DIR),place,2_place,$(GRADE_FLOW_DIR)/1_floorplan.odb,$(GRADE_VARS))
+
+$(GRADE_FLOW_DIR)/3_scan.def: $(GRADE_FLOW_DIR)/2_place.def flow/scan.tcl flow/settings.tcl $(GRADE_SDC)
+	$(call run_stage_in,$(GRADE_FLOW_DIR),scan,3_scan,$(GRADE_FLOW_DIR)/2_place.odb,$(GRADE_VARS))
+
+$(GRADE_FLOW_DIR)/4_cts.def: $(GRADE_FLOW_DIR)/3_scan.def flow/cts.tcl flow/port_buffers.tcl flow/corners.tcl \
+  flow/settings.tcl tools/router_hooks.tcl $(GRADE_SDC)
+	$(call run_stage_in,$(GRADE_FLOW_DIR),cts,4_cts,$(GRADE_FLOW_DIR)/3_scan.odb,$(GRADE_VARS))
+
+$(GRADE_FLOW_DIR)/5_1_groute.def: $(GRADE_FLOW_DIR)/4_cts.def flow/global_route.tcl flow/corners.tcl \
+  flow/settings.tcl $(GRADE_SDC)
+	$(call run_stage_in,$(GRADE_FLOW_DIR),global_route,5_1_groute,$(GRADE_FLOW_DIR)/4_cts.odb,$(GRADE_VARS))
+
+grade-route: $(GRADE_FLOW_DIR)/5_2_eco.def
+
+$(GRADE_FLOW_DIR)/5_route.def: $(GRADE_FLOW_DIR)/5_1_groute.def flow/route.tcl flow/route_summary.tcl \
+  flow/corners.tcl flow/settings.tcl tools/router_hooks.tcl $(GRADE_SDC)
+	$(call run_stage_in,$(GRADE_FLOW_DIR),route,5_route,$(GRADE_FLOW_DIR)/5_1_groute.odb,$(GRADE_VARS))
+
+$(GRADE_FLOW_DIR)/5_2_eco.def: $(GRADE_FLOW_DIR)/5_route.def flow/eco.tcl flow/route_summary.tcl flow/corners.tcl \
+  flow/settings.tcl tools/router_hooks.tcl $(GRADE_SDC) constraints/capture.sdc
+	$(call run_stage_in,$(GRADE_FLOW_DIR),eco,5_2_eco,$(GRADE_FLOW_DIR)/5_route.odb,$(GRADE_VARS))
+
+# The scan enable's slew, which no mode times, repaired with the enable free
+$(GRADE_FLOW_DIR)/5_3_enable.def: $(GRADE_FLOW_DIR)/5_2_eco.def flow/grade_enable.tcl flow/route_summary.tcl \
+  flow/corners.tcl flow/settings.tcl tools/router_hooks.tcl tools/eco_hooks.tcl $(GRADE_SDC)
+	$(call run_stage_in,$(GRADE_FLOW_DIR),grade_enable,5_3_enable,$(GRADE_FLOW_DIR)/5_2_eco.odb,$(GRADE_VARS))
+
+$(GRADE_FLOW_DIR)/final.gds: $(GRADE_FLOW_DIR)/5_3_enable.def flow/finish.tcl flow/merge_gds.py flow/corners.tcl \
+  flow/settings.tcl
+	$(call run_stage_in,$(GRADE_FLOW_DIR),finish,final,$(GRADE_FLOW_DIR)/5_3_enable.odb,$(GRADE_VARS))
+	$(call run_gds_merge,$(GRADE_FLOW_DIR))
+
+# The release 1.2 spare clusters, planned on the grade's filled layout and
+# placed, tied, clocked and routed by the release 1.2 stage, then filled again
+$(GRADE_SPARE_PLAN): $(GRADE_FLOW_DIR)/final.gds scripts/spare_plan.py flow/spare_mix.tsv flow/settings.tcl
+	$(PYTHON) scripts/spare_plan.py $(GRADE_FLOW_DIR)/final.def $(addprefix --lef ,$(KIT_LEFS)) \
+	  --settings flow/settings.tcl --mix flow/spare_mix.tsv --out $@
+
+$(GRADE_SPARE_DIR)/spare_2_route.def: $(GRADE_SPARE_PLAN) $(GRADE_FLOW_DIR)/final.gds flow/spare.tcl \
+  flow/route_summary.tcl flow/corners.tcl flow/settings.tcl tools/router_hooks.tcl tools/eco_hooks.tcl $(GRADE_SDC)
+	$(call run_stage_in,$(GRADE_SPARE_DIR),spare,spare_2_route,$(GRADE_FLOW_DIR)/final.odb,\
+	  $(GRADE_VARS) SPARE_PLAN=$(GRADE_SPARE_PLAN))
+	cp $(GRADE_FLOW_DIR)/scan_chains.txt $(GRADE_SPARE_DIR)/scan_chains.txt
+
+$(GRADE_SPARE_DIR)/final.gds: $(GRADE_SPARE_DIR)/spare_2_route.def flow/finish.tcl flow/merge_gds.py \
+  flow/corners.tcl flow/settings.tcl flow/eco1_picture.py
+	$(call run_stage_in,$(GRADE_SPARE_DIR),finish,final,$(GRADE_SPARE_DIR)/spare_2_route.odb,$(GRADE_VARS))
+	$(call run_gds_merge,$(GRADE_SPARE_DIR))
+	klayout -zz -r flow/eco1_picture.py -rd def=$(GRADE_SPARE_DIR)/final.def \
+	  -rd cells=$(GRADE_SPARE_DIR)/reports/spare_cells.txt -rd png=$(GRADE_SPARE_DIR)/spare.png
+
+# The grade's layout and its routed timing in every mode
+grade: $(GRADE_SPARE_DIR)/final.gds
+	$(MAKE) --no-print-directory timing RELEASE=2.0
