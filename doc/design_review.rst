@@ -330,3 +330,72 @@ release 1.3 they are findings 17 to 20.
      - ``make check-spare RELEASE=1.3``; ``make check-spare-unlisted``, which
        removes a row of the table and must see that check fail (r20, r21).
        Release 1.3 uses cluster 33's only AOI22, and the check passes
+
+Release 2.0
+-----------
+
+The plan of release 2.0, the 1.5 GHz grade that lays out the release 1.3
+function afresh at 666 ps in the same outline and pins, was reviewed in the
+same way. The rows are numbered on from release 1.3. In the plan's own review
+of release 2.0 they are findings 21 to 25. Finding 21 did not hold, and its
+row stays with the check that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - The locked expected results might depend on the period. A meter's
+       color depends on the ticks between two packets, and a tick of
+       ``tb_clk`` is 5.64 core cycles at 709 ps and 6.01 at 666 ps.
+     - high as reported, did not hold
+     - None needed. The ``vectors`` run drives the ticks by cycle, and the
+       other runs follow the bench's own ``tb_clk``. The locked bench, run at
+       0.666 ns on the release 1.3 RTL with the memory-test windows scaled by
+       666/709, passed 17 of 17 items.
+     - the sign-off bench check of the grade
+       (``signoff/hogfish_cmr_1500.toml``) on its RTL and routed netlist at
+       0.666 ns
+   * - 26
+     - The rule that sent a path more than 5% of the period (33 ps) short to
+       the RTL left no remedy for a path that misses by less.
+     - medium
+     - A path over 33 ps short at the first placement goes to the RTL at
+       once, and any path still failing after the implementation round goes
+       there too, each as a cycle-exact patch on the release 1.3 copy.
+     - the grade's placed and routed timing in its run records, from r23
+       on; each RTL change with the report that called for it; the sign-off
+       bench check of the grade on the changed RTL
+   * - 27
+     - Steps of the grade alone, written into the shared layout scripts,
+       could move a released layout.
+     - medium
+     - The shared scripts change only by variables whose defaults give the
+       released result (``PINS_DEF``, ``CAPTURE_LOSS_PS``,
+       ``SETUP_MARGIN_ECO``), and the grade's own steps go into stage files
+       of their own (``flow/grade_pins.tcl``).
+     - the digest check of the rebuilt release 1.2 base
+       (``scripts/check_masks.py base``) that ``make ci`` runs on every
+       landing
+   * - 28
+     - A ``[frozen]`` table starting from the release 1.3 DEF makes the grade
+       depend on the release 1.3 metal stage.
+     - low
+     - ``[frozen]`` starts from the routed release 1.0 DEF and keeps the
+       ports, pins, pin order and outline.
+     - the sign-off frozen check of the grade
+       (``signoff/hogfish_cmr_1500.toml``)
+   * - 29
+     - The 1R1W memory figure scaled by 709/666 was written 2.66 mW, below
+       2.5 x 709/666 = 2.661 mW.
+     - low
+     - The grade uses 2.67 mW and 1.60 mW, and the expected total is r20's
+       129.1 mW scaled.
+     - the sign-off power and IR checks of the grade
+       (``signoff/hogfish_cmr_1500.toml``), and the own IR map at 1.25 times
+       the virus power (``make ir-map RELEASE=2.0``)

@@ -38,8 +38,8 @@ any scan pattern set and any chain length that your test flow holds.
 sign-off run (``make signoff``, or ``make signoff-release RELEASE=1.1``). Use
 them in place of the release 1.0 views; the port budgets, drivers and loads
 are the same. Release 1.1 is commit ``5ff6fcd``, and its figures stand in
-the README and in the run records r14 and r16 (r16 built and checked these
-views on a clean clone of that commit). A done profile read answers with two words, the header and the
+the release notes (Release 1.1) and in the run records r14 and r16 (r16
+built and checked these views on a clean clone of that commit). A done profile read answers with two words, the header and the
 rates, like a counter read.
 
 Release 1.2
@@ -209,6 +209,107 @@ implant, active, gate, contact (V0), threshold, M8, M9 and V7 to V9 masks
 are those of release 1.2, and ``make check-masks`` fails if any of them
 differs from the digests recorded for the release 1.2 layout. ``make
 handoff RELEASE=1.3`` writes the list as ``hogfish_cmr_masks.txt``.
+
+Release 2.0, the 1.5 GHz grade
+------------------------------
+
+Release 2.0 is the function of release 1.3 laid out afresh for a ``clk`` of
+666 ps (1.5 GHz) at SS. It has the outline and pins of release 1.3, so you
+can place either grade in the same slot of the chip. It is a new layout,
+with a mask set of its own. This section gives what the grade is built to.
+Its measured figures are not on this page yet.
+
+Same and different
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3, 1.41 GHz
+     - Release 2.0, 1.5 GHz
+   * - function, ``IDCODE`` and status revision
+     - release 1.3, ``32'h20C3_A001``, 4'h2
+     - the same
+   * - outline, pins with their order and places, abstract pins
+     - those of release 1.0
+     - the same
+   * - port budgets in percent of the period
+     - 65% ``pkt_*``, 40% ``cfg_*`` and ``scan_*``, 45% ``color_*``, 25%
+       of ``tck`` for ``tap_*``
+     - the same
+   * - ``clk`` in ``func``
+     - 709 ps
+     - 666 ps
+   * - ``func`` budgets outside the block
+     - 461 ps ``pkt_*``, 284 ps ``cfg_*`` and ``scan_*``, 320 ps
+       ``color_*``
+     - 433 ps ``pkt_*``, 267 ps ``cfg_*`` and ``scan_*``, 300 ps
+       ``color_*``
+   * - ``rst_n`` bound from the pin
+     - 709 ps
+     - 666 ps
+   * - ``shift``, ``capture``, ``tb_clk``, ``tck``
+     - 5 ns, 5 ns, 4 ns, 20 ns
+     - the same
+   * - memory analysis power, 1R1W and single-port
+     - 2.5 mW and 1.5 mW
+     - 2.67 mW and 1.60 mW
+   * - standard-cell power
+     - as measured in r20
+     - higher, with the clock
+   * - masks
+     - M1 to M7 and V1 to V6 new against release 1.2
+     - every mask new
+   * - scan chains
+     - 16, in release 1.1's order
+     - 16, stitched on the grade's own placement
+   * - spare clusters
+     - release 1.2's 79
+     - about 78 of the same plan, on the grade's own layout
+
+The port budgets count from the mean ``clk`` arrival at the port registers,
+as for release 1.3 (see `Port timing`_). Take that arrival from the grade's
+own views, because its clock tree is built afresh. The plan page derives the
+grade's budgets and expected power (plan, Release 2.0: the 1.5 GHz grade).
+
+Telling the grades apart
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both grades read ``IDCODE`` ``32'h20C3_A001`` and carry 4'h2 in status
+result bits [27:24], so neither a test program nor a driver can tell them
+apart at the block's ports. Tell them apart by the chip's own part number.
+
+Views of each grade
+~~~~~~~~~~~~~~~~~~~
+
+Take every view of an instance from the hand-off of its own grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Command
+     - Folder
+   * - 1.41 GHz, release 1.3
+     - ``make handoff RELEASE=1.3``
+     - ``build/handoff_eco2/``
+   * - 1.5 GHz, release 2.0
+     - ``make handoff RELEASE=2.0``
+     - ``build/handoff_g1500/``
+
+The grade's hand-off holds the same views as release 1.3's: the GDS, the
+abstract, the Liberty views at SS, TT and FF for ``func``, ``shift`` and
+``capture``, the netlists, the SPEF and the SDC of each mode, all at 666 ps
+in ``func``. It checks that the abstract's outline and pins are those of
+release 1.3, so your floorplan and pin routes serve both grades. The
+netlists, parasitics, timing views and scan chains differ, so never mix the
+views of the two grades in one run. Generate scan patterns for each grade
+from its own netlist and chain order.
+
+A metal-only fix is made on one layout with that layout's spares. A fix of
+one grade therefore does not carry over to the other, and each grade needs
+its own.
 
 Clocks
 ------

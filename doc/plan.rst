@@ -1003,3 +1003,239 @@ reach over used and unused cells together, checks every used spare's
 connections against the table and every unused spare's ties, and reports
 each cluster's unused cells. ``make check-spare-unlisted`` removes a row
 from the table and must see the check fail.
+
+Release 2.0: the 1.5 GHz grade
+------------------------------
+
+Release 2.0 is a faster grade of the same block. It is the release 1.3
+function laid out afresh at 666 ps (1.5 GHz) at SS, in the same outline and
+with the same pins, so that a chip can take either grade into the same slot.
+It is a new mask set. The 1.41 GHz grade stays release 1.3.
+
+Timing of the grade
+~~~~~~~~~~~~~~~~~~~
+
+In ``func``, ``clk`` runs at 666 ps. Setup is timed at SS (0.63 V, 100 C) and
+hold at SS and FF, with 21 ps of setup and 8 ps of hold uncertainty and 5%
+derates, as at 709 ps. ``clk`` keeps 5 ns in ``shift`` and ``capture``, and
+``tb_clk`` (4 ns) and ``tck`` (20 ns) stay asynchronous and unchanged. Every
+bound that counts one ``clk`` period, such as the core reset and the
+crossings into ``clk``, becomes 666 ps.
+
+The port budgets keep their percentages, because the neighbouring stages of
+the chip run on the same faster clock. The block's side of each port therefore
+loses its own share of the 43 ps by which the period shrinks, and the
+constraints (``constraints/g1500/func.sdc``) round each outside figure up to
+the picosecond.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - In the constraints
+     - Inside
+     - Less than at 709 ps
+   * - ``pkt_*``, input, west
+     - 65%, 432.9 ps
+     - 433 ps
+     - 233.1 ps
+     - 15.1 ps
+   * - ``color_*``, output, east
+     - 45%, 299.7 ps
+     - 300 ps
+     - 366.3 ps
+     - 23.7 ps
+   * - ``cfg_*``, input west and output east, and ``scan_in``, ``scan_out``
+     - 40%, 266.4 ps
+     - 267 ps
+     - 399.6 ps
+     - 25.8 ps
+   * - ``tap_*``
+     - 25% of ``tck``, 5,000 ps
+     - 5,000 ps
+     - 15,000 ps
+     - 0
+   * - paths between registers
+     - none
+     - none
+     - 666 ps
+     - 43 ps
+
+Each inside figure is the period times the inside share, for the packet bus
+666 x 0.35 = 233.1 ps against 709 x 0.35 = 248.2 ps, and the uncertainty comes
+off it as before, which leaves 666 - 433 - 21 = 212 ps into S0 (227 ps at
+709 ps).
+
+Implementation of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The source is the release 1.3 patched copy (``make eco2-src``) with
+``LANES`` = 10 and the same 28 memories. ``make grade-synth`` synthesizes it
+afresh against ``constraints/g1500/func.sdc``. The synthesis script takes the
+functional constraints from a variable whose default is the release
+constraints, so the netlists of releases 1.0 to 1.3 do not change. Synthesis
+aims at 85% of the period, as at 709 ps. ``make grade`` runs the release 1.0
+stages with the grade's netlist and constraints into ``build/g1500/``, then
+the spare stage, then routed timing in every mode.
+
+The RTL is release 1.3's until a timing report calls for a change. A path more
+than 33 ps short (5% of the period) at the first placement goes to the RTL at
+once. Any path that still fails after the implementation round goes there as
+well (design review, row 26). Each change is a cycle-exact patch on the
+release 1.3 copy and names the report that called for it.
+
+Run r23, in the working tree, made the grade's first layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run r23
+     - Target
+   * - setup WNS at SS after placement, ideal clocks
+     - +19.6 ps
+     - no path 33 ps short
+   * - setup WNS at SS after placement, trial global routes
+     - -2.0 ps, 0 overflow
+     - no path 33 ps short
+   * - SLVT share after placement
+     - 16.9%
+     - at most 25%
+   * - starting utilization
+     - 63.24%
+     - 63% within 1%
+   * - setup and hold after the clock tree
+     - +4.8 ps, hold met
+     - met
+
+No path was 33 ps short, so no RTL change was made at the first placement.
+
+The layout scripts are shared with the releases. They change only by variables
+whose defaults give the released result, and a step that only the grade takes
+stands in a stage file of its own (design review, row 27). The digest check of
+the rebuilt release 1.2 base guards this, and ``make ci`` runs it on every
+landing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Grade
+     - Reason
+   * - ``PINS_DEF``
+     - unset, the pins are placed
+     - the placed release 1.0 DEF
+     - the pins are copied (see `Layout of the grade`_)
+   * - ``CAPTURE_LOSS_PS``
+     - 0 ps
+     - 0.5 ps
+     - The routed repair keeps a capture repair whose ``func`` figures moved
+       by up to this much. In r23 the capture repair changed no cell, and a
+       new extraction alone moved the FF setup figure from 111.8 to
+       111.5 ps, which the default counts as a loss.
+   * - ``SETUP_MARGIN_ECO``
+     - 5 ps
+     - 14 ps
+     - In r23 the packet inputs read +5.7 ps on the repair's own routes and
+       -0.9 ps at SS in the final timing, all ten worst endpoints from
+       ``pkt_hit_index`` to ``u_packet_in.s0_hit_index``. Their hold delay
+       cells fill the 15 ps that the packet port lost, and the final
+       extraction reads about 7 ps less than the repair's routes.
+
+Power of the grade
+~~~~~~~~~~~~~~~~~~
+
+The specification's memory figures, 2.5 mW for a 1R1W memory and 1.5 mW for
+a single-port one, are estimates at 1.41 GHz. A memory's power follows its
+access rate, so the grade scales them by 709/666 and rounds up:
+2.5 x 709/666 = 2.661, taken as 2.67 mW, and 1.5 x 709/666 = 1.597, taken as
+1.60 mW (design review, row 29). The 28 memories then count 70.5 mW against
+66.0 mW.
+
+Standard-cell power rises by about the same factor, because the same activity
+switches 6.5% more often, and static drop is linear in current.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Virus run
+     - Release 1.3, r20
+     - Grade, expected
+   * - standard-cell power
+     - 58.5 mW
+     - about 62 mW
+   * - whole power
+     - 129.1 mW
+     - about 137 mW
+   * - drop at 1.25 times the virus power
+     - 1.74%
+     - near 1.85%, against 3%
+
+The limits keep 2.4% at the virus power. The virus run must still draw at
+least 1.3 times the workload's standard-cell power at TT.
+
+Layout of the grade
+~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the release 1.0 floorplan: the outline of 203.904 x
+127.440 um, the bands, the memory rows, the power grid and the 50 um bump
+array. No memory moved. The floorplan writes the grade's own bump feed
+points, and sign-off compares them with
+``signoff/hogfish_cmr_1500.power.toml``.
+
+The pins are copied, not placed. ``flow/grade_pins.tcl``, a stage file of the
+grade alone, gives each signal port the layer, shape and place that it has in
+the placed release 1.0 layout, whose pins releases 1.1 to 1.3 kept. The
+floorplan and placement stages source it when ``PINS_DEF`` is set. The
+floorplan check then compares every signal pin with that layout
+(``flow/check_floorplan.py --pins``).
+
+The 16 scan chains are stitched again on the grade's placement and balanced
+to within one register, so their order is not release 1.3's.
+
+The release 1.2 spare plan and spare stage run unchanged on the grade's own
+routed and filled layout, which gives about 78 clusters. In r23 the stage
+placed 1,326 spare cells in place of 5,921 fillers, with the spare flops on
+69 clock leaves, at most 9.0 um from a leaf. The grade can therefore take a
+metal-only fix in the way that release 1.3 did.
+
+Sign-off of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/hogfish_cmr_1500.toml`` includes the grade's locked limits and its
+own power sources file. Its ``[frozen]`` table starts from the routed release
+1.0 DEF and keeps the ports, pins, pin order and outline alone, so the grade
+does not depend on the release 1.3 metal stage (design review, row 28).
+
+The bench is the locked one. The sign-off command runs it at
+``+period_ns=0.666``, which it takes from the period in ``g1500/design.json``.
+The memory-test fault windows there are release 1.3's scaled by 666/709, each
+start rounded down and each end rounded up to the nanosecond (design review,
+row 25):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Window (ns)
+   * - 0
+     - 7,514 to 9,394
+   * - 1
+     - 10,896 to 12,776
+   * - 2
+     - 14,278 to 16,157
+   * - 3
+     - 17,659 to 19,539
+   * - 4
+     - 21,041 to 22,921
+   * - 5
+     - 24,423 to 26,302
+
+``make equivalence-grade`` proves the grade's routed netlist against the
+release 1.3 RTL. ``make handoff RELEASE=2.0`` builds the views of release 1.3
+at 666 ps into ``build/handoff_g1500/``: the GDS, the abstract, the Liberty
+views at SS, TT and FF for ``func``, ``shift`` and ``capture``, the netlists,
+the SPEF and the SDC of each mode. It compares the abstract's outline and
+pins with release 1.3's (``scripts/check_handoff.py abstract``).
