@@ -425,7 +425,8 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL in release$$failed"; exit 1; fi; \
 	echo "make signoff: releases 1.0, 1.1, 1.2, 1.3 and 2.0 passed"
 
-signoff-release: views timing $(SOURCE_STAMP)
+# The grade's [frozen] table starts from the routed release 1.0 layout
+signoff-release: views timing $(SOURCE_STAMP) $(if $(filter 2.0,$(RELEASE)),$(FLOW_DIR)/final.gds)
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== make $$check (release $(RELEASE))"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -634,12 +635,16 @@ SPARE_CHECK_FLOW := $(GRADE_SPARE_DIR)
 SPARE_CHECK_DIR := $(GRADE_DIR)/checks
 SPARE_CHECK_EDITS :=
 SPARE_CHECK_CHAINS := $(GRADE_SPARE_DIR)/scan_chains.txt
+# Cluster 0's cells are all within reach of its neighbours in the grade's
+# plan; without cluster 3 the check must find cells out of reach
+SPARE_DROP_CLUSTER := 3
 else
 SPARE_CHECK_FLOW := $(SPARE_FLOW_DIR)
 SPARE_CHECK_DIR := $(SPARE_DIR)/checks
 SPARE_CHECK_EDITS :=
 SPARE_CHECK_CHAINS := $(SPARE_FLOW_DIR)/scan_chains.txt
 endif
+SPARE_DROP_CLUSTER ?= 0
 SPARE_CHECK_ARGS = $(addprefix --lef ,$(KIT_LEFS)) --settings flow/settings.tcl --mix flow/spare_mix.tsv \
   --chains $(SPARE_CHECK_CHAINS)
 
@@ -654,13 +659,14 @@ check-spare: $(SPARE_CHECK_FLOW)/final.gds scripts/check_spare.py flow/spare_mix
 # removed
 check-spare-dropped: $(SPARE_CHECK_FLOW)/final.gds scripts/check_spare.py tests/drop_cluster.py
 	mkdir -p $(SPARE_CHECK_DIR)
-	$(PYTHON) tests/drop_cluster.py $(SPARE_CHECK_FLOW)/final.def $(SPARE_CHECK_DIR)/dropped.def --cluster 0
+	$(PYTHON) tests/drop_cluster.py $(SPARE_CHECK_FLOW)/final.def $(SPARE_CHECK_DIR)/dropped.def \
+	  --cluster $(SPARE_DROP_CLUSTER)
 	@$(PYTHON) scripts/check_spare.py $(SPARE_CHECK_DIR)/dropped.def $(addprefix --lef ,$(KIT_LEFS)) \
 	  --settings flow/settings.tcl --mix flow/spare_mix.tsv > $(SPARE_CHECK_DIR)/dropped.log 2>&1; status=$$?; \
 	cat $(SPARE_CHECK_DIR)/dropped.log; \
 	if [ $$status -ne 1 ] || ! grep -q "MISS reach:" $(SPARE_CHECK_DIR)/dropped.log; then \
-	  echo "check-spare-dropped: FAIL, no reach miss with cluster 0 removed"; exit 1; fi; \
-	echo "check-spare-dropped: PASS, the check finds a reach miss with cluster 0 removed"
+	  echo "check-spare-dropped: FAIL, no reach miss with cluster $(SPARE_DROP_CLUSTER) removed"; exit 1; fi; \
+	echo "check-spare-dropped: PASS, the check finds a reach miss with cluster $(SPARE_DROP_CLUSTER) removed"
 
 # The spare check must fail on release 1.3 with the table's first spare row
 # taken out

@@ -252,6 +252,28 @@ reached that stage.
      - 0
      - 25,986
      - 60,372
+   * - `r23 <r23_grade.rst>`_
+     - 0b800db (working tree, ``make grade``)
+     - 10
+     - the 1.5 GHz grade's first layout at 666 ps, release 1.3 function; routed repair stopped on a 0.3 ps capture figure until ``CAPTURE_LOSS_PS``; final timing short on the packet inputs
+     - -0.9 (final timing, SS)
+     - -2.8
+     - +8.4 (FF, final timing)
+     - 0 (trial global route)
+     - 0
+     - 25,986
+     - 57,166
+   * - `r24 <r24_grade.rst>`_
+     - 0b800db (working tree, ``SETUP_MARGIN_ECO=14``)
+     - 10
+     - the grade's routed repair at a 14 ps margin; sign-off slack passed, electrical failed on four clock gate ``SE`` slews (334 ps against 320)
+     - +7.0 (sign-off slack)
+     - 0
+     - +8.1 (sign-off)
+     - 0
+     - 0
+     - 25,986
+     - 57,166
 
 The release bars were also run early on the r08 layout
 (`r08_release.rst <r08_release.rst>`_). Excerpts of the sign-off output of
