@@ -274,6 +274,17 @@ reached that stage.
      - 0
      - 25,986
      - 57,166
+   * - `r25 <r25_grade.rst>`_
+     - 6f5f703 (working tree, ``make grade`` with the enable stage)
+     - 10
+     - the grade's scan enable repaired on the routes (17 pins over their slew limit, then none); sign-off slack and electrical passed; every own check of the grade passed
+     - +10.1 (sign-off slack)
+     - 0
+     - +8.1 (sign-off)
+     - 0
+     - 0
+     - 25,986
+     - 57,166
 
 The release bars were also run early on the r08 layout
 (`r08_release.rst <r08_release.rst>`_). Excerpts of the sign-off output of
