@@ -298,7 +298,7 @@ ci:
 	$(MAKE) views
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	$(MAKE) check-gating
-	$(MAKE) eco2-src
+	$(MAKE) eco1-src eco2-src
 	tests/eco2_reason.sh rtl
 	$(MAKE) -j 2 THREADS=$(CI_THREADS) $(METAL_FLOW_DIR)/final.gds $(GRADE_SPARE_DIR)/final.gds
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/2_place.def
