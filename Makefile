@@ -362,13 +362,14 @@ power-ratio: views $(LAYOUT_DIR)/final.gds $(SOURCE_STAMP)
 	  --out $(CHECKS_DIR)/power_virus
 	$(SIGNOFF) run $(POWER_CONFIG) --only power -j $(THREADS) $(POWER_VARS) \
 	  --out $(CHECKS_DIR)/power_workload
-	$(PYTHON) scripts/power_ratio.py --virus $(CHECKS_DIR)/power_virus --workload $(CHECKS_DIR)/power_workload
+	$(PYTHON) scripts/power_ratio.py --virus $(CHECKS_DIR)/power_virus --workload $(CHECKS_DIR)/power_workload \
+	  --config $(LAYOUT_CONFIG)
 	$(SIGNOFF) run $(POWER_CONFIG) --only power -j $(THREADS) $(POWER_VARS) -D run=test=virus \
 	  -D corner=FF --out $(CHECKS_DIR)/power_virus_ff
 	$(SIGNOFF) run $(POWER_CONFIG) --only power -j $(THREADS) $(POWER_VARS) -D corner=FF \
 	  --out $(CHECKS_DIR)/power_workload_ff
 	$(PYTHON) scripts/power_ratio.py --virus $(CHECKS_DIR)/power_virus_ff --workload $(CHECKS_DIR)/power_workload_ff \
-	  --corner FF --figure-only
+	  --corner FF --figure-only --config $(LAYOUT_CONFIG)
 
 # Threshold mix of the routed netlist
 check-vt: $(LAYOUT_DIR)/final.gds
