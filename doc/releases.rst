@@ -875,6 +875,85 @@ listed for the record. Those of release 1.3 follow.
   machine's 47 GB. A third, started beside them in r22, was stopped by the
   out-of-memory killer, so run ``--release`` apart from the lanes.
 
+Release 2.0, the 1.5 GHz grade
+------------------------------
+
+Release 2.0 is the release 1.3 function laid out afresh at 666 ps (1.5 GHz)
+in the release 1.0 outline, bands, macro rows, grid and bumps, with the pins
+of releases 1.0 to 1.3, so that a chip can take either grade into the same
+slot (doc/plan.rst, Release 2.0: the 1.5 GHz grade). It is a new mask set.
+Releases 1.0 to 1.3 keep their layouts: the rebuild after every change of a
+shared script gave their four routed DEFs byte for byte, and the digest check
+of the release 1.2 base passed.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Where
+     - What it decided
+   * - `r23 <../runs/r23_grade.rst>`_
+     - working tree, ``0b800db``
+     - The first layout. No path was 33 ps short at placement (+19.6 ps,
+       ideal clocks), so the RTL stays release 1.3's. The routed repair
+       stopped on a capture figure that a new extraction alone had moved by
+       0.3 ps (``CAPTURE_LOSS_PS``), and the final timing read -0.9 ps on
+       the packet inputs, whose hold delay cells fill what the port lost.
+   * - `r24 <../runs/r24_grade.rst>`_
+     - working tree
+     - The routed repair aims at 14 ps (``SETUP_MARGIN_ECO``): +7.8 ps in
+       the final timing and +7.0 ps at sign-off. Four clock gate ``SE``
+       pins read 334 ps against their 320 ps limit, since every mode holds
+       ``scan_en`` constant and no repair saw the enable's tree.
+   * - `r25 <../runs/r25_grade.rst>`_
+     - working tree, ``6f5f703``
+     - The grade's enable stage (``flow/grade_enable.tcl``) frees
+       ``scan_en`` and repairs the limits on the routes: 17 pins over, then
+       none. Sign-off slack +10.1 ps and electrical passed, and every own
+       check passed.
+   * - `r26 <../runs/r26_record.rst>`_
+     - clean clone of ``06bd145``
+     - ``SIGNOFF PASS`` with the record written (commit ``140982b``). The
+       power ratio failed because it read release 1.0's memory power; with
+       the grade's configuration (``2ed6bab``) the same reports give 1.338.
+
+Figures
+~~~~~~~
+
+The README holds the grade's targets against its results, from r26.
+Power and IR follow the plan's scaling: the memories count 2.67 and
+1.60 mW, the virus power is 140.3 mW (137 mW expected), and the drop at 1.25
+times the virus power is 1.83% (1.85% expected).
+
+Open, and why (release 2.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The release is not named yet. The procedure's plain ``make signoff`` on a
+  clean clone of the candidate, ``--release`` on the grade and ``make
+  handoff RELEASE=2.0`` make run r27.
+- The record run r26 failed its last own check (the power ratio's memory
+  figures) and ran on ``06bd145``. The candidate ``2ed6bab`` adds the
+  record and that check's fix, and changes no layout input.
+- The packet inputs hold the worst setup path (+10.1 ps at sign-off),
+  between a capture register clocked 37 ps early at SS and hold delay cells
+  sized for FF. The routed repair's own extraction reads these paths about
+  7 ps high, which the grade's 14 ps margin covers.
+- The flow's 12 ps hold pad on the clock inputs (kept from release 1.0)
+  leaves the capture mode's FF hold at +1.3 ps in the routed repair's own
+  figures; sign-off reads +8.1 ps of hold.
+- The enable stage repairs with ``scan_en`` free and times the modes again
+  with it held, but no mode's own timing carries the enable's slew; only
+  that stage and sign-off judge it.
+- ``make signoff`` now judges five configurations in two lanes, three of
+  them in one lane (1.0, 1.3 and the grade, which share the release 1.3 copy
+  with 1.3). Its time is measured by r27.
+- The grade's spare check is seen to fail with cluster 3 removed, not cluster
+  0 as at release 1.2, because cluster 0's neighbours reach every cell in the
+  grade's plan.
+
 Closed
 ------
 
@@ -973,10 +1052,16 @@ CI passed on these clean clones:
    * - ``c45bd7d``, the commit that names release 1.3
      - the same
      - 1,428 s
+   * - ``ef90fc2``
+     - with the 1.5 GHz grade built beside the release chain and its checks
+       added (beside the r26 run, which took 8 of the 15 cores)
+     - 1,944 s
 
 The CI run before the one on ``5499304``, on ``daa26db``, failed at the
 release 1.3 sign-off checks because nothing had written the 1.3 copy yet.
-Commit ``5499304`` fixed that.
+Commit ``5499304`` fixed that. The first run with the grade, on ``06bd145``,
+failed after 275 s because the release 1.3 reason ran before anything had
+written the release 1.1 copy that it reads; ``ef90fc2`` writes it first.
 
 Make targets
 ------------
@@ -1006,11 +1091,20 @@ runs.
        check, its stage-log and route checks, the mask check with its two
        failures, the spare check with the table of edits and its failure
        with a row taken out, the lock, design and bench checks on the 1.3
-       copy, and the proof of its netlist.
+       copy, and the proof of its netlist. The release layouts are built in
+       one job and the 1.5 GHz grade's in another, side by side
+       (``CI_THREADS`` threads each, 7 by default). For the grade it runs its
+       stage-log checks, the route checks of the enable stage and the spare
+       stage with the unconstrained endpoints, the floorplan check with the
+       pins against release 1.0's, the scan shift through every chain, the
+       early sign-off check on its placed DEF, the lock, design and bench
+       checks on its configuration at 0.666 ns, and the proof of its routed
+       netlist against the release 1.3 RTL.
    * - ``make signoff``
      - The flow to GDS of every release (with the ECO, the spare stage and
-       the metal stage). Then, for releases 1.0 to 1.3, in two lanes side by
-       side (1.0 then 1.3, 1.1 then 1.2, ``LANE_THREADS`` threads each, 7 by
+       the metal stage) beside the 1.5 GHz grade's. Then, for releases 1.0
+       to 1.3 and the grade, in two lanes side by side (1.0, 1.3 and 2.0 in
+       one, 1.1 then 1.2 in the other, ``LANE_THREADS`` threads each, 7 by
        default), every own check, the whole sign-off command, then the IR map
        and the power ratio, each release into ``build/signoff_logs/``. It
        fails at the end if any failed, and names each sign-off verdict.
@@ -1046,10 +1140,20 @@ runs.
        moved cell, the spare check seen to fail with a row of the table taken
        out, and the proof of the 1.3 netlist. ``make base-digests`` writes
        the digests again from the release 1.2 layout and is run by name only.
-   * - ``RELEASE=1.1``, ``RELEASE=1.2``, ``RELEASE=1.3``
+   * - ``make grade-synth``, ``make grade-place``, ``make grade-route``,
+       ``make grade``, ``make equivalence-grade``
+     - Release 2.0, the 1.5 GHz grade: synthesis of the release 1.3 copy
+       against ``constraints/g1500/func.sdc``, the release 1.0 stages with
+       the pins copied from the placed release 1.0 layout, the routed repair
+       and the enable stage, the release 1.2 spare stage on the grade's own
+       layout, and timing in every mode, into ``build/g1500/``; and the proof
+       of its routed netlist against the release 1.3 RTL.
+   * - ``RELEASE=1.1``, ``RELEASE=1.2``, ``RELEASE=1.3``, ``RELEASE=2.0``
      - Point ``timing``, the ``check-*`` targets, ``four-state``, ``ir-map``,
-       ``power-ratio`` and ``handoff`` at the ECO's, the spare or the metal
-       layout and its patched copy.
+       ``power-ratio`` and ``handoff`` at the ECO's, the spare, the metal or
+       the grade's layout and its patched copy. With ``RELEASE=2.0``, ``make
+       handoff`` writes the views at 666 ps into ``build/handoff_g1500/`` and
+       compares the abstract's outline and pins with release 1.3's.
    * - ``make handoff``
      - The hand-off views, IR maps and virus activity into
        ``build/handoff/``, each view checked against the layout. With

@@ -285,6 +285,17 @@ reached that stage.
      - 0
      - 25,986
      - 57,166
+   * - `r26 <r26_record.rst>`_
+     - 06bd145 (clean clone, ``make signoff-release RELEASE=2.0`` with ``--record``)
+     - 10
+     - the grade's first whole sign-off: SIGNOFF PASS, 31 passed, record written; every own check passed but the power ratio, which read release 1.0's memory power (fixed in 2ed6bab, 1.338 on the same reports)
+     - +10.1
+     - 0
+     - +8.1 (sign-off, all modes and corners)
+     - 0
+     - 0
+     - 25,986
+     - 57,166
 
 The release bars were also run early on the r08 layout
 (`r08_release.rst <r08_release.rst>`_). Excerpts of the sign-off output of

@@ -12,7 +12,10 @@ streams.
 It is one flat block, `hogfish_cmr`, in ASAP7 at 709 ps (1.41 GHz) at the
 slow corner, with `LANES` = 10 and 28 memory macros. Four releases are signed
 off, each on the routed layout of the one before. Release 1.3, the current
-one, sets the block's revision to 2 as a metal-only change.
+one, sets the block's revision to 2 as a metal-only change. Release 2.0 is a
+faster grade of the same function, laid out afresh at 666 ps (1.5 GHz) in the
+same outline with the same pins, so that a chip can take either grade into
+the same slot.
 
 ![Routed layout, run r11 (r12 and r13 rebuilt it byte for byte)](runs/layout_small.png)
 
@@ -55,6 +58,29 @@ byte from clean clones of `daa26db` and `951ec1a` and held the figures
 
 The `make` targets of this table take `RELEASE=1.3`.
 
+The 1.5 GHz grade is release 2.0. Its figures come from run r26, a clean
+clone of `06bd145` signed off with the record written; its layout is byte for
+byte that of r25 in the working tree
+([runs/r26_record.rst](runs/r26_record.rst)).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock at SS | 666 ps | setup slack +10.1 ps over all modes and corners | r26, sign-off |
+| Hold | met at every corner | +8.1 ps | r26, sign-off |
+| Static IR drop at the virus power | 2.4% | 1.46% VDD, 1.22% VSS at 140.3 mW | r26, sign-off |
+| IR at 1.25 x virus power, own map | 3% per rail | 1.83% VDD, 1.52% VSS | r26, `make ir-map` |
+| Virus vs workload cell power | at least 1.3 | 1.338 at TT (65.06 mW against 48.64 mW) | r26 reports, `make power-ratio` with the fix of `2ed6bab` |
+| Clock skew and insertion | 30 ps, memories within 15 ps, 300 ps latest | 26.9 ps, +10.2 ps, 245.2 ps at SS, in every mode | r26, `make check-clock` |
+| SLVT share | at most 25% | 8.8% | r26, `make check-vt` |
+| Outline, ports, pins, pin order | release 1.0's (the 1.41 GHz slot) | 4 of 4 frozen items pass | r26, sign-off frozen |
+| Spares | release 1.2 mix, 15 um reach, clocked spare flops | 78 clusters, reach 14.27 um, spare flops within 8.99 um of a leaf | r26, `make check-spare` |
+| Scan | 16 balanced chains | 16 chains of 583 and 584 | r26, `make check-scan` |
+| Equivalence with the release 1.3 RTL | proved | PASS | r26, `make equivalence-grade` and sign-off |
+| Coverage | 90% of lines and branches | 99.7% and 99.4% | r26, sign-off |
+| Mutants | 26 of 30 | 26 of 30, control 20 of 20 | r26, sign-off |
+
+The `make` targets of this table take `RELEASE=2.0`.
+
 ## Releases
 
 | Release | Commit | Sign-off runs | Verdict |
@@ -63,15 +89,19 @@ The `make` targets of this table take `RELEASE=1.3`.
 | 1.1 | `5ff6fcd` | r14 record, r16 `make signoff` and `--release` | SIGNOFF PASS |
 | 1.2 | `66da08c` | r18 record, r19 `make signoff` and `--release` | SIGNOFF PASS |
 | 1.3 | `951ec1a` | r21 record, r22 `make signoff` and `--release` | SIGNOFF PASS |
+| 2.0 | not yet named; candidate `2ed6bab` | r26 record (`SIGNOFF PASS`, clean clone of `06bd145`), r27 `make signoff` and `--release` running | candidate |
 
 Run r22 gave `SIGNOFF PASS` on all four releases from a clean clone of
 `951ec1a`.
 
 ## Open
 
-No release has a sign-off item open, and `signoff/pending` is empty. What
-stays open are the weaknesses of each release, which the
-[release notes](doc/releases.rst) list under "Open, and why".
+Release 2.0 is not named yet: its record is committed (r26, `SIGNOFF PASS`
+on the grade), and the plain `make signoff` of every release and the grade,
+`--release` on the grade and `make handoff RELEASE=2.0` on a clean clone of
+the candidate (run r27) have not finished. No release has a sign-off item
+open, and `signoff/pending` is empty. The weaknesses of each release are
+listed in the [release notes](doc/releases.rst) under "Open, and why".
 
 ## Use
 
@@ -82,7 +112,8 @@ described in [tools/README.rst](tools/README.rst).
 
 The test command is `make ci`. It runs the unit tests, the benches,
 synthesis and the flow at full size through detailed routing, the later
-stages of releases 1.1 to 1.3, and each release's own checks and proofs.
+stages of releases 1.1 to 1.3 and the 1.5 GHz grade's layout side by side
+with them, and each layout's own checks and proofs.
 
 | Command | What it does |
 |---|---|
@@ -94,7 +125,8 @@ stages of releases 1.1 to 1.3, and each release's own checks and proofs.
 | `make model` | the Murphi models |
 | `make synth` to `make finish` | the flow stages, into `build/` |
 | `make eco1`, `make spare`, `make eco2` | the layouts of releases 1.1, 1.2 and 1.3 |
-| `RELEASE=1.1`, `1.2` or `1.3` | points the checks and `handoff` at that release |
+| `make grade` | the 1.5 GHz grade's layout and timing, into `build/g1500/` |
+| `RELEASE=1.1`, `1.2`, `1.3` or `2.0` | points the checks and `handoff` at that release |
 
 The [release notes](doc/releases.rst) list every target under "Make targets".
 
