@@ -8,7 +8,9 @@ resolves up to four table hits to counter rows, adds the packet and its length
 into those counters, and runs up to two two-rate, three-color meters whose
 colors it returns. The ports and the behaviour at them are in the interface
 page; this page is the design: pipeline, memories, clocks, resets, floorplan,
-power and the sizes and margins derived from them.
+power and the sizes and margins derived from them. A faster grade of the same
+function at 666 ps (1.5 GHz) is described at the end (Release 2.0: the
+1.5 GHz grade).
 
 Units
 -----
