@@ -217,7 +217,8 @@ Release 2.0 is the function of release 1.3 laid out afresh for a ``clk`` of
 666 ps (1.5 GHz) at SS. It has the outline and pins of release 1.3, so you
 can place either grade in the same slot of the chip. It is a new layout,
 with a mask set of its own. This section gives what the grade is built to.
-Its measured figures are not on this page yet.
+Its measured figures are in the README and the release notes (Release 2.0,
+run r26).
 
 Same and different
 ~~~~~~~~~~~~~~~~~~
@@ -255,9 +256,9 @@ Same and different
    * - memory analysis power, 1R1W and single-port
      - 2.5 mW and 1.5 mW
      - 2.67 mW and 1.60 mW
-   * - standard-cell power
-     - as measured in r20
-     - higher, with the clock
+   * - standard-cell power, virus window at TT
+     - 58.5 mW (r20)
+     - 65.1 mW (r26)
    * - masks
      - M1 to M7 and V1 to V6 new against release 1.2
      - every mask new
@@ -266,7 +267,7 @@ Same and different
      - 16, stitched on the grade's own placement
    * - spare clusters
      - release 1.2's 79
-     - about 78 of the same plan, on the grade's own layout
+     - 78 of the same plan, on the grade's own layout (r26)
 
 The port budgets count from the mean ``clk`` arrival at the port registers,
 as for release 1.3 (see `Port timing`_). Take that arrival from the grade's
