@@ -360,7 +360,7 @@ row stays with the check that covers the case.
        666/709, passed 17 of 17 items.
      - the sign-off bench check of the grade
        (``signoff/hogfish_cmr_1500.toml``) on its RTL and routed netlist at
-       0.666 ns
+       0.666 ns: 17 of 17, and 24 of 24 at gate level, in r26
    * - 26
      - The rule that sent a path more than 5% of the period (33 ps) short to
        the RTL left no remedy for a path that misses by less.
@@ -370,7 +370,9 @@ row stays with the check that covers the case.
        there too, each as a cycle-exact patch on the release 1.3 copy.
      - the grade's placed and routed timing in its run records, from r23
        on; each RTL change with the report that called for it; the sign-off
-       bench check of the grade on the changed RTL
+       bench check of the grade on the changed RTL. In r23 no path was 33 ps
+       short at placement, and none failed after the implementation round
+       (r26), so no RTL change was made.
    * - 27
      - Steps of the grade alone, written into the shared layout scripts,
        could move a released layout.
@@ -378,10 +380,11 @@ row stays with the check that covers the case.
      - The shared scripts change only by variables whose defaults give the
        released result (``PINS_DEF``, ``CAPTURE_LOSS_PS``,
        ``SETUP_MARGIN_ECO``), and the grade's own steps go into stage files
-       of their own (``flow/grade_pins.tcl``).
+       of their own (``flow/grade_pins.tcl``, ``flow/grade_enable.tcl``).
      - the digest check of the rebuilt release 1.2 base
        (``scripts/check_masks.py base``) that ``make ci`` runs on every
-       landing
+       landing; it passed in CI on ``ef90fc2``, and the four released DEFs
+       were byte for byte the same in every rebuild of this job
    * - 28
      - A ``[frozen]`` table starting from the release 1.3 DEF makes the grade
        depend on the release 1.3 metal stage.
@@ -389,7 +392,7 @@ row stays with the check that covers the case.
      - ``[frozen]`` starts from the routed release 1.0 DEF and keeps the
        ports, pins, pin order and outline.
      - the sign-off frozen check of the grade
-       (``signoff/hogfish_cmr_1500.toml``)
+       (``signoff/hogfish_cmr_1500.toml``): 4 of 4 in r26
    * - 29
      - The 1R1W memory figure scaled by 709/666 was written 2.66 mW, below
        2.5 x 709/666 = 2.661 mW.
@@ -398,4 +401,5 @@ row stays with the check that covers the case.
        129.1 mW scaled.
      - the sign-off power and IR checks of the grade
        (``signoff/hogfish_cmr_1500.toml``), and the own IR map at 1.25 times
-       the virus power (``make ir-map RELEASE=2.0``)
+       the virus power (``make ir-map RELEASE=2.0``): 140.3 mW, 1.46% and
+       1.22% at sign-off, 1.83% and 1.52% at 1.25 times, in r26
