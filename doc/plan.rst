@@ -1146,6 +1146,18 @@ landing.
        cells fill the 15 ps that the packet port lost, and the final
        extraction reads about 7 ps less than the repair's routes.
 
+One stage is the grade's alone. ``flow/grade_enable.tcl`` (``5_3_enable``)
+runs after the routed repair, frees ``scan_en`` from its case analysis,
+repairs the design's limits and routes the edits. Every mode holds the scan
+enable constant, so the timer carries no slew down its tree and no repair
+after placement sees it, while sign-off judges the slew at every enable pin.
+In r24 four lane clock gates' ``SE`` pins read 334 ps against their 320 ps
+limit behind one inverter that drove 16 enable pins across the counter band;
+in r25 the stage found 17 pins over their limit and left none.
+
+With these, the grade signed off in r26 at +10.1 ps of setup and +8.1 ps of
+hold, with no RTL change.
+
 Power of the grade
 ~~~~~~~~~~~~~~~~~~
 
