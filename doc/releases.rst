@@ -919,6 +919,14 @@ Runs
      - ``SIGNOFF PASS`` with the record written (commit ``140982b``). The
        power ratio failed because it read release 1.0's memory power; with
        the grade's configuration (``2ed6bab``) the same reports give 1.338.
+   * - `r27 <../runs/r27_release.rst>`_
+     - clean clones of ``2ed6bab``
+     - The plain ``make signoff``: releases 1.0 to 1.3 passed with their
+       record judged; the grade's lane, stopped when the disk filled, passed
+       when run again alone (``SIGNOFF PASS``, 32 passed, record 18 of 18,
+       power ratio 1.338 at TT). ``--release`` on the grade passed (32
+       passed), and ``make handoff RELEASE=2.0`` passed. Release 2.0 is
+       named as ``2ed6bab``.
 
 Figures
 ~~~~~~~
@@ -931,12 +939,19 @@ times the virus power is 1.83% (1.85% expected).
 Open, and why (release 2.0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The release is not named yet. The procedure's plain ``make signoff`` on a
-  clean clone of the candidate, ``--release`` on the grade and ``make
-  handoff RELEASE=2.0`` make run r27.
+- Release 2.0 is commit ``2ed6bab``. Its plain ``make signoff`` (r27) ran
+  the grade's lane twice: the first stopped at the sign-off's layout export
+  when the disk filled with this session's other clones, and the lane
+  command was run again alone in the same clone, where it passed.
 - The record run r26 failed its last own check (the power ratio's memory
-  figures) and ran on ``06bd145``. The candidate ``2ed6bab`` adds the
-  record and that check's fix, and changes no layout input.
+  figures) and ran on ``06bd145``. ``2ed6bab`` adds the record and that
+  check's fix, and changes no layout input; r27 judged the record (18 of 18).
+- The hand-off's virus activity (``make handoff-activity``) passes no design
+  description, so for the grade it ran release 1.0's bench at 0.709 ns on
+  the grade's netlist, and found no window power because the power ratio's
+  runs were still writing it. ``build/handoff_g1500/activity`` is therefore
+  not the grade's. Releases 1.1 to 1.3 took release 1.0's description the
+  same way, at their own period.
 - The packet inputs hold the worst setup path (+10.1 ps at sign-off),
   between a capture register clocked 37 ps early at SS and hold delay cells
   sized for FF. The routed repair's own extraction reads these paths about
@@ -948,8 +963,9 @@ Open, and why (release 2.0)
   with it held, but no mode's own timing carries the enable's slew; only
   that stage and sign-off judge it.
 - ``make signoff`` now judges five configurations in two lanes, three of
-  them in one lane (1.0, 1.3 and the grade, which share the release 1.3 copy
-  with 1.3). Its time is measured by r27.
+  them in one lane (1.0, 1.3 and the grade, which share the release 1.3
+  copy). In r27 the layouts took 14 min and each release about 56 min, so
+  the whole run takes about three hours.
 - The grade's spare check is seen to fail with cluster 3 removed, not cluster
   0 as at release 1.2, because cluster 0's neighbours reach every cell in the
   grade's plan.

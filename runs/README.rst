@@ -296,6 +296,17 @@ reached that stage.
      - 0
      - 25,986
      - 57,166
+   * - `r27 <r27_release.rst>`_
+     - 2ed6bab (clean clones, plain ``make signoff`` of the four releases and the grade, ``--release`` on the grade and ``make handoff RELEASE=2.0``)
+     - 10
+     - release 2.0 named; the five DEFs byte for byte those of r22 and r26; record judged on every configuration; SIGNOFF PASS on all five (the grade's lane run again after the disk filled)
+     - +10.1
+     - 0
+     - +8.1 (sign-off, all modes and corners)
+     - 0
+     - 0
+     - 25,986
+     - 57,166
 
 The release bars were also run early on the r08 layout
 (`r08_release.rst <r08_release.rst>`_). Excerpts of the sign-off output of

@@ -58,9 +58,10 @@ byte from clean clones of `daa26db` and `951ec1a` and held the figures
 
 The `make` targets of this table take `RELEASE=1.3`.
 
-The 1.5 GHz grade is release 2.0. Its figures come from run r26, a clean
-clone of `06bd145` signed off with the record written; its layout is byte for
-byte that of r25 in the working tree
+The 1.5 GHz grade is release 2.0, commit `2ed6bab`. Its figures come from
+run r26, a clean clone of `06bd145` signed off with the record written; its
+layout is byte for byte that of r25 in the working tree and of r27, which
+held the figures (record check)
 ([runs/r26_record.rst](runs/r26_record.rst)).
 
 | Target | Specification | Measured | Run |
@@ -69,7 +70,7 @@ byte that of r25 in the working tree
 | Hold | met at every corner | +8.1 ps | r26, sign-off |
 | Static IR drop at the virus power | 2.4% | 1.46% VDD, 1.22% VSS at 140.3 mW | r26, sign-off |
 | IR at 1.25 x virus power, own map | 3% per rail | 1.83% VDD, 1.52% VSS | r26, `make ir-map` |
-| Virus vs workload cell power | at least 1.3 | 1.338 at TT (65.06 mW against 48.64 mW) | r26 reports, `make power-ratio` with the fix of `2ed6bab` |
+| Virus vs workload cell power | at least 1.3 | 1.338 at TT (65.06 mW against 48.64 mW), 1.341 at FF | r26 reports and r27, `make power-ratio` |
 | Clock skew and insertion | 30 ps, memories within 15 ps, 300 ps latest | 26.9 ps, +10.2 ps, 245.2 ps at SS, in every mode | r26, `make check-clock` |
 | SLVT share | at most 25% | 8.8% | r26, `make check-vt` |
 | Outline, ports, pins, pin order | release 1.0's (the 1.41 GHz slot) | 4 of 4 frozen items pass | r26, sign-off frozen |
@@ -89,19 +90,21 @@ The `make` targets of this table take `RELEASE=2.0`.
 | 1.1 | `5ff6fcd` | r14 record, r16 `make signoff` and `--release` | SIGNOFF PASS |
 | 1.2 | `66da08c` | r18 record, r19 `make signoff` and `--release` | SIGNOFF PASS |
 | 1.3 | `951ec1a` | r21 record, r22 `make signoff` and `--release` | SIGNOFF PASS |
-| 2.0 | not yet named; candidate `2ed6bab` | r26 record (`SIGNOFF PASS`, clean clone of `06bd145`), r27 `make signoff` and `--release` running | candidate |
+| 2.0 | `2ed6bab` | r26 record, r27 `make signoff` and `--release` | SIGNOFF PASS |
 
-Run r22 gave `SIGNOFF PASS` on all four releases from a clean clone of
-`951ec1a`.
+Run r27 gave `SIGNOFF PASS` on releases 1.0 to 1.3 and on the grade from a
+clean clone of `2ed6bab`, and `--release` passed on the grade from a second
+clean clone; the grade's lane was run again alone after the disk filled
+([runs/r27_release.rst](runs/r27_release.rst)).
 
 ## Open
 
-Release 2.0 is not named yet: its record is committed (r26, `SIGNOFF PASS`
-on the grade), and the plain `make signoff` of every release and the grade,
-`--release` on the grade and `make handoff RELEASE=2.0` on a clean clone of
-the candidate (run r27) have not finished. No release has a sign-off item
-open, and `signoff/pending` is empty. The weaknesses of each release are
-listed in the [release notes](doc/releases.rst) under "Open, and why".
+No release has a sign-off item open, and `signoff/pending` is empty. Open
+for release 2.0: the hand-off's virus activity was simulated with release
+1.0's design description at 0.709 ns, not at the grade's period, so
+`build/handoff_g1500/activity` is not the grade's. The weaknesses of each
+release are listed in the [release notes](doc/releases.rst) under "Open, and
+why".
 
 ## Use
 
