@@ -85,7 +85,9 @@ module cmr_tap #(
     end
   end
 
-  always_ff @(posedge tck or posedge rst) begin
+  // Load the instruction on the falling edge in Update-IR, as IEEE 1149.1
+  // asks, so that it takes effect while tck is held low in that state.
+  always_ff @(negedge tck or posedge rst) begin
     if (rst) begin
       instruction <= INSTRUCTION_IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -128,8 +130,8 @@ module cmr_tap #(
     end
   end
 
-  // Update the memory test start
-  always_ff @(posedge tck or posedge rst) begin
+  // Update the memory test start on the falling edge in Update-DR
+  always_ff @(negedge tck or posedge rst) begin
     if (rst) begin
       mbist_start <= 1'b0;
     end else if (state == TEST_LOGIC_RESET) begin
