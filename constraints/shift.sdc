@@ -10,8 +10,6 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # Hold scan_mode high, so clk also clocks the time base and the reset synchronizers are bypassed.
 set_case_analysis 1 [get_ports scan_mode]
-# Hold scan_en high, so every scanned flop loads its scan input and every lane clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
 # Hold the core reset released, because the tester keeps it high while the chains shift and scan_mode routes it straight to the flops.
 set_case_analysis 1 [get_ports rst_n]
 # Hold the time base reset released for the same reason.
@@ -27,11 +25,17 @@ set_load 5 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Derate the memories by 10% because only a typical Liberty exists for them.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
+# Memories
+# Their Liberty is typical only, so their delays and checks take the kit flop's
+# ratios between TT and the corners. Hold keeps its typical value except in a
+# session of the slow corner alone, which takes the slow ratio.
+set memories [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64}]
+set_timing_derate -late -cell_delay 1.56 $memories
+set_timing_derate -early -cell_delay 0.69 $memories
+set_timing_derate -late -cell_check 1.58 $memories
+if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "slow"} {
+  set_timing_derate -early -cell_check 1.52 $memories
+}
 
 # Scan chains
 set outside [at_mean_arrival clk]
@@ -39,6 +43,13 @@ set_input_delay {*}$outside -max 2000 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 2000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Scan enable
+# The tester raises scan_en after the capture pulse and lowers it before the
+# next one, so it takes the chains' input budget, and the paths to every scan
+# enable pin and lane clock gate get setup and hold.
+set_input_delay {*}$outside -max 2000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # Functional ports on clk
 set functional_in [get_ports {pkt_* cfg_in_valid cfg_in_data* cfg_in_last cfg_out_ready}]

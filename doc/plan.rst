@@ -434,8 +434,9 @@ Timing budgets
 --------------
 
 The period is 709 ps at SS, less 21 ps of setup uncertainty, with 5% derates
-on cells and wires and 10% on the memories, whose Liberty is typical only, so
-figures that rest on the memories are estimates.
+on cells and wires. The memories' Liberty is typical only, so their delays and
+checks are scaled to each corner as `Memory derates`_ derives, and every figure
+that rests on the memories is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -456,15 +457,20 @@ figures that rest on the memories are estimates.
      - 709 - 320 - 21 = 368 ps
      - clock-to-output, the reset gate and the wire
    * - counter lane A stage
-     - 688 ps less 55 ps of memory setup
+     - 688 ps less 79 ps of memory setup (50 ps at 1.58)
      - a three-operand 36-bit sum onto the write pins
    * - counter lane R stage
      - 688 ps
-     - the memory's 240 ps clock-to-data into the A register
+     - the memory's 340 ps clock-to-data (218 ps at 1.56) into the A register
    * - meter M7 and M8
      - 688 ps each
      - M7: one select, parallel add and compares, one mux; M8: select,
        decide, subtract onto the write pins
+
+The memory test compares each memory's read data with the expected word in the
+cycle after the read, so the memory's 340 ps clock-to-data and a 64-bit
+compare share one period. That path and the A stage's write data set the
+internal setup margin.
 
 Hold at the ``clk`` inputs is repaired with 12 ps more than the flow's margin
 of 4 ps. Sign-off times the port budgets from the register nearest the mean
@@ -472,6 +478,49 @@ clock arrival at one corner, and at FF it reads the packet bus 4.4 ps below the
 flow's two-corner session. A driver sharper than the specified BUFx2 takes
 about 5 ps more. The routed ECO stage therefore repairs those inputs as if they
 arrived 12 ps early (run r11: +9.9 ps at sign-off, +6.6 ps with ideal drive).
+
+Memory derates
+~~~~~~~~~~~~~~
+
+The kit gives ``fakeregfile_128x64`` and ``fakeram7_128x64`` one typical view
+(218 ps clock to data, 50 ps setup and hold). Their delays and checks are scaled
+by the ratios that the kit's flip-flop ``DFFHQNx1`` shows between TT and each
+corner, at the middle entry of its tables, over the R, L, SL and SRAM
+thresholds. ``scripts/memory_derates.py`` reads the kit's Liberty, prints the
+ratios and checks that every mode's constraints carry the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS / TT
+     - FF / TT
+     - Derate
+     - Applied as
+   * - clock to output
+     - 1.39 to 1.56
+     - 0.69 to 0.77
+     - 1.56 late, 0.69 early
+     - ``-cell_delay``
+   * - setup (R and SRAM, the values of 10 ps or more)
+     - 1.51 to 1.57
+     - 0.62 to 0.68
+     - 1.58 late
+     - ``-cell_check``
+   * - hold (the falling input of each threshold)
+     - 1.37 to 1.52
+     - 0.79 to 0.94
+     - 1.52 early at SS
+     - ``-cell_check``
+
+Each delay derate takes the largest late and the smallest early ratio, and
+serves both corners, since a late delay binds only at SS and an early one only
+at FF. Hold is the exception, because it is checked at both corners. It takes
+the SS ratio in a session of the slow corner alone, as sign-off runs it, and
+keeps the typical 50 ps everywhere else, because no check is taken below its
+typical value. The flow loads both corners in one session, so it repairs hold
+into the memories at 50 ps at both, and sign-off checks SS hold there at 76 ps.
+Each ratio is rounded up, the early delay's down.
 
 Clock tree
 ~~~~~~~~~~
@@ -561,6 +610,17 @@ a hold miss of up to 2.4 ps that sign-off does not see, and its repair took
 misses its margins, and it is undone, failing the stage, if any ``func``
 figure falls. In the first full run with this stage capture missed nothing,
 so the stage added no cell and wrote the same layout as before.
+
+Scan enable
+~~~~~~~~~~~
+
+The tester raises ``scan_en`` after a capture pulse and lowers it before the
+next one, between two edges of the 5 ns shift clock. ``constraints/shift.sdc``
+therefore leaves ``scan_en`` free and gives it the input budget of the other
+shift ports, 2,000 ps (40%) after the mean clock arrival at the registers,
+with hold checked from zero. Every scan enable pin and the test enable of every
+lane clock gate then has setup and hold in ``shift``, and ``func`` and
+``capture`` hold ``scan_en`` at 0.
 
 Power grid
 ----------

@@ -27,11 +27,17 @@ set_load 5 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Derate the memories by 10% because only a typical Liberty exists for them.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
+# Memories
+# Their Liberty is typical only, so their delays and checks take the kit flop's
+# ratios between TT and the corners. Hold keeps its typical value except in a
+# session of the slow corner alone, which takes the slow ratio.
+set memories [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64}]
+set_timing_derate -late -cell_delay 1.56 $memories
+set_timing_derate -early -cell_delay 0.69 $memories
+set_timing_derate -late -cell_check 1.58 $memories
+if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "slow"} {
+  set_timing_derate -early -cell_check 1.52 $memories
+}
 
 # Packet bus, west
 set outside [at_mean_arrival clk]
