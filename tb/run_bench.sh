@@ -11,6 +11,7 @@ cd "$(dirname "$0")/.."
 
 top_runs=(workload virus reset_core reset_time reset_tap reset_all mbist remap busy meter_same config vectors saturation four_state)
 unit_runs=(refill random)
+tap_runs=(tap)
 period_ns=0.709
 run_timeout=300
 
@@ -71,12 +72,23 @@ started=$(date +%s.%N)
 
 # Further plusargs of a run from its entry in design.json (mbist carries its memory faults there)
 design_plusargs() {
+  [ -f design.json ] || return 0
   python3 -c 'import json, sys
 for entry in json.load(open("design.json"))["bench"]["plusargs"]:
     words = entry.split()
     if words[0] == "+test=" + sys.argv[1]:
         for word in words[1:]:
             print(word)' "$1"
+}
+
+# Whether any run of a bench is selected, so that a bench with none is not built
+any_selected() {
+  local name
+  [ -z "$selected" ] && return 0
+  for name in "$@"; do
+    [[ "$selected" == *" $name "* ]] && return 0
+  done
+  return 1
 }
 
 # A run passes when its last line of its own is BENCH PASS
@@ -114,22 +126,39 @@ run_set() {
   done
 }
 
-echo "building the top-level bench ($simulator)"
-if ! $build_bench hogfish_cmr_tb "$build/top" tb/cmr_tb_pkg.sv tb/hogfish_cmr_tb.sv > "$build/logs/build_top.log" 2>&1; then
-  echo "build failed, see $build/logs/build_top.log"
-  grep -E '%Error|error' "$build/logs/build_top.log" | head -n 10
-  failed=$((failed + ${#top_runs[@]}))
-else
-  run_set hogfish_cmr_tb "$build/top" "${top_runs[@]}"
+if any_selected "${top_runs[@]}"; then
+  echo "building the top-level bench ($simulator)"
+  if ! $build_bench hogfish_cmr_tb "$build/top" tb/cmr_tb_pkg.sv tb/hogfish_cmr_tb.sv > "$build/logs/build_top.log" 2>&1; then
+    echo "build failed, see $build/logs/build_top.log"
+    grep -E '%Error|error' "$build/logs/build_top.log" | head -n 10
+    failed=$((failed + ${#top_runs[@]}))
+  else
+    run_set hogfish_cmr_tb "$build/top" "${top_runs[@]}"
+  fi
 fi
 
-echo "building the meter lane bench ($simulator)"
-if ! $build_bench cmr_meter_lane_tb "$build/unit" tb/cmr_tb_pkg.sv tb/cmr_meter_lane_tb.sv > "$build/logs/build_unit.log" 2>&1; then
-  echo "build failed, see $build/logs/build_unit.log"
-  grep -E '%Error|error' "$build/logs/build_unit.log" | head -n 10
-  failed=$((failed + ${#unit_runs[@]}))
-else
-  run_set cmr_meter_lane_tb "$build/unit" "${unit_runs[@]}"
+if any_selected "${unit_runs[@]}"; then
+  echo "building the meter lane bench ($simulator)"
+  if ! $build_bench cmr_meter_lane_tb "$build/unit" tb/cmr_tb_pkg.sv tb/cmr_meter_lane_tb.sv > "$build/logs/build_unit.log" 2>&1; then
+    echo "build failed, see $build/logs/build_unit.log"
+    grep -E '%Error|error' "$build/logs/build_unit.log" | head -n 10
+    failed=$((failed + ${#unit_runs[@]}))
+  else
+    run_set cmr_meter_lane_tb "$build/unit" "${unit_runs[@]}"
+  fi
+fi
+
+# The test access port bench expects the IDCODE of release 1.3 onwards, so
+# without named runs it runs only in the patched copy that make eco2-src writes
+if any_selected "${tap_runs[@]}" && { [ -n "$selected" ] || [ -f .patched ]; }; then
+  echo "building the test access port bench ($simulator)"
+  if ! $build_bench cmr_tap_tb "$build/tap" tb/cmr_tap_tb.sv > "$build/logs/build_tap.log" 2>&1; then
+    echo "build failed, see $build/logs/build_tap.log"
+    grep -E '%Error|error' "$build/logs/build_tap.log" | head -n 10
+    failed=$((failed + ${#tap_runs[@]}))
+  else
+    run_set cmr_tap_tb "$build/tap" "${tap_runs[@]}"
+  fi
 fi
 
 finished=$(date +%s.%N)
