@@ -108,7 +108,10 @@ dict for {scene slacks} $capture_before {
 # cost func slack, so the repair is undone if any func figure falls by more
 # than CAPTURE_LOSS_PS (none unless set). A new extraction alone can move a
 # figure by a few tenths of a picosecond, which the 1.5 GHz grade allows for.
+# A figure that stays 50 ps or more above zero, such as setup at FF, binds
+# nothing and is not guarded.
 set capture_loss [expr {[info exists env(CAPTURE_LOSS_PS)] ? $env(CAPTURE_LOSS_PS) : 0.0}]
+set unguarded_slack 50.0
 if {$capture_misses} {
   set func_before [mode_figures {ss ff}]
   start_trial
@@ -118,7 +121,7 @@ if {$capture_misses} {
   set losses {}
   dict for {scene slacks} $func_after {
     foreach kind {setup hold} after $slacks before [dict get $func_before $scene] {
-      if {$after < $before - $capture_loss} {
+      if {$after < $before - $capture_loss && $after < $unguarded_slack} {
         lappend losses [format "%s %s %.1f ps from %.1f ps" $scene $kind $after $before]
       }
     }
@@ -130,12 +133,19 @@ if {$capture_misses} {
   finish_trial 1
 }
 
-# Refuse a capture miss
+# Refuse a capture miss of its own
+# A clk input that the repair left short of its padded hold misses in both
+# modes alike. That miss lies inside the pad and is func's, so only a capture
+# figure below zero and below func's at the same corner is refused.
 set capture_after [mode_figures $capture_scenes]
 print_figures "capture" $capture_after
+set func_final [mode_figures {ss ff}]
 dict for {scene slacks} $capture_after {
-  if {[tcl::mathfunc::min {*}$slacks] < 0} {
-    error "eco: capture misses timing at $scene"
+  set corner [string range $scene [string length capture_] end]
+  foreach kind {setup hold} slack $slacks func_slack [dict get $func_final $corner] {
+    if {$slack < 0 && $slack < $func_slack - 0.05} {
+      error [format "eco: capture misses %s at %s, %.1f ps against func's %.1f ps" $kind $scene $slack $func_slack]
+    }
   }
 }
 

@@ -23,6 +23,42 @@ foreach corner {ss ff} {
   puts "timing: $line"
   puts $summary $line
 }
+
+# Report the paths into and out of the memories, whose figures rest on their typical view
+set memory_inputs {}
+set memory_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
+    if {[string match *clk* [$mterm getName]]} {
+      lappend memory_clocks [$inst getName]/[$mterm getName]
+    } else {
+      lappend memory_inputs [$inst getName]/[$mterm getName]
+    }
+  }
+}
+if {![llength $memory_inputs] || ![llength $memory_clocks]} {
+  error "timing: no memory pins found"
+}
+foreach {direction kind corner} {into max ss into min ff out max ss out min ff} {
+  set ends [expr {$direction eq "into" ? [list -to [get_pins $memory_inputs]] : [list -from [get_pins $memory_clocks]]}]
+  # Take the worst path over the path groups
+  set path ""
+  foreach candidate [find_timing_paths -path_delay $kind -scenes $corner -group_path_count 1 {*}$ends] {
+    if {$path eq "" || [get_property $candidate slack] < [get_property $path slack]} {
+      set path $candidate
+    }
+  }
+  if {$path eq ""} {
+    error "timing: no $kind path $direction the memories at $corner"
+  }
+  set line [format "%s %s: memory paths %s, %s slack %.1f ps, ending at %s" $mode $corner $direction \
+    [expr {$kind eq "max" ? "setup" : "hold"}] [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  puts "timing: $line"
+  puts $summary $line
+}
 close $summary
 report_clock_skew -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1

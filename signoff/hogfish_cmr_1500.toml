@@ -1,7 +1,7 @@
-# Release 2.0: the 1.5 GHz grade, the release 1.3 function laid out afresh at
-# 666 ps in the release 1.0 outline and pins. The limits are the grade's; the
-# design is the release 1.3 patched copy, which make eco2-src writes, synthesized
-# against the grade's constraints.
+# Release 2.1: the 1.5 GHz grade, the release 1.3 function with the test
+# access port's update on the falling edge, laid out at 666 ps in the slot's
+# outline and pins. The limits are the grade's; the design is the patched copy,
+# which make eco2-src writes, synthesized against the grade's constraints.
 include = ["signoff/hogfish_cmr_1500.limits.toml", "signoff/hogfish_cmr_1500.power.toml"]
 design = "g1500/design.json"
 
@@ -11,10 +11,10 @@ def = "build/g1500/spare/final.def"
 gds = "build/g1500/spare/final.gds"
 
 # A chip takes either grade into the same slot, so the ports, their pins and
-# order and the outline are those of the routed release 1.0 layout, whose pins
-# releases 1.1 to 1.3 kept. Everything else is laid out afresh.
+# order and the outline are those of the routed 1.41 GHz grade, release 1.4.
+# Both grades copy them from the slot (flow/slot.def).
 [frozen]
-start = "build/flow/final.def"
+start = "build/g1410/spare/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]
@@ -130,32 +130,39 @@ top = "hogfish_cmr_tb"
 files = ["build/eco2/src/tb/cmr_tb_pkg.sv", "build/eco2/src/tb/hogfish_cmr_tb.sv"]
 plusargs = ["+test=saturation"]
 
+# Test access port: start taken at the falling edge of tck in Update-DR, with
+# tck then held low
+[[extra_bench]]
+top = "cmr_tap_tb"
+files = ["build/eco2/src/tb/cmr_tap_tb.sv"]
+plusargs = ["+test=tap"]
+
 # Lane clock gating, which no port shows: the own check bench of the patched
-# copy counts gated clock edges (make check-gating RELEASE=2.0). The sign-off bench cannot look inside the
+# copy counts gated clock edges (make check-gating RELEASE=2.1). The sign-off bench cannot look inside the
 # design, so these mutants survive its mutant check.
 [[fault]]
 patch = "tests/faults/lane_busy_stuck.patch"
-command = "make check-gating RELEASE=2.0"
+command = "make check-gating RELEASE=2.1"
 says = "is unmapped but got"
 
 [[fault]]
 patch = "tests/faults/lane9_member_stuck.patch"
-command = "make check-gating RELEASE=2.0"
+command = "make check-gating RELEASE=2.1"
 says = "is unmapped but got"
 
 [[fault]]
 patch = "tests/faults/lane_mapped_table_address.patch"
-command = "make check-gating RELEASE=2.0"
+command = "make check-gating RELEASE=2.1"
 says = "must be clocked at every edge"
 
 [[fault]]
 patch = "tests/faults/lane_mapped_address_bit.patch"
-command = "make check-gating RELEASE=2.0"
+command = "make check-gating RELEASE=2.1"
 says = "must be clocked at every edge"
 
 [[fault]]
 patch = "tests/faults/lane_mapped_enable_address.patch"
-command = "make check-gating RELEASE=2.0"
+command = "make check-gating RELEASE=2.1"
 says = "must be clocked at every edge"
 
 # Memory test failure path: the mbist run must see a flag that never clears,
