@@ -439,7 +439,10 @@ the other two running.
      - Effect
    * - ``rst_n``
      - 4 cycles of ``clk``, with ``clk`` running
-     - clears the core and starts the memory clear
+     - clears the core and starts the memory clear. Stops the memory test
+       while it is in force. If ``start`` is still 1, the test runs again from
+       the beginning when the core leaves reset, so write ``start`` = 0 or
+       reset the port first.
    * - ``tb_rst_n``
      - 4 cycles of ``tb_clk``, with ``tb_clk`` running
      - stops the tick toggle, so ``now`` stops counting
@@ -556,11 +559,16 @@ clock reaches the port registers.
      - asynchronous
      - 20,000 ps from the pin
      - 20,000 ps from the pin
-   * - ``scan_mode``, ``scan_en``
+   * - ``scan_mode``
      - in
      - static
      - held low
      - held high
+   * - ``scan_en``
+     - in
+     - ``clk``
+     - held low
+     - 2,000 ps (40%), hold checked from 0
 
 The budgets assume that a ``BUFx2_ASAP7_75t_R`` drives each input, clocks
 included, and that each output drives 5 fF. Inside the block each signal port
@@ -993,7 +1001,7 @@ that captures ``0001``. ``tap_tdo`` changes on the falling edge of ``tck``.
        releases 1.0 to 1.2
    * - ``MBIST_CTRL``
      - 0100
-     - 1 bit, ``start``, updated at Update-DR
+     - 1 bit, ``start``, updated on the falling edge of ``tck`` in Update-DR
    * - ``MBIST_STATUS``
      - 0101
      - 32 bits, captured at Capture-DR
@@ -1040,8 +1048,8 @@ In r11 the bench's ``mbist`` run saw the test hold ``cfg_in_ready`` low for
 the memory models and sees each failing memory's flag, and only that flag, at
 its bit ``2 + k`` with the any-failure bit, every flag at once with all 28
 memories failing, and every flag cleared by the next test. Writing ``start`` = 0 before done, or asserting
-``tap_trst_n``, stops the test. After such an abort, apply a core reset before
-traffic.
+``tap_trst_n``, stops the test. After an abort by ``start`` = 0 or by the
+port's reset, apply a core reset before traffic.
 
 Estimates
 ---------

@@ -17,7 +17,7 @@ Sizes and encodings
    * - Quantity
      - Value
    * - ``LANES``, counter lanes
-     - parameter, 4 to 10, default 8
+     - parameter, 4 to 10, default 10
    * - Counters a lane
      - 256 rows of ``{packets[27:0], bytes[35:0]}``, both wrap
    * - Logical tables
@@ -281,7 +281,9 @@ Time base
 ~~~~~~~~~
 
 A toggle in the ``tb_clk`` domain changes at every rising edge of ``tb_clk``
-while ``tb_rst_n`` is high. It passes two synchronizer registers in ``clk`` and
+while ``tb_rst_n`` is high. The first two rising edges of ``tb_clk`` after
+``tb_rst_n`` rises do not toggle. The first rising edge after ``tb_rst_n``
+falls returns the toggle to zero, which adds one tick when it was one. It passes two synchronizer registers in ``clk`` and
 ``now`` then increases by one, so ``now`` changes at the third rising edge of
 ``clk`` after the edge of ``tb_clk`` (one edge later in silicon when the first
 stage resolves late), and holds its new value from the cycle after that edge.
@@ -295,7 +297,8 @@ The request stream transfers a 64-bit word at every rising edge of ``clk`` at
 which ``cfg_in_valid`` and ``cfg_in_ready`` are both high. ``cfg_in_last``
 marks the last word of a message. ``cfg_in_ready`` comes from a register and
 stays high while the block has room, so you can send a message at one word a
-cycle. Requests are executed one at a time, in order, and each gives exactly one
+cycle. ``cfg_in_ready`` is low only during the core reset and the memory test
+and while words that the block has taken wait to be parsed. Requests are executed one at a time, in order, and each gives exactly one
 response message.
 
 Release 1.1 adds one request, the meter profile read (opcode 8). It is built as
@@ -450,7 +453,10 @@ Busy
 A counter access, a meter profile write or, from release 1.1, a meter profile
 read waits for a free slot in its lane (see `Where requests meet`_). It is
 offered to the lane for 256 consecutive cycles, starting no earlier than the
-second cycle after the edge that transfers its last word. If the lane takes it
+second and no later than the third cycle after the edge that transfers its last
+word, or, behind an earlier request, no later than the third cycle after the
+edge that transfers that request's first response word (the fourth for a
+profile write) where that is later. If the lane takes it
 in none of them, the response has status busy, and nothing was read or
 changed. The next request then proceeds, so the response stream never stops
 behind a busy lane. Retry the request later.
@@ -482,6 +488,10 @@ Counter access against traffic
    before the one that transfers the request's last word and the edge that
    transfers the response's first word. A read and clear is atomic: no update is
    lost or counted twice between its read and its clear.
+
+Status request against packets in flight
+   A status request reads the lane's conflict counter at one edge T, with the
+   bounds of a counter access, and its clear removes exactly what it read.
 
 Meter profile write against a packet in flight
    The write is applied at one edge at which no packet reads the profiles of
@@ -536,15 +546,21 @@ domain alone leaves the others running.
        conflict counters, ``now`` and the configuration units. Every row of
        every memory is written with zero in the 128 cycles after the
        synchronizer releases it (the memory clear). A request or response in
-       progress is dropped. The memory test stops.
+       progress is dropped. Stops the memory test while it is in force. If
+       ``start`` is still 1, the test runs again from the beginning when the
+       core leaves reset, so write ``start`` = 0 or reset the port first.
    * - ``tb_rst_n``
      - 4 cycles of ``tb_clk``, with ``tb_clk`` running
-     - Stops the tick toggle, so ``now`` stops counting; the assertion may add
-       one tick. The core goes on.
+     - Stops the tick toggle, so ``now`` stops counting. The first rising edge
+       of ``tb_clk`` after ``tb_rst_n`` falls returns the toggle to zero, which
+       adds one tick when it was one, and the first two rising edges after
+       ``tb_rst_n`` rises do not toggle. The core goes on.
    * - ``tap_trst_n``
      - 1 cycle of ``tck`` (none needs to run)
      - Returns the test access port to Test-Logic-Reset with ``IDCODE``
-       selected, and stops a memory test in progress.
+       selected, and stops a memory test in progress. The port moves from the
+       third rising edge of ``tck`` after ``tap_trst_n`` rises. Hold TMS high for
+       the first two.
 
 The core reset is in force from the assertion of ``rst_n`` to the end of the
 memory clear. The synchronizer releases two edges after ``rst_n`` rises; the
@@ -573,13 +589,17 @@ The memory test runs March C- (ten operations a row: up write 0; up read 0 write
 1; up read 1 write 0; down read 0 write 1; down read 1 write 0; up read 0) on
 all ``2*LANES + 8`` memories in parallel, from the test access port. While it
 runs, packets are ignored and ``cfg_in_ready`` is low. It leaves every memory
-at zero when it completes; after an abort, apply a core reset before traffic.
+at zero, and the tables and conflict counters as they were. After an abort by
+``start`` = 0 or by the port's reset, apply a core reset before traffic.
 
 Test access port
 ~~~~~~~~~~~~~~~~
 
 The port follows IEEE 1149.1 with a 4-bit instruction register, which captures
-``0001``.
+``0001``. The instruction takes its new value on the falling edge of ``tck``
+in Update-IR, and ``start`` on the falling edge in Update-DR, so ``tck`` may
+stop low in either state. Releases before 1.4 and 2.1 take both at the rising
+edge that leaves the state.
 
 .. list-table::
    :header-rows: 1
@@ -595,7 +615,8 @@ The port follows IEEE 1149.1 with a 4-bit instruction register, which captures
        the RTL, the same in every instance
    * - ``MBIST_CTRL``
      - 0100
-     - 1 bit, ``start``; updated at Update-DR
+     - 1 bit, ``start``; updated on the falling edge of ``tck`` in Update-DR.
+       Capture-DR loads the current ``start``.
    * - ``MBIST_STATUS``
      - 0101
      - 32 bits, captured at Capture-DR
