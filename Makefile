@@ -115,7 +115,8 @@ $(ECO2_STAMP): $(RTL) rtl/files.f $(wildcard rtl/macros/*.v tb/* tools/*) constr
 	touch $@
 
 # Digest of the copy's RTL, rewritten only when its content changes, so that
-# a change to the bench alone does not synthesize again
+# a change to the bench alone does not synthesize again. Jobs that build both
+# grades side by side make it first, since both would write it.
 ECO2_RTL_DIGEST := $(ECO2_DIR)/rtl.sha256
 
 $(ECO2_RTL_DIGEST): $(ECO2_STAMP)
@@ -258,7 +259,7 @@ ci:
 	$(PYTHON) -m pytest -q model tests tools --ignore=tests/test_eco_cones.py --ignore=tests/test_eco_copy_cones.py \
 	  --ignore=tests/test_eco_netlist.py --ignore=tests/test_check_masks.py
 	for config in $(CONFIGS); do $(SIGNOFF) validate $$config || exit 1; done
-	$(MAKE) views eco2-src
+	$(MAKE) views $(ECO2_RTL_DIGEST)
 	$(MAKE) check-gating
 	for release in $(CI_RELEASES); do \
 	  $(MAKE) --no-print-directory ci-source RELEASE=$$release || exit 1; done
@@ -355,7 +356,7 @@ SIGNOFF_RELEASES := 1.4 2.1
 SIGNOFF_LOGS := build/signoff_logs
 LANE_THREADS ?= 7
 signoff:
-	$(MAKE) --no-print-directory views eco2-src
+	$(MAKE) --no-print-directory views $(ECO2_RTL_DIGEST)
 	$(MAKE) --no-print-directory grade RELEASE=1.4 THREADS=$(LANE_THREADS) & first=$$!; \
 	  $(MAKE) --no-print-directory grade RELEASE=2.1 THREADS=$(LANE_THREADS); second=$$?; \
 	  wait $$first && [ $$second -eq 0 ]
