@@ -3,8 +3,8 @@ Runs
 
 Each row is one run of the flow at full size that decided something. The
 slow corner (SS) is timed with the functional constraints, their 5% derates,
-10% on the memories and 21 ps of setup uncertainty, with ideal clocks until a
-clock tree exists. Hold, DRC and sign-off figures stand only where the run
+the memories' derates (10% up to r27, the kit's ratios from r28) and 21 ps of
+setup uncertainty, with ideal clocks until a clock tree exists. Hold, DRC and sign-off figures stand only where the run
 reached that stage.
 
 .. list-table::
@@ -307,6 +307,28 @@ reached that stage.
      - 0
      - 25,986
      - 57,166
+   * - `r28 <r28_layouts.rst>`_
+     - working tree, ``efb9bb7`` to ``49fd449``
+     - 10
+     - both grades with the three mends, laid out afresh; sign-off slack of both (1.4 / 2.1)
+     - +17.5 / +5.2
+     - 0
+     - +8.4 / +7.9 (sign-off)
+     - 0
+     - 0
+     - 25,986
+     - 60,803 / 64,311
+   * - `r29 <r29_record.rst>`_
+     - clean clones of ``49fd449`` (1.4) and ``2de3d94`` (2.1), ``make signoff-release`` with ``--record``
+     - 10
+     - SIGNOFF PASS on both (30 and 31 passed), every own check passed, records written
+     - +17.5 / +5.2
+     - 0
+     - +8.4 / +7.9 (sign-off)
+     - 0
+     - 0
+     - 25,986
+     - 60,803 / 64,311
 
 The release bars were also run early on the r08 layout
 (`r08_release.rst <r08_release.rst>`_). Excerpts of the sign-off output of

@@ -15,22 +15,38 @@ hogfish_cmr,setup_slack_ns,0.024853
 hogfish_cmr,synth_cells,51039
 hogfish_cmr,timed_endpoints,62873
 hogfish_cmr,wire_length_um,471412
+hogfish_cmr_1410,bench_packets_per_cycle,1
+hogfish_cmr_1410,bench_traffic_end_ns,1196
+hogfish_cmr_1410,bench_traffic_start_ns,194.9
+hogfish_cmr_1410,cell_area_um2,8720.14
+hogfish_cmr_1410,core_area_um2,24572.8
+hogfish_cmr_1410,die_area_um2,25985.5
+hogfish_cmr_1410,excepted_endpoints,293
+hogfish_cmr_1410,exceptions,36
+hogfish_cmr_1410,hold_slack_ns,0.008449
+hogfish_cmr_1410,max_delays_ns,29.709
+hogfish_cmr_1410,period_ns,0.709
+hogfish_cmr_1410,power_mw,129.248
+hogfish_cmr_1410,setup_slack_ns,0.017484
+hogfish_cmr_1410,synth_cells,51831
+hogfish_cmr_1410,timed_endpoints,72485
+hogfish_cmr_1410,wire_length_um,491075
 hogfish_cmr_1500,bench_packets_per_cycle,1
 hogfish_cmr_1500,bench_traffic_end_ns,1123.5
 hogfish_cmr_1500,bench_traffic_start_ns,183.2
-hogfish_cmr_1500,cell_area_um2,9010.15
+hogfish_cmr_1500,cell_area_um2,8974.08
 hogfish_cmr_1500,core_area_um2,24572.8
 hogfish_cmr_1500,die_area_um2,25985.5
-hogfish_cmr_1500,excepted_endpoints,289
-hogfish_cmr_1500,exceptions,37
-hogfish_cmr_1500,hold_slack_ns,0.008133
+hogfish_cmr_1500,excepted_endpoints,293
+hogfish_cmr_1500,exceptions,36
+hogfish_cmr_1500,hold_slack_ns,0.007865
 hogfish_cmr_1500,max_delays_ns,29.666
 hogfish_cmr_1500,period_ns,0.666
-hogfish_cmr_1500,power_mw,140.328
-hogfish_cmr_1500,setup_slack_ns,0.010062
-hogfish_cmr_1500,synth_cells,54036
-hogfish_cmr_1500,timed_endpoints,63131
-hogfish_cmr_1500,wire_length_um,502742
+hogfish_cmr_1500,power_mw,137.997
+hogfish_cmr_1500,setup_slack_ns,0.005205
+hogfish_cmr_1500,synth_cells,54436
+hogfish_cmr_1500,timed_endpoints,72485
+hogfish_cmr_1500,wire_length_um,506579
 hogfish_cmr_eco1,bench_packets_per_cycle,1
 hogfish_cmr_eco1,bench_traffic_end_ns,1196
 hogfish_cmr_eco1,bench_traffic_start_ns,194.9
