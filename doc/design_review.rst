@@ -382,15 +382,18 @@ row stays with the check that covers the case.
        ``SETUP_MARGIN_ECO``), and the grade's own steps go into stage files
        of their own (``flow/grade_pins.tcl``, ``flow/grade_enable.tcl``).
      - the digest check of the rebuilt release 1.2 base
-       (``scripts/check_masks.py base``) that ``make ci`` runs on every
-       landing; it passed in CI on ``ef90fc2``, and the four released DEFs
-       were byte for byte the same in every rebuild of this job
+       (``scripts/check_masks.py base``), which passed in CI on ``ef90fc2``,
+       and the four released DEFs, byte for byte the same in every rebuild of
+       release 2.0's job. CI runs neither since releases 1.4 and 2.1 (the
+       released layouts build at ``b41bf06``).
    * - 28
      - A ``[frozen]`` table starting from the release 1.3 DEF makes the grade
        depend on the release 1.3 metal stage.
      - low
-     - ``[frozen]`` starts from the routed release 1.0 DEF and keeps the
-       ports, pins, pin order and outline.
+     - ``[frozen]`` started from the routed release 1.0 DEF and kept the
+       ports, pins, pin order and outline. From release 2.1 it starts from
+       the routed 1.41 GHz layout of release 1.4, whose pins both grades copy
+       from ``flow/slot.def``.
      - the sign-off frozen check of the grade
        (``signoff/hogfish_cmr_1500.toml``): 4 of 4 in r26
    * - 29
@@ -403,3 +406,54 @@ row stays with the check that covers the case.
        (``signoff/hogfish_cmr_1500.toml``), and the own IR map at 1.25 times
        the virus power (``make ir-map RELEASE=2.0``): 140.3 mW, 1.46% and
        1.22% at sign-off, 1.83% and 1.52% at 1.25 times, in r26
+
+After release 2.0
+-----------------
+
+Three faults were found in the released design and its constraints. They
+changed the RTL and every mode's constraints, so both grades were laid out
+afresh as releases 1.4 and 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30
+     - ``MBIST_CTRL`` and the instruction were loaded at the rising edge of
+       ``tck`` that leaves Update-DR and Update-IR. With ``tck`` held low
+       after the falling edge in Update-DR, ``start`` = 1 was never taken and
+       the memory test did not start; with ``tck`` running it started half a
+       period late.
+     - medium
+     - Both registers are clocked on the falling edge of ``tck``, as IEEE
+       1149.1 asks, with their asynchronous reset kept.
+     - ``cmr_tap_tb`` (``tb/run_bench.sh tap``), an extra bench of both
+       sign-off configurations: it fails on the RTL before the change and
+       passes after it, at 0.709 and 0.666 ns
+   * - 31
+     - The memories were derated on their delays by 10%, derived nowhere,
+       and not on their checks, so their 50 ps setup and hold stayed typical
+       at SS and FF, against the plan's 55 ps.
+     - medium
+     - The derates come from the kit's flip-flop between TT and each corner
+       (the plan, Memory derates): 1.56 late and 0.69 early on delays, 1.58
+       on setup, 1.52 on hold at SS, in every mode. The memory test's compare
+       paths, 39 ps short on the old layout, were closed by the new layouts.
+     - ``scripts/memory_derates.py --sdc`` (its test fails on the old 10%),
+       sign-off slack of both grades, and the memory paths that ``make
+       timing`` reports
+   * - 32
+     - Every mode held ``scan_en`` by case analysis, so no mode timed its
+       paths to about 9,300 scan enable pins and the ten lane clock gates'
+       test enables.
+     - medium
+     - ``shift`` leaves ``scan_en`` free with 2,000 ps in and hold from zero;
+       the integration notes give the budget.
+     - sign-off slack, constrained and sdc checks of both grades in
+       ``shift``
+

@@ -632,6 +632,41 @@ the scripts rather than by hand:
    ``--near`` a place with a radius (``--radius``, 5 um by default). Every
    figure is scaled by ``--scale`` (1.25 by default).
 
+Releases 1.4 and 2.1
+--------------------
+
+The records above are of releases 1.0 to 2.0. Releases 1.4 and 2.1 are new
+layouts on the same grid and bumps. In the record run r29 (``make ir-map``,
+1.25 times the sign-off solve) no node came near the limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Rail
+     - Worst at 1.25 times
+     - Place
+   * - 1.4, 709 ps (129.2 mW)
+     - VDD
+     - 10.112 mV (1.445%)
+     - (102.006, 86.130), ``macro_clock4930``
+   * - 1.4
+     - VSS
+     - 9.990 mV (1.427%)
+     - (110.862, 86.940), ``macro_clock4934``
+   * - 2.1, 666 ps (138.0 mW)
+     - VDD
+     - 11.495 mV (1.642%)
+     - (184.302, 36.450), ``g_meter[1].u_meter_lane/macro_clock6544``
+   * - 2.1
+     - VSS
+     - 9.739 mV (1.391%)
+     - (2.646, 89.640), ``clkbuf_leaf_108_clk``
+
+``make handoff RELEASE=1.4`` or ``RELEASE=2.1`` writes each grade's maps and
+its drop by counter lane row into ``build/handoff_1410/ir/`` or
+``build/handoff_1500/ir/``.
+
 Notes
 -----
 

@@ -6,6 +6,52 @@ times. All instances are the same layout, and the figures on this page are for
 one instance. The behaviour at the ports is given in the interface page, and
 the pipeline, floorplan and budgets in the plan page.
 
+Two grades are handed over, release 1.4 at 709 ps (1.41 GHz) and release 2.1
+at 666 ps (1.5 GHz). Take them as `Releases 1.4 and 2.1`_ describes. The
+sections after it describe releases 1.0 to 2.0, which stay signed off at
+their commits, for a chip that already carries one of them.
+
+Releases 1.4 and 2.1
+--------------------
+
+Both grades are new layouts of the release 1.3 function with one change at
+the ports: the test access port takes the instruction on the falling edge of
+``tck`` in Update-IR and ``start`` on the falling edge in Update-DR, so a
+tester may stop ``tck`` low in either state (interface page, Test access
+port). ``IDCODE`` (``32'h20C3_A001``) and the status revision (4'h2) are those
+of release 1.3, so a test program tells 1.4 from 1.3, or 2.1 from 2.0, only by
+that edge: with ``tck`` held low after the falling edge in Update-DR and
+``start`` = 1 shifted, release 1.4 or 2.1 starts the memory test and
+``cfg_in_ready`` falls, while the earlier releases wait for the next rising
+edge. Tell the grades and releases apart by the chip's part number.
+
+The outline, the pins with their order and places and the supply bumps are
+the slot's, which releases 1.0 to 2.0 had, so your floorplan and pin routes
+serve every release. Every mask is new, and so are the netlists, the scan
+chains (16, stitched on each layout's own placement), the spare clusters and
+every timing view. Take every view of an instance from its own grade's
+hand-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Command
+     - Folder
+   * - 1.41 GHz, release 1.4
+     - ``make handoff RELEASE=1.4``
+     - ``build/handoff_1410/``
+   * - 1.5 GHz, release 2.1
+     - ``make handoff RELEASE=2.1``
+     - ``build/handoff_1500/``
+
+The views are timed with the memories derated from the kit (plan, Memory
+derates), so paths into and out of the memories rest on the memories'
+typical view and their figures are estimates. ``scan_en`` now has a budget in
+``shift`` (see `Port timing`_): change it between a ``clk`` edge and
+2,000 ps after it, counted from the mean clock arrival at the registers that
+the views' SDC names, like every other ``shift`` input. The other budgets are unchanged.
+
 Measured figures name their run. Release 1.0 is commit ``710341f``: run r13
 is a plain ``make signoff`` on a clean clone of it, with the record judged,
 and it gave ``SIGNOFF PASS`` (run record r13). Run r12 built the same layout
@@ -210,15 +256,15 @@ are those of release 1.2, and ``make check-masks`` fails if any of them
 differs from the digests recorded for the release 1.2 layout. ``make
 handoff RELEASE=1.3`` writes the list as ``hogfish_cmr_masks.txt``.
 
-Release 2.0, the 1.5 GHz grade
-------------------------------
+The 1.5 GHz grade
+-----------------
 
-Release 2.0 is the function of release 1.3 laid out afresh for a ``clk`` of
-666 ps (1.5 GHz) at SS. It has the outline and pins of release 1.3, so you
-can place either grade in the same slot of the chip. It is a new layout,
-with a mask set of its own. This section gives what the grade is built to.
-Its measured figures are in the README and the release notes (Release 2.0,
-run r26).
+The 1.5 GHz grade is the function of the 1.41 GHz grade laid out for a
+``clk`` of 666 ps (1.5 GHz) at SS, first as release 2.0 and now as release
+2.1. It has the slot's outline and pins, so you can place either grade in the
+same slot of the chip, and a mask set of its own. This section gives what the
+grades are built to. Their measured figures are in the README and the release
+notes (Releases 1.4 and 2.1, run r29).
 
 Same and different
 ~~~~~~~~~~~~~~~~~~
@@ -227,13 +273,14 @@ Same and different
    :header-rows: 1
 
    * - Item
-     - Release 1.3, 1.41 GHz
-     - Release 2.0, 1.5 GHz
+     - Release 1.4, 1.41 GHz
+     - Release 2.1, 1.5 GHz
    * - function, ``IDCODE`` and status revision
-     - release 1.3, ``32'h20C3_A001``, 4'h2
+     - release 1.3's with the port's falling-edge update,
+       ``32'h20C3_A001``, 4'h2
      - the same
    * - outline, pins with their order and places, abstract pins
-     - those of release 1.0
+     - the slot's, as releases 1.0 to 2.0
      - the same
    * - port budgets in percent of the period
      - 65% ``pkt_*``, 40% ``cfg_*`` and ``scan_*``, 45% ``color_*``, 25%
@@ -257,22 +304,22 @@ Same and different
      - 2.5 mW and 1.5 mW
      - 2.67 mW and 1.60 mW
    * - standard-cell power, virus window at TT
-     - 58.5 mW (r20)
-     - 65.1 mW (r26)
+     - 58.6 mW (r29)
+     - 62.8 mW (r29)
    * - masks
-     - M1 to M7 and V1 to V6 new against release 1.2
+     - every mask new
      - every mask new
    * - scan chains
-     - 16, in release 1.1's order
      - 16, stitched on the grade's own placement
+     - the same
    * - spare clusters
-     - release 1.2's 79
-     - 78 of the same plan, on the grade's own layout (r26)
+     - 76, the release 1.2 mix on the grade's own layout (r29)
+     - 81 (r29)
 
-The port budgets count from the mean ``clk`` arrival at the port registers,
-as for release 1.3 (see `Port timing`_). Take that arrival from the grade's
-own views, because its clock tree is built afresh. The plan page derives the
-grade's budgets and expected power (plan, Release 2.0: the 1.5 GHz grade).
+The port budgets count from the mean ``clk`` arrival at the port registers
+(see `Port timing`_). Take that arrival from each grade's own views, because
+each clock tree is built afresh. The plan page derives the 1.5 GHz grade's
+budgets and expected power (plan, The 1.5 GHz grade).
 
 Telling the grades apart
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -284,29 +331,14 @@ apart at the block's ports. Tell them apart by the chip's own part number.
 Views of each grade
 ~~~~~~~~~~~~~~~~~~~
 
-Take every view of an instance from the hand-off of its own grade:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Grade
-     - Command
-     - Folder
-   * - 1.41 GHz, release 1.3
-     - ``make handoff RELEASE=1.3``
-     - ``build/handoff_eco2/``
-   * - 1.5 GHz, release 2.0
-     - ``make handoff RELEASE=2.0``
-     - ``build/handoff_g1500/``
-
-The grade's hand-off holds the same views as release 1.3's: the GDS, the
-abstract, the Liberty views at SS, TT and FF for ``func``, ``shift`` and
-``capture``, the netlists, the SPEF and the SDC of each mode, all at 666 ps
-in ``func``. It checks that the abstract's outline and pins are those of
-release 1.3, so your floorplan and pin routes serve both grades. The
-netlists, parasitics, timing views and scan chains differ, so never mix the
-views of the two grades in one run. Generate scan patterns for each grade
-from its own netlist and chain order.
+Take every view of an instance from the hand-off of its own grade (see
+`Releases 1.4 and 2.1`_). Each hand-off holds the GDS, the abstract, the
+Liberty views at SS, TT and FF for ``func``, ``shift`` and ``capture``, the
+netlists, the SPEF and the SDC of each mode. The 1.5 GHz grade's checks that
+its abstract's outline and pins are the 1.41 GHz grade's, so your floorplan
+and pin routes serve both. The netlists, parasitics, timing views and scan
+chains differ, so never mix the views of the two grades in one run. Generate
+scan patterns for each grade from its own netlist and chain order.
 
 A metal-only fix is made on one layout with that layout's spares. A fix of
 one grade therefore does not carry over to the other, and each grade needs

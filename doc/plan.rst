@@ -9,8 +9,9 @@ into those counters, and runs up to two two-rate, three-color meters whose
 colors it returns. The ports and the behaviour at them are in the interface
 page; this page is the design: pipeline, memories, clocks, resets, floorplan,
 power and the sizes and margins derived from them. A faster grade of the same
-function at 666 ps (1.5 GHz) is described at the end (Release 2.0: the
-1.5 GHz grade).
+function at 666 ps (1.5 GHz) is described at the end (The 1.5 GHz grade).
+Both grades are laid out afresh from the same RTL in the same outline and
+pins (Layout of both grades).
 
 Units
 -----
@@ -1066,13 +1067,15 @@ connections against the table and every unused spare's ties, and reports
 each cluster's unused cells. ``make check-spare-unlisted`` removes a row
 from the table and must see the check fail.
 
-Release 2.0: the 1.5 GHz grade
-------------------------------
+The 1.5 GHz grade
+-----------------
 
-Release 2.0 is a faster grade of the same block. It is the release 1.3
-function laid out afresh at 666 ps (1.5 GHz) at SS, in the same outline and
-with the same pins, so that a chip can take either grade into the same slot.
-It is a new mask set. The 1.41 GHz grade stays release 1.3.
+The 1.5 GHz grade, release 2.1, is a faster grade of the same block. It is
+the 1.41 GHz grade's function laid out at 666 ps (1.5 GHz) at SS, in the same
+outline and with the same pins, so that a chip can take either grade into the
+same slot, and it is a mask set of its own. It was first release 2.0, from
+the release 1.3 RTL, and took the three mends of release 1.4 as release 2.1
+(Layout of both grades).
 
 Timing of the grade
 ~~~~~~~~~~~~~~~~~~~
@@ -1206,11 +1209,12 @@ landing.
        cells fill the 15 ps that the packet port lost, and the final
        extraction reads about 7 ps less than the repair's routes.
 
-One stage is the grade's alone. ``flow/grade_enable.tcl`` (``5_3_enable``)
-runs after the routed repair, frees ``scan_en`` from its case analysis,
-repairs the design's limits and routes the edits. Every mode holds the scan
-enable constant, so the timer carries no slew down its tree and no repair
-after placement sees it, while sign-off judges the slew at every enable pin.
+One stage follows the routed repair. ``flow/grade_enable.tcl``
+(``5_3_enable``) frees ``scan_en`` from its case analysis, repairs the
+design's limits and routes the edits. The flow repairs against the ``func``
+constraints, which hold the scan enable constant, so the timer carries no
+slew down its tree and no earlier repair sees it, while sign-off judges the
+slew at every enable pin and times the enable in ``shift``.
 In r24 four lane clock gates' ``SE`` pins read 334 ps against their 320 ps
 limit behind one inverter that drove 16 enable pins across the counter band;
 in r25 the stage found 17 pins over their limit and left none.
@@ -1275,15 +1279,16 @@ placed 1,326 spare cells in place of 5,921 fillers, with the spare flops on
 69 clock leaves, at most 9.0 um from a leaf. The grade can therefore take a
 metal-only fix in the way that release 1.3 did.
 
-Sign-off of release 2.0
-~~~~~~~~~~~~~~~~~~~~~~~
+Sign-off of the grade
+~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff/hogfish_cmr_1500.toml`` includes the grade's locked limits and its
-own power sources file. Its ``[frozen]`` table starts from the routed release
-1.0 DEF and keeps the ports, pins, pin order and outline alone, so the grade
-does not depend on the release 1.3 metal stage (design review, row 28).
+own power sources file. Its ``[frozen]`` table starts from the routed
+1.41 GHz layout and keeps the ports, pins, pin order and outline alone
+(design review, row 28).
 
-The bench is the locked one. The sign-off command runs it at
+The bench is the locked one, with the test access port bench beside it. The
+sign-off command runs it at
 ``+period_ns=0.666``, which it takes from the period in ``g1500/design.json``.
 The memory-test fault windows there are release 1.3's scaled by 666/709, each
 start rounded down and each end rounded up to the nanosecond (design review,
@@ -1307,9 +1312,33 @@ row 25):
    * - 5
      - 24,423 to 26,302
 
-``make equivalence-grade`` proves the grade's routed netlist against the
-release 1.3 RTL. ``make handoff RELEASE=2.0`` builds the views of release 1.3
-at 666 ps into ``build/handoff_g1500/``: the GDS, the abstract, the Liberty
+``make equivalence-grade RELEASE=2.1`` proves the grade's routed netlist
+against the patched RTL. ``make handoff RELEASE=2.1`` builds the views at
+666 ps into ``build/handoff_1500/``: the GDS, the abstract, the Liberty
 views at SS, TT and FF for ``func``, ``shift`` and ``capture``, the netlists,
 the SPEF and the SDC of each mode. It compares the abstract's outline and
-pins with release 1.3's (``scripts/check_handoff.py abstract``).
+pins with the 1.41 GHz grade's (``scripts/check_handoff.py abstract``).
+
+Layout of both grades
+---------------------
+
+The test access port's update edge changes the RTL, and the memory derates
+and the timed scan enable change every mode's constraints, so both grades are
+laid out afresh from the patched copy (``make eco2-src``: the RTL with the
+release 1.1 and revision 2 patches), as release 2.0 was. Release 1.4 is the
+1.41 GHz grade at 709 ps (``constraints/func.sdc``, ``build/g1410/``) and
+release 2.1 the 1.5 GHz grade at 666 ps (``constraints/g1500/func.sdc``,
+``build/g1500/``). ``make grade RELEASE=1.4`` or ``RELEASE=2.1`` runs the
+same stages for either: synthesis, the release 1.0 floorplan, placement, scan,
+clock tree and routing with the pins of ``flow/slot.def``, the routed repair
+with a 14 ps setup margin, the enable stage, the fill, the spare stage with
+the release 1.2 mix, and routed timing in every mode with the memory paths.
+
+``flow/slot.def`` holds the outline and the pins of the placed release 1.0
+layout (``scripts/slot_def.py``), which releases 1.0 to 2.0 all had, so a chip
+can take any release into the same slot. ``make check-floorplan`` holds each
+grade's pins to it, and the 1.5 GHz grade's ``[frozen]`` table holds its pins
+to the routed 1.41 GHz layout. The 1.41 GHz grade's configuration
+(``signoff/hogfish_cmr_1410.toml``) has the locked 709 ps limits and no
+``[frozen]`` table, since its layout is new.
+
