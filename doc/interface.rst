@@ -307,8 +307,10 @@ behaviour. Release 1.2 changes nothing at the ports. Release 1.3 sets the
 block's revision to 2, which the status result carries (see
 `Configuration response stream`_) and ``IDCODE`` reads as its version (see
 `Test access port`_). It is made in the metal layers alone and changes no
-other behaviour. Where a rule holds only from release 1.1 or from release
-1.3, the page says so, and everything else holds for every release.
+other behaviour. Releases 1.4 and 2.1 take the test access port's instruction
+and ``start`` on the falling edge of ``tck`` (see `Test access port`_). Where
+a rule holds only from release 1.1, 1.3 or 1.4 and 2.1, the page says so, and
+everything else holds for every release.
 
 Every request starts with a header word:
 
