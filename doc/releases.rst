@@ -1,15 +1,22 @@
 Release notes
 =============
 
-hogfish-CMR has four releases, and each one is built on the routed layout of
-the one before it. Release 1.0 is the frozen RTL built to GDS. Release 1.1
-adds a read-back of the meter profiles as a functional ECO on release 1.0's
-routed layout. Release 1.2 adds 79 clusters of spare cells to release 1.1's
-routed layout, so that a later fix can be made in the metal layers alone.
-Release 1.3 sets the block's revision to 2 (the ``IDCODE`` version and a
-status result field) as a metal-only change with seven of those spares. Every
-release is signed off on top of the earlier ones, and ``make`` still rebuilds
-each earlier release byte for byte.
+hogfish-CMR is handed over in two grades that share one slot (outline and
+pins): release 1.4 at 709 ps (1.41 GHz) and release 2.1 at 666 ps (1.5 GHz).
+Both are laid out afresh from the same RTL, the release 1.3 function with the
+test access port's update moved to the falling edge of ``tck``, under
+constraints that derate the memories from the kit and time ``scan_en``.
+
+The earlier releases stay signed off at their own commits. Release 1.0 is
+the frozen RTL built to GDS. Release 1.1 adds a read-back of the meter
+profiles as a functional ECO on release 1.0's routed layout. Release 1.2 adds
+79 clusters of spare cells to release 1.1's routed layout. Release 1.3 sets
+the block's revision to 2 as a metal-only change with seven of those spares.
+Release 2.0 is the release 1.3 function laid out afresh at 666 ps. All five
+carry the three faults that releases 1.4 and 2.1 mend (`Releases 1.4 and
+2.1`_). Their layout scripts and patches stay in the tree (``eco/``,
+``flow/eco1_*``, ``flow/metal*``, ``eco/eco2/edits.tsv`` and the rest), and
+the Makefile at commit ``b41bf06`` builds each of them byte for byte.
 
 Every figure on this page names the run that made it. The run records are in
 the `runs folder <../runs/README.rst>`__, the report excerpts in
@@ -23,21 +30,137 @@ Every release follows these steps, in this order:
 
 1. Run ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of the
    candidate commit, so that ``runs/signoff.csv`` holds the candidate's
-   figures. Where the candidate leaves the earlier releases' layouts and
-   configurations as they are, run
-   ``make signoff-release RELEASE=X SIGNOFF_FLAGS=--record`` for the new
-   release X. It records that release alone, and the earlier records stand.
+   figures. ``make signoff`` judges the two grades one after the other; you
+   can instead run ``make signoff-release RELEASE=1.4`` and ``RELEASE=2.1``,
+   each in a clean clone of its own, side by side.
 2. Commit that record, with the run's excerpts, on top of the candidate.
-3. Run a plain ``make signoff`` (no flags) on a clean clone of that new
-   commit. The record check is then judged against the committed record, and
-   the run must give ``SIGNOFF PASS`` for every configuration with every own
-   check passing. Run ``signoff run --release`` on that clone's layout as
-   well.
+3. Run the same again without flags on clean clones of that new commit. The
+   record check is then judged against the committed record, and each grade
+   must give ``SIGNOFF PASS`` with every own check passing. Run ``signoff run
+   --release`` on each clone's layout as well.
 4. Only then name that commit as the release, in the README and on this page,
    with the run that showed it.
 
 A commit made after the named one may change documents only. If the layout or
 the record changes, the release starts again at step 1.
+
+Releases 1.4 and 2.1
+--------------------
+
+Releases 1.4 (1.41 GHz, 709 ps) and 2.1 (1.5 GHz, 666 ps) mend three faults
+of releases 1.0 to 2.0 in one new layout for each grade (design review, rows
+30 to 32):
+
+1. The test access port took the instruction and ``start`` at the rising edge
+   of ``tck`` that leaves Update-IR and Update-DR, so with ``tck`` held low
+   after the falling edge in Update-DR the memory test never started. Both
+   registers are now clocked on the falling edge. ``cmr_tap_tb``, an extra
+   bench of both sign-off configurations, fails on the RTL before the mend
+   and passes after it.
+2. The memories were derated on their delays by an underived 10% and not on
+   their checks. Every mode now carries the kit flop's ratios on delays and
+   checks (the plan, Memory derates), which ``scripts/memory_derates.py``
+   derives and checks. On the old layout the memory test's compare paths
+   then missed by up to 39 ps; the new layouts meet them.
+3. No mode timed ``scan_en``. ``shift`` now gives it the other shift inputs'
+   budget, 2,000 ps with hold from zero, and every scan enable pin and lane
+   clock gate has setup and hold there.
+
+Both grades are laid out afresh from the patched copy with one set of rules
+(plan, Layout of both grades), in the slot of releases 1.0 to 2.0. There is
+no new feature, and ``IDCODE`` and the status revision stay release 1.3's.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Where
+     - What it decided
+   * - `r28 <../runs/r28_layouts.rst>`_
+     - working tree, ``efb9bb7`` to ``49fd449``
+     - The old layout with the new constraints lost up to 38.9 ps on the
+       memory test's compare paths. The first layouts of both grades; the
+       routed repair's capture guard and capture refusal were changed after
+       two stops. Sign-off slack +17.5 ps (1.4) and +5.2 ps (2.1).
+   * - `r29 <../runs/r29_record.rst>`_
+     - clean clones of ``49fd449`` and ``2de3d94``
+     - ``SIGNOFF PASS`` on both with the records written (commit
+       ``d28c13d``), every own check passing.
+   * - `r30 <../runs/r30_release.rst>`_
+     - clean clones of ``d28c13d``
+     - The plain ``make signoff-release`` of each grade: every own check
+       passed, ``SIGNOFF PASS`` (31 and 32 passed, record 18 of 18), and
+       ``--release`` passed on both. ``make handoff`` built every view and
+       failed on ``tck``'s minimum period alone. Releases 1.4 and 2.1 are
+       named as ``d28c13d``.
+
+Figures
+~~~~~~~
+
+The README holds both grades' targets against their results, from r29 and
+r30. Every figure that rests on the memories' typical view is an estimate:
+the slack of the paths into and out of the memories, the power and the IR
+drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory paths in ``func`` (``make timing``)
+     - 1.4, 709 ps
+     - 2.1, 666 ps
+   * - into the memories: setup at SS
+     - +16.5 ps (write data, lane 5)
+     - +14.4 ps (write data, lane 1)
+   * - into the memories: hold at FF
+     - +15.2 ps
+     - +15.6 ps
+   * - out of the memories: setup at SS
+     - +36.3 ps (memory test compare)
+     - +20.4 ps (memory test compare)
+   * - out of the memories: hold at FF
+     - +127.1 ps
+     - +123.8 ps
+
+These come from the flow's extraction. The block's worst setup and hold at
+sign-off, over every path, are +17.5 and +8.4 ps (1.4) and +5.2 and +7.9 ps
+(2.1); sign-off times SS hold into the memories at 76 ps.
+
+Open, and why (releases 1.4 and 2.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The 1.5 GHz grade's worst setup path is the packet inputs into S0, at
+  +5.2 ps at sign-off, about half release 2.0's +10.1 ps. The routed repair
+  did not reach its 14 ps margin there, and its padded hold on four of those
+  registers stayed at -0.7 ps in its own figures, which the stage now
+  accepts because both modes read it alike. Sign-off reads +7.9 ps of hold.
+- The 1.5 GHz grade's clock skew over all sinks is 29.8 ps at SS against the
+  tree's 30 ps target.
+- The 1.41 GHz grade has no ``[frozen]`` table: sign-off's frozen check needs
+  a layout with cells as its start, and the slot is a pins-only DEF.
+  ``make check-floorplan`` holds its pins to ``flow/slot.def`` instead (319 of
+  319), and the 1.5 GHz grade's table holds its pins to the 1.41 GHz layout.
+- The memory derates rest on the kit's flip-flop, not on a memory model of
+  each corner, so every memory figure stays an estimate. The flow repairs
+  hold into the memories at 50 ps at both corners; only sign-off checks SS
+  hold at 76 ps.
+- ``IDCODE`` and the status revision are release 1.3's, so the ports tell
+  release 1.4 from 1.3, or 2.1 from 2.0, only by the update edge of
+  ``start``.
+- The instruction register's update edge cannot be seen at the ports, so no
+  bench checks it; the interface page states it.
+- ``make handoff`` fails on one item of each of the nine views of each grade:
+  ``tck``'s minimum period is 47.3 to 52.2 ps longer in the view than in the
+  timer's report of the block. The falling-edge registers set that period by
+  a half-cycle path, which the view charges about twice the clock's 21 ps
+  uncertainty and reconvergence credit, so the view is the pessimistic one.
+  The check allows 3 ps and was left as it is; ``tck`` runs at 20 ns.
+- ``make signoff`` judges the two grades one after the other (about 55 min
+  each after the layouts); r29 and r30 ran them side by side in two clones.
+- ``make -n signoff`` runs its recursive lines for real, sign-off included.
+  Use ``make signoff`` or ``make signoff-release`` as they stand.
 
 Release 1.0
 -----------
@@ -970,8 +1093,8 @@ Open, and why (release 2.0)
   0 as at release 1.2, because cluster 0's neighbours reach every cell in the
   grade's plan.
 
-Closed
-------
+Closed up to release 2.0
+------------------------
 
 - Specification, review table, integration notes and IR hot-spot record,
   and a reference model with 42 tests. Murphi models of the configuration
@@ -1030,12 +1153,13 @@ Closed
   view checks.
 - Hand-off views in three modes, IR maps and tables, and virus activity, all
   built by ``make``.
-- CI runs the unit tests, the function checks, the gating bench, the flow at
-  full size through detailed routing and the ECO, the goals on the routed
-  layout and the equivalence check. It then runs release 1.1's ECO through
-  detailed routing, its logs and route check, the sign-off command's lock,
-  design and bench checks on the patched copy and the proof of the ECO
-  netlist against the patched RTL.
+- Up to release 2.0, CI ran the unit tests, the function checks, the gating
+  bench, the flow at full size through detailed routing and the ECO, the
+  goals on the routed layout and the equivalence check. It then ran release
+  1.1's ECO through detailed routing, its logs and route check, the sign-off
+  command's lock, design and bench checks on the patched copy and the proof
+  of the ECO netlist against the patched RTL, and the later releases' stages
+  and checks as they came.
 
 CI passed on these clean clones:
 
@@ -1083,7 +1207,7 @@ Make targets
 ------------
 
 The README lists the main targets. This table gives every target and what it
-runs.
+runs. ``RELEASE=1.4`` (the default) or ``RELEASE=2.1`` chooses the grade.
 
 .. list-table::
    :header-rows: 1
@@ -1091,112 +1215,59 @@ runs.
    * - Command
      - What it does
    * - ``make ci``
-     - The test command. It runs the unit tests, sign-off's lock, design,
-       bench, coverage and mutant checks, the gating bench, synthesis and the
-       flow at full size through detailed routing and the ECO stage, the
-       early sign-off check on the placed DEF, the floorplan, stage-log and
-       route checks, the goals on the routed layout, and the equivalence of
-       the routed netlist with the RTL. For release 1.1 it runs the ECO, its
-       stage-log and route checks, the lock, design and bench checks on the
-       patched copy, the equivalence of the ECO netlist with the patched RTL,
-       and the gating bench on the patched copy. For release 1.2 it runs the
-       spare stage, its stage-log and route checks with the unconstrained
-       endpoints, the own spare check and its failure with a cluster
-       removed, and the proof of its netlist. For release 1.3 it runs the
-       reason on the release 1.2 RTL, the metal stage after its digest
-       check, its stage-log and route checks, the mask check with its two
-       failures, the spare check with the table of edits and its failure
-       with a row taken out, the lock, design and bench checks on the 1.3
-       copy, and the proof of its netlist. The release layouts are built in
-       one job and the 1.5 GHz grade's in another, side by side
-       (``CI_THREADS`` threads each, 7 by default). For the grade it runs its
-       stage-log checks, the route checks of the enable stage and the spare
-       stage with the unconstrained endpoints, the floorplan check with the
-       pins against release 1.0's, the scan shift through every chain, the
-       early sign-off check on its placed DEF, the lock, design and bench
-       checks on its configuration at 0.666 ns, and the proof of its routed
-       netlist against the release 1.3 RTL.
+     - The test command. It runs the unit tests, validates both sign-off
+       configurations, writes the patched copy and runs the gating bench,
+       then sign-off's lock, design and bench checks on both grades (with
+       coverage and mutants on the 1.41 GHz one). It builds both layouts side
+       by side (``CI_THREADS`` threads each, 7 by default) and runs, for
+       each, the stage-log checks, the route checks of the enable and spare
+       stages with the unconstrained endpoints, the floorplan check with the
+       pins against the slot, the scan shift through every chain, the early
+       sign-off check on the placed DEF, the spare check and its failure with
+       a cluster removed, and the proof of the routed netlist against the
+       patched RTL.
    * - ``make signoff``
-     - The flow to GDS of every release (with the ECO, the spare stage and
-       the metal stage) beside the 1.5 GHz grade's. Then, for releases 1.0
-       to 1.3 and the grade, in two lanes side by side (1.0, 1.3 and 2.0 in
-       one, 1.1 then 1.2 in the other, ``LANE_THREADS`` threads each, 7 by
-       default), every own check, the whole sign-off command, then the IR map
-       and the power ratio, each release into ``build/signoff_logs/``. It
-       fails at the end if any failed, and names each sign-off verdict.
-       ``SIGNOFF_FLAGS=--record`` writes ``runs/signoff.csv``.
-   * - ``make signoff-release RELEASE=1.3``
-     - The same for one release.
-   * - ``make eco1-src``, ``make eco1-synth``, ``make eco1-patch``,
-       ``make eco1``
-     - Release 1.1: the patched copy, its synthesis, the patch of the routed
-       netlist, and the ECO on the routed release 1.0 database to GDS, into
-       ``build/eco1/``.
-   * - ``make equivalence-eco1``
-     - The proof of the ECO netlist against the patched RTL.
-   * - ``make spare-plan``, ``make spare``
-     - Release 1.2: the cluster plan from the release 1.1 layout, and the
-       spare stage on the routed release 1.1 database to GDS, into
-       ``build/spare/``.
-   * - ``make check-spare``, ``make check-spare-dropped``,
-       ``make equivalence-spare``
-     - The own spare check (reach, mix, ties, clock leaves) with the cluster
-       table, the same check seen to fail with cluster 0 removed, and the
-       proof of the spare layout's netlist against the patched RTL.
-   * - ``make eco2-src``, ``make eco2-synth``, ``make eco2-reason``,
-       ``make eco2``
-     - Release 1.3: the patched copy, its synthesis, the patched bench's two
-       checks failing on release 1.2, and the metal stage on the routed
-       release 1.2 database to GDS with timing, into ``build/eco2/``.
-   * - ``make check-masks``, ``make check-masks-bad``,
-       ``make check-base-moved``, ``make check-spare-unlisted``,
-       ``make equivalence-eco2``, ``make base-digests``
-     - The 1.3 masks against the recorded release 1.2 digests, the mask
-       check seen to fail on release 1.1, the base check seen to fail on a
-       moved cell, the spare check seen to fail with a row of the table taken
-       out, and the proof of the 1.3 netlist. ``make base-digests`` writes
-       the digests again from the release 1.2 layout and is run by name only.
+     - Both layouts to GDS side by side, then for each grade in turn
+       (``LANE_THREADS`` threads, 7 by default) every own check, the whole
+       sign-off command, then the IR map and the power ratio, each into
+       ``build/signoff_logs/``. It fails at the end if any failed, and names
+       each sign-off verdict. ``SIGNOFF_FLAGS=--record`` writes
+       ``runs/signoff.csv``.
+   * - ``make signoff-release RELEASE=2.1``
+     - The same for one grade. For the 1.5 GHz grade it builds the 1.41 GHz
+       layout too, whose routed DEF its ``[frozen]`` table reads.
+   * - ``make eco2-src``
+     - The patched copy in ``build/eco2/src/``: the RTL, bench, constraints
+       and tools with the release 1.1 and revision 2 patches, each applied
+       exactly.
    * - ``make grade-synth``, ``make grade-place``, ``make grade-route``,
-       ``make grade``, ``make equivalence-grade``
-     - Release 2.0, the 1.5 GHz grade: synthesis of the release 1.3 copy
-       against ``constraints/g1500/func.sdc``, the release 1.0 stages with
-       the pins copied from the placed release 1.0 layout, the routed repair
-       and the enable stage, the release 1.2 spare stage on the grade's own
-       layout, and timing in every mode, into ``build/g1500/``; and the proof
-       of its routed netlist against the release 1.3 RTL.
-   * - ``RELEASE=1.1``, ``RELEASE=1.2``, ``RELEASE=1.3``, ``RELEASE=2.0``
-     - Point ``timing``, the ``check-*`` targets, ``four-state``, ``ir-map``,
-       ``power-ratio`` and ``handoff`` at the ECO's, the spare, the metal or
-       the grade's layout and its patched copy. With ``RELEASE=2.0``, ``make
-       handoff`` writes the views at 666 ps into ``build/handoff_g1500/`` and
-       compares the abstract's outline and pins with release 1.3's.
-   * - ``make handoff``
-     - The hand-off views, IR maps and virus activity into
-       ``build/handoff/``, each view checked against the layout. With
-       ``RELEASE=1.1`` they go into ``build/handoff_eco1/``. With
-       ``RELEASE=1.2`` they go into ``build/handoff_spare/`` with the spare
-       cluster table. With ``RELEASE=1.3`` they go into
-       ``build/handoff_eco2/``, which adds the used spares to the cluster
-       table, the LEF compared byte for byte and the views compared with
-       release 1.2's, and the list of changed masks.
-   * - ``make bench``
-     - Every testbench run in Verilator (``tb/run_bench.sh simulator`` for
-       the team's simulator).
-   * - ``make model``
-     - The Murphi models.
-   * - ``make synth``, ``make floorplan``, ``make place``, ``make scan``,
-       ``make cts``, ``make groute``, ``make route``, ``make eco``,
-       ``make finish``
-     - The flow stages, into ``build/``.
+       ``make grade``
+     - The grade's synthesis, placement, routing with its repair, and the
+       whole layout with the enable and spare stages and timing in every
+       mode, into ``build/g1410/`` or ``build/g1500/``.
    * - ``make timing``, ``make check-scan``, ``make check-clock``,
        ``make check-gating``
-     - Extracted timing in the three modes, the shift simulation through
-       every chain, the clock check and the lane clock gating check.
-   * - ``make four-state``, ``make equivalence``, ``make check-vt``,
-       ``make check-logs``, ``make check-route``
+     - Extracted timing in the three modes with the memory paths, the shift
+       simulation through every chain, the clock check and the lane clock
+       gating check.
+   * - ``make four-state``, ``make equivalence-grade``, ``make check-vt``,
+       ``make check-logs``, ``make check-route``, ``make check-spare``,
+       ``make check-spare-dropped``
      - The own checks that ``make signoff`` runs.
    * - ``make ir-map``, ``make power-ratio``
      - The IR map at 1.25 times the virus power from the last sign-off run,
        and the virus/workload power ratio.
    * - ``make early``, ``make check-floorplan``
-     - The early sign-off check and the floorplan check on the placed DEF.
+     - The early sign-off check and the floorplan check with the slot's pins
+       on the placed DEF.
+   * - ``make handoff``
+     - The hand-off views, IR maps, spare cluster table and virus activity
+       into ``build/handoff_1410/`` or ``build/handoff_1500/``, each view
+       checked against the layout. For the 1.5 GHz grade it also checks that
+       the abstract's outline and pins are the 1.41 GHz grade's.
+   * - ``make bench``
+     - Every testbench run in Verilator (``tb/run_bench.sh simulator`` for
+       the team's simulator). The test access port bench runs in the patched
+       copy (``build/eco2/src/tb/run_bench.sh tap``).
+   * - ``make model``
+     - The Murphi models.

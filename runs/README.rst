@@ -329,6 +329,17 @@ reached that stage.
      - 0
      - 25,986
      - 60,803 / 64,311
+   * - `r30 <r30_release.rst>`_
+     - clean clones of ``d28c13d``, plain ``make signoff-release`` of both grades, ``--release`` and ``make handoff``
+     - 10
+     - releases 1.4 and 2.1 named; DEFs byte for byte r29's; SIGNOFF PASS on both (31 and 32 passed, record 18 of 18) and at the release bars; the hand-off fails on tck's minimum period in every view
+     - +17.5 / +5.2
+     - 0
+     - +8.4 / +7.9 (sign-off)
+     - 0
+     - 0
+     - 25,986
+     - 60,803 / 64,311
 
 The release bars were also run early on the r08 layout
 (`r08_release.rst <r08_release.rst>`_). Excerpts of the sign-off output of
