@@ -84,9 +84,9 @@ fails on one item of each view: `tck`'s minimum period is 47 to 52 ps longer
 in the view than in the block, because the falling-edge registers make it a
 half-cycle path that the view charges twice its clock uncertainty, so the
 view is the pessimistic one ([runs/r30_release.rst](runs/r30_release.rst)).
-The weaknesses of
-releases 1.4 and 2.1, listed in the [release notes](doc/releases.rst) under
-"Open, and why (releases 1.4 and 2.1)", are chiefly these: the 1.5 GHz
+The weaknesses of releases 1.4 and 2.1, listed in the
+[release notes](doc/releases.rst) under "Open, and why (releases 1.4 and
+2.1)", are chiefly these: the 1.5 GHz
 grade's packet inputs hold its worst setup path at +5.2 ps, about half release
 2.0's margin, and its clock skew is 29.8 ps against the 30 ps target; every
 memory figure rests on derates taken from the kit's flip-flop; the 1.41 GHz
