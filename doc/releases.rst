@@ -97,6 +97,11 @@ Runs
        failed on ``tck``'s minimum period alone. Releases 1.4 and 2.1 are
        named as ``d28c13d``.
 
+CI, which builds both grades side by side with their checks, passed on clean
+clones of ``73feaa4`` (1,251 s, beside the r29 runs) and ``7def114`` (884 s).
+The run before, on ``49fd449``, stopped when both grade builds wrote the RTL
+digest at once; ``2de3d94`` makes it first.
+
 Figures
 ~~~~~~~
 
